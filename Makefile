@@ -271,55 +271,43 @@ summary-bad: $(OUT_DIR)/reports/clock_trunks.rpt $(OUT_DIR)/reports/clock_report
 	$(PYTHON3) scripts/summary.py --signoff $(SIGNOFF_OUT)/report.json --self-test
 
 # Whole sign-off from a clean build: every stage to GDS, every check of the signoff command in all
-# three modes, and the project's own scripts on the final netlist and database, for release 1.0 and
-# then for the ECO of release 1.1 on it. Each step runs even when an earlier one fails, and the
-# target fails if any did. The 1.0 database misses the trunk spacing at 12 pads and patches, which
-# release 1.1 mends, so that one failure of 1.0 passes only while signoff/pending lists it.
-.PHONY: signoff signoff-1.0 signoff-1.1
+# three modes, the project's own scripts on the final netlist and database, the one-page summary and
+# the hand-off views. Each step runs even when an earlier one fails, and the target fails if any did.
+.PHONY: signoff
 SIGNOFF_JOBS ?= $(NUM_THREADS)
 SIGNOFF_ARGS ?=
+RELEASE      ?= 1.2
 
-signoff:
-	@status=0; \
-	$(MAKE) signoff-1.0 || status=1; \
-	$(MAKE) signoff-1.1 || status=1; \
-	exit $$status
-
-signoff-1.0: gds $(OUT_DIR)/6_final.v
+signoff: gds $(OUT_DIR)/6_final.v
 	@status=0; \
 	signoff run signoff/wme.toml -j $(SIGNOFF_JOBS) -D build=$(OUT_DIR) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) scan-shift scan-shift-bad SCAN_NETLIST=$(OUT_DIR)/6_final.v || status=1; \
 	scripts/xreset.sh --scan-out-chained $(OUT_DIR)/6_final.v || status=1; \
-	$(MAKE) clock-trunks || { grep -q '^clock_trunks_1.0 ' signoff/pending 2>/dev/null && \
-	  echo "clock-trunks of 1.0: open, listed in signoff/pending"; } || status=1; \
-	$(MAKE) clock-trunks-bad || status=1; \
+	$(MAKE) clock-trunks clock-trunks-bad || status=1; \
 	$(MAKE) clock-report clock-report-bad || status=1; \
-	exit $$status
-
-# Release 1.1: patched copy and its synthesis, the ECO on the 1.0 database, its sign-off, the same
-# scripts on its netlist and database, the summary and the hand-off views
-signoff-1.1: eco-synth eco1-gds
-	@status=0; \
-	signoff run signoff/wme_eco1.toml -j $(SIGNOFF_JOBS) -D build=$(ECO_DIR) -D start=$(ECO_START) \
-	  --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
-	SCAN_DIR=$(ECO_DIR)/scan scripts/scan_shift.sh $(ECO_DIR)/6_final.v || status=1; \
-	SCAN_DIR=$(ECO_DIR)/scan scripts/scan_shift.sh --self-test $(ECO_DIR)/6_final.v || status=1; \
-	scripts/xreset.sh --scan-out-chained $(ECO_DIR)/6_final.v || status=1; \
-	mkdir -p $(ECO_LOGS); \
-	{ OUT_DIR=$(ECO_DIR) $(OPENROAD) -no_init -exit scripts/clock_trunks.tcl > $(ECO_LOGS)/clock_trunks.log 2>&1; \
-	  tail -1 $(ECO_LOGS)/clock_trunks.log; grep -q '^clock_trunks: PASS' $(ECO_DIR)/reports/clock_trunks.rpt; } || status=1; \
-	OUT_DIR=$(ECO_DIR) SELF_TEST=1 $(OPENROAD) -no_init -exit scripts/clock_trunks.tcl || status=1; \
-	OUT_DIR=$(ECO_DIR) FLOORPLAN_DB=$(OUT_DIR)/2_floorplan.odb $(OPENROAD) -threads $(NUM_THREADS) -no_init -exit \
-	  scripts/clock_report.tcl || status=1; \
-	OUT_DIR=$(ECO_DIR) FLOORPLAN_DB=$(OUT_DIR)/2_floorplan.odb SELF_TEST=1 $(OPENROAD) -threads $(NUM_THREADS) \
-	  -no_init -exit scripts/clock_report.tcl || status=1; \
-	OUT_DIR=$(ECO_DIR) $(PYTHON3) scripts/summary.py --signoff $(ECO_SIGNOFF_OUT)/report.json --release 1.1 || status=1; \
-	OUT_DIR=$(ECO_DIR) $(PYTHON3) scripts/summary.py --signoff $(ECO_SIGNOFF_OUT)/report.json --self-test || status=1; \
+	$(PYTHON3) scripts/summary.py --signoff $(SIGNOFF_OUT)/report.json --release $(RELEASE) || status=1; \
+	$(PYTHON3) scripts/summary.py --signoff $(SIGNOFF_OUT)/report.json --self-test || status=1; \
 	{ $(MAKE) handoff && $(MAKE) handoff-bad; } || status=1; \
 	exit $$status
 
-# Release 1.1, the functional ECO on the 1.0 database
-include flow/eco1.mk
+# Releases 1.0 and 1.1, each rebuilt from its own commit in a worktree under build/ by its own
+# 'make signoff'. The 1.1 run rebuilds 1.0 first and then the ECO on it. Each commit named here is
+# the records commit that directly follows the build commit and carries the recorded figures that
+# the record check compares.
+RELEASE_COMMIT_1.0 := 256a1bf
+RELEASE_COMMIT_1.1 := 0a6a34e
+RELEASE_ROOT       ?= build/release
+
+.PHONY: release-1.0 release-1.1
+release-1.0 release-1.1: release-%:
+	@mkdir -p $(RELEASE_ROOT)
+	@if [ ! -e $(RELEASE_ROOT)/$*/.git ]; then \
+	  git worktree add --detach $(RELEASE_ROOT)/$* $(RELEASE_COMMIT_$*); fi
+	@test "$$(git -C $(RELEASE_ROOT)/$* rev-parse HEAD)" = "$$(git rev-parse $(RELEASE_COMMIT_$*)^{commit})" || \
+	  { echo "$(RELEASE_ROOT)/$* is not at release $* ($(RELEASE_COMMIT_$*))"; exit 1; }
+	@test -z "$$(git -C $(RELEASE_ROOT)/$* status --porcelain --untracked-files=no)" || \
+	  { echo "$(RELEASE_ROOT)/$* has local changes"; exit 1; }
+	$(MAKE) -C $(RELEASE_ROOT)/$* signoff NUM_THREADS=$(NUM_THREADS) SIGNOFF_JOBS=$(SIGNOFF_JOBS)
 
 # Hand-off views, after sign-off has extracted and timed the final database
 include flow/handoff.mk

@@ -23,8 +23,8 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 7.407,
-      "target_ns": 7.407
+      "period_ns": 6.667,
+      "target_ns": 6.667
     },
     {
       "port": "pclk",
@@ -66,7 +66,9 @@
       "+test=apb",
       "+test=core_reset",
       "+test=preset",
-      "+test=reset_rules"
+      "+test=reset_rules",
+      "+test=alone",
+      "+test=switch"
     ]
   },
   "spec": "doc/plan.rst",

@@ -13,7 +13,7 @@ if {$sdc_mode ni {func shift capture}} {
 }
 
 # Clocks
-set core_period [expr {$sdc_mode eq "shift" ? 50.0 : 7.407}]
+set core_period [expr {$sdc_mode eq "shift" ? 50.0 : 6.667}]
 set apb_period [expr {$sdc_mode eq "shift" ? 50.0 : 20.0}]
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name pclk -period $apb_period [get_ports pclk]

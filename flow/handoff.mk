@@ -2,9 +2,9 @@
 
 SIGNOFF_OUT ?= $(dir $(OUT_DIR))signoff/$(DESIGN)
 
-# The views are those of release 1.1, from the ECO's final database and its sign-off run
-HANDOFF_BUILD   ?= $(ECO_DIR)
-HANDOFF_SIGNOFF ?= $(ECO_SIGNOFF_OUT)
+# The views come from the final database and its sign-off run
+HANDOFF_BUILD   ?= $(OUT_DIR)
+HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)
 HANDOFF_DIR     ?= $(HANDOFF_BUILD)/handoff
 HANDOFF_BAD     ?= $(HANDOFF_BUILD)/handoff-bad
 STA         ?= sta

@@ -22,8 +22,8 @@ samples behind the newest one, so phase 0 is a plain delay. It is the same in ev
   rates_a     product at R (1, 2) and sum at R (2, 1), start phases (0, 64), (128, 200)
   rates_b     difference at R (1, 4) and product at R (4, 1)
   rates_c     sum at R (2, 4) and difference at R (4, 2)
-  rates_d     product at R (2, 2) and sum at R (4, 4), slot 1 with the reserved
-              op code 3 and rate code 3
+  rates_d     product at R (2, 2) and op 3 (source 0 alone) at R (4, 4), slot 1 with
+              the reserved rate code 3
   deskew_a    D (127, 0) on a copy of source 1 delayed by 127 samples, so the
               difference is zero once the line has filled, and D (0, 127) at R (2, 4)
   deskew_b    D (127, 127) at R (4, 1) and D (5, 64) at R (1, 2)
@@ -39,6 +39,15 @@ samples behind the newest one, so phase 0 is a plain delay. It is the same in ev
   rounding    slot 0 keeps the biquad's sum w, slot 1 the product a * b, within 64
               of its rounding step in almost every step, so that an error in their
               low bits changes the output
+  alone_a     op 3 at R (1, 1) with the filter and at R (2, 1) without, deskews
+              (9, 0) and (3, 45), source 1 overdriven so that its interpolator
+              saturates in many steps, and no overflow flag in either slot
+  alone_b     op 3 at R (4, 1) with D (127, 12) into a biquad with a1 = -1.99 and
+              a2 = 0.995, and at R (1, 4) with D (40, 127), where source 0's
+              interpolator, the arithmetic and the output saturate; source 1 at
+              full scale in both
+  alone_c     the same settings and samples in both slots, op 3 in slot 0 and the
+              sum in slot 1, so that only slot 1 flags source 1's saturation
 
 Gains, offsets and biquad coefficients have many bits set and both signs, so that every
 Booth digit of the gain and of a1 and a2, and every bit of the other multiplicands, is
@@ -59,6 +68,7 @@ from wme_model import (
     APPLY_ADDRESS,
     OP_DIFFERENCE,
     OP_PRODUCT,
+    OP_SOURCE_0,
     OP_SUM,
     PHASES,
     Biquad,
@@ -201,9 +211,8 @@ def slot(op, rates, section=None, deskews=(0, 0), phases=(0, 0), gain=0x1000, of
                       gain=gain, offset=offset, **coefficients)
 
 
-# rate and op codes, with the reserved ones that behave as R = 4 and as the sum
+# rate codes, with the reserved one that behaves as R = 4
 R1, R2, R4, R4_RESERVED = 0, 1, 2, 3
-OP_RESERVED = 3
 
 
 # signals
@@ -235,6 +244,14 @@ def alternating(coefficients, rounds, blocks=2):
     for _ in range(rounds):
         samples += sign_pattern(coefficients, +1, blocks) + sign_pattern(coefficients, -1, blocks)
     return samples
+
+
+def overdriven(rng, coefficients, count):
+    """Full-scale samples that saturate an interpolator at the phase of `coefficients` in many steps."""
+    samples = []
+    while len(samples) < count:
+        samples += alternating(coefficients, 2) + tone(rng, 40, 3000, 16.0, 0, None) + quiet(rng, 12)
+    return samples[:count]
 
 
 # cases
@@ -307,7 +324,7 @@ def case_rates_c(rng):
 def case_rates_d(rng):
     configs = (
         slot(OP_PRODUCT, (R2, R2), SECTIONS[6], phases=(0, 128), gain=-0x66FA, offset=0x0D2D),
-        slot(OP_RESERVED, (R4, R4_RESERVED), SECTIONS[7], phases=(64, 192), gain=0x1093, offset=-0x1A79),
+        slot(OP_SOURCE_0, (R4, R4_RESERVED), SECTIONS[7], phases=(64, 192), gain=0x1093, offset=-0x1A79),
     )
     return case_rates("rates_d", configs, (400, 400), rng)
 
@@ -487,6 +504,62 @@ def case_apply_b(rng, table, taps, workload):
     return Case("apply_b", configs, streams, (outputs0, outputs1[sent:]), apply=1)
 
 
+# op 3: source 0 alone, while source 1 is still consumed
+def case_alone_a(rng, table_rows):
+    configs = (
+        slot(OP_SOURCE_0, (R1, R1), SECTIONS[0], deskews=(9, 0), phases=(30, 100), gain=0x1A3D, offset=-0x0A61),
+        slot(OP_SOURCE_0, (R2, R1), deskews=(3, 45), phases=(64, 200), gain=-0x1455, offset=0x2A1F),
+    )
+
+    def signal(k, n, count):
+        if n == 1:
+            return overdriven(rng, table_rows[configs[k].src1.phase], count)
+        return tone(rng, count, 1100, 27.0 + 14 * k, 20, None)
+
+    streams = sized_streams(configs, (500, 500), signal)
+    return Case("alone_a", configs, [tagged(s) for s in streams])
+
+
+def case_alone_b(rng, table_rows):
+    # The offset puts a DC level of `first` at the output's rounding limit, as in the saturation case.
+    first = 120
+    level, _ = arithmetic(OP_SOURCE_0, 16 * first, 0, 0x1000, 0)
+    configs = (
+        slot(OP_SOURCE_0, (R4, R1), STRONG_FEEDBACK, deskews=(127, 12), phases=(0, 100), offset=-5000),
+        slot(OP_SOURCE_0, (R1, R4), deskews=(40, 127), phases=(100, 160), offset=131070 - level),
+    )
+
+    # slot 0: a drive at the resonance, a quarter of its period in source samples at R = 4
+    period = 2 * math.pi / math.acos(-STRONG_FEEDBACK["a1"] / (2 * math.sqrt(STRONG_FEEDBACK["a2"] * (1 << 16))))
+    drive = quiet(rng, 127, 3) + tone(rng, 120, 1400, period / 4, 5, 0.0) + quiet(rng, 90, 3)
+
+    # slot 1: source 0's interpolator alone, then the output alone, then the arithmetic
+    row = table_rows[configs[1].src0.phase]
+    source0 = quiet(rng, 40) + [first] * 24 + quiet(rng, 20)
+    for _ in range(3):
+        source0 += sign_pattern(row, -1, 4) + quiet(rng, 10)
+    source0 += [first] * 24 + quiet(rng, 20) + tone(rng, 120, 400, 37.0, 5, 0.0) + quiet(rng, 20)
+
+    steps = (4 * len(drive), len(source0))
+    streams = [drive, overdriven(rng, table_rows[configs[0].src1.phase], consumption(configs[0].src1, steps[0])),
+               source0, overdriven(rng, table_rows[configs[1].src1.phase], consumption(configs[1].src1, steps[1]))]
+    return Case("alone_b", configs, [tagged(s) for s in streams])
+
+
+def case_alone_c(rng, table_rows):
+    settings = dict(deskews=(4, 2), phases=(40, 150), gain=0x0A00, offset=0x1101)
+    configs = (
+        slot(OP_SOURCE_0, (R1, R1), SECTIONS[4], **settings),
+        slot(OP_SUM, (R1, R1), SECTIONS[4], **settings),
+    )
+    source0 = tone(rng, 600, 600, 31.0, 20)
+    source1 = []
+    while len(source1) < 600:
+        source1 += tone(rng, 60, 700, 23.0, 20) + overdriven(rng, table_rows[150], 40)
+    streams = [source0, source1[:600]] * 2
+    return Case("alone_c", configs, [tagged(s) for s in streams])
+
+
 def build_cases(taps):
     table_rows = interpolator_rows(taps)
     table = table_from_coefficients(table_rows)
@@ -503,6 +576,9 @@ def build_cases(taps):
         case_single(random.Random(1009)),
         case_apply_b(random.Random(1010), table, taps, workload),
         case_rounding(random.Random(1011), table_rows),
+        case_alone_a(random.Random(1012), table_rows),
+        case_alone_b(random.Random(1013), table_rows),
+        case_alone_c(random.Random(1014), table_rows),
     ]
     for case in cases:
         if case.outputs is None:

@@ -1,6 +1,8 @@
 """Hand-worked checks of the reference model and of the committed vectors."""
 
+import dataclasses
 import math
+import random
 import subprocess
 import sys
 from collections import Counter
@@ -12,6 +14,7 @@ import gen_cases
 from wme_model import (
     OP_DIFFERENCE,
     OP_PRODUCT,
+    OP_SOURCE_0,
     OP_SUM,
     Biquad,
     SlotConfig,
@@ -115,12 +118,15 @@ def test_steps_without_consumption_continue_after_the_data():
     assert data(outputs) == [16] * 4 + [32] * 4
 
 
-def test_reserved_codes():
-    reserved = SlotConfig.decode([1 | 3 << 1, 3 | 64 << 16, 16 << 16, 0x1000, 0, 0x10000, 0, 0, 0, 0])
-    assert reserved.op == 3
-    assert reserved.src0.ratio == 4
-    outputs = run_slot(reserved, PHASE_RAMP, tagged([16] * 2), tagged([16] * 8))
-    assert data(outputs) == [80, 144, 208, 16, 80, 144, 208]
+def test_reserved_rate_code_and_op_3():
+    slot = SlotConfig.decode([1 | 3 << 1, 3 | 64 << 16, 16 << 16, 0x1000, 0, 0x10000, 0, 0, 0, 0])
+    assert slot.op == OP_SOURCE_0
+    assert slot.src0.ratio == 4
+
+    # source 1 adds nothing, but its samples are still consumed one per step
+    outputs = run_slot(slot, PHASE_RAMP, tagged([16] * 2), tagged([16] * 8))
+    assert data(outputs) == [64, 128, 192, 0, 64, 128, 192]
+    assert len(run_slot(slot, PHASE_RAMP, tagged([16] * 2), tagged([16] * 5))) == 5
 
 
 def test_register_words():
@@ -157,7 +163,37 @@ def test_arithmetic_rounding_and_saturation():
     assert arithmetic(OP_DIFFERENCE, -32768, 32767, 0x1000, 0) == (-131072, True)
     assert arithmetic(OP_PRODUCT, -32768, -32768, 0x1000, 0) == (131071, True)
     assert arithmetic(OP_PRODUCT, 32767, -32768, 0x1000, 0) == (-131068, False)
-    assert arithmetic(3, 100, 20, 0x1000, 0) == (480, False)
+    assert arithmetic(OP_SOURCE_0, 100, 20, 0x1000, 0) == (400, False)
+    assert arithmetic(OP_SOURCE_0, 32767, -32768, 0x1000, 3) == (131071, False)
+    assert arithmetic(OP_SOURCE_0, -32768, -32768, 0x1000, -1) == (-131072, True)
+
+
+def test_source_0_alone_flags_only_its_own_saturations():
+    table = table_from_coefficients([[32767]] * 256)
+    first = tagged([100, 1025, -1025, 0])
+    second = tagged([1025, -1025, 7, -1025])
+    outputs = run_slot(config(op=OP_SOURCE_0), table, first, second)
+    assert data(outputs) == [3200, 32767, -32768, 0]
+    assert [o.saturations for o in outputs] == [(), ("interp0+",), ("interp0-",), ()]
+
+    outputs = run_slot(config(op=OP_SUM), table, first, second)
+    assert [o.saturations[0] for o in outputs] == ["interp1+", "interp0+", "interp0-", "interp1-"]
+
+
+def test_source_0_alone_is_the_sum_with_a_silent_source_1():
+    rng = random.Random(3)
+    first = [rng.randint(-2048, 2047) for _ in range(300)]
+    second = [rng.choice((-2048, 2047)) for _ in range(300)]
+    settings = dict(rates=(1, 0), phases=(70, 190), deskews=(3, 11), filter=1, gain=-0x1777, offset=0x2345,
+                    **gen_cases.LOW_PASS_A)
+    table = gen_cases.interpolator_table(5)
+    alone = run_slot(config(op=OP_SOURCE_0, **settings), table, tagged(first), tagged(second), 5)
+    silent = run_slot(config(op=OP_SUM, **settings), table, tagged(first), tagged([0] * 300), 5)
+    summed = run_slot(config(op=OP_SUM, **settings), table, tagged(first), tagged(second), 5)
+    assert len(alone) == 300
+    assert alone == silent
+    assert any("interp1+" in o.saturations for o in summed)
+    assert any("interp1-" in o.saturations for o in summed)
 
 
 def test_biquad_saturation_feeds_back_the_clamped_output():
@@ -373,6 +409,64 @@ def test_apply_b_continues_the_workload():
     assert not any(word & 0x1000 for stream in apply_b.streams[2:] for word in stream)
     streams = [workload.streams[n] + apply_b.streams[n] for n in (2, 3)]
     assert run_slot(workload.configs[1], table, *streams) == workload.outputs[1] + apply_b.outputs[1]
+
+
+def hidden_saturations(table, case, k):
+    """Saturations of a slot of a case run with the sum in place of its operation."""
+    config = dataclasses.replace(case.configs[k], op=OP_SUM)
+    outputs = run_slot(config, table, *case.streams[2 * k:2 * k + 2], 6)
+    return Counter(kind for o in outputs for kind in o.saturations)
+
+
+def test_op_3_cases_cover_rates_deskew_and_filter():
+    _, cases = gen_cases.build_cases(6)
+    seen = set()
+    for case in cases:
+        for config in case.configs:
+            if config.enable and config.op == OP_SOURCE_0:
+                seen.add((config.src0.ratio, config.filter, config.src0.deskew > 0 or config.src1.deskew > 0))
+    assert {ratio for ratio, _, _ in seen} == {1, 2, 4}
+    assert {(ratio, deskew) for ratio, _, deskew in seen} >= {(1, True), (2, True), (4, True)}
+    assert {filtered for _, filtered, _ in seen} == {0, 1}
+
+
+@pytest.mark.parametrize("name, slots", [("alone_a", (0, 1)), ("alone_c", (0,))])
+def test_op_3_hides_the_saturation_of_source_1(name, slots):
+    table, cases = gen_cases.build_cases(6)
+    case = next(case for case in cases if case.name == name)
+    for k in slots:
+        assert case.configs[k].op == OP_SOURCE_0
+        assert not any(o.overflow for o in case.outputs[k])
+        hidden = hidden_saturations(table, case, k)
+        assert hidden["interp1+"] > 10 and hidden["interp1-"] > 10
+        assert hidden["interp0+"] == hidden["interp0-"] == 0
+
+
+def test_alone_c_differs_from_the_sum_only_in_source_1():
+    table, cases = gen_cases.build_cases(6)
+    case = next(case for case in cases if case.name == "alone_c")
+    assert dataclasses.replace(case.configs[0], op=OP_SUM) == case.configs[1]
+    assert case.streams[:2] == case.streams[2:]
+
+    # the sum flags exactly the steps where source 1 saturates
+    flags = Counter(kind for o in case.outputs[1] for kind in o.saturations)
+    assert flags == hidden_saturations(table, case, 0)
+    assert sum(o.overflow for o in case.outputs[1]) > 20
+    assert [o.data for o in case.outputs[0]] != [o.data for o in case.outputs[1]]
+
+
+def test_alone_b_keeps_the_other_flags():
+    _, cases = gen_cases.build_cases(6)
+    case = next(case for case in cases if case.name == "alone_b")
+    assert all(config.op == OP_SOURCE_0 for config in case.configs)
+    counts = Counter(kind for outputs in case.outputs for o in outputs for kind in o.saturations)
+    alone = Counter(o.saturations[0] for outputs in case.outputs for o in outputs if len(o.saturations) == 1)
+    for kind in ("interp0-", "biquad-", "output+"):
+        assert alone[kind] > 0, kind
+
+    # a positive saturation of x or y always rounds to 32768 at the output too
+    assert counts["arith+"] > 0 and counts["biquad+"] > 0
+    assert counts["interp1+"] == counts["interp1-"] == 0
 
 
 def test_committed_vectors_are_fresh():

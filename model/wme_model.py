@@ -11,6 +11,7 @@ RATIOS = (1, 2, 4, 4)
 OP_SUM = 0
 OP_DIFFERENCE = 1
 OP_PRODUCT = 2
+OP_SOURCE_0 = 3
 
 START_TAG = 1 << 12
 
@@ -140,6 +141,8 @@ def arithmetic(op, a, b, gain, offset):
         mixed = a - b
     elif op == OP_PRODUCT:
         mixed = (a * b + (1 << 14)) >> 15
+    elif op == OP_SOURCE_0:
+        mixed = a
     else:
         mixed = a + b
     scaled = (mixed * gain + (1 << 9)) >> 10
@@ -243,7 +246,8 @@ def run_slot(config, table, stream0, stream1, taps=6):
         for number, (channel, plan) in enumerate(zip(channels, plans)):
             channel.advance(*plan)
             sample, overflow = interpolate(coefficients[channel.phase], channel.line)
-            if overflow:
+            # source 1 is still consumed for op 3, but its saturation is not flagged
+            if overflow and not (number == 1 and config.op == OP_SOURCE_0):
                 saturations.append(f"interp{number}" + ("+" if sample > 0 else "-"))
             interpolated.append(sample)
 

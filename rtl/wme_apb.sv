@@ -43,7 +43,7 @@ module wme_apb
   localparam logic [9:0] STATUS_WORD = 10'h001;
   localparam logic [9:0] MASK_WORD   = 10'h002;
   localparam logic [9:0] APPLY_WORD  = 10'h003;
-  localparam logic [31:0] ID_VALUE   = {16'h574D, 8'h01, 8'(TAPS)};
+  localparam logic [31:0] ID_VALUE   = {16'h574D, 8'h02, 8'(TAPS)};
 
   // core-up flag
   // The first three flops are cleared by the core's synchronised reset and not by the pin, so a

@@ -18,11 +18,12 @@ top_supply_layer = "TopMetal1"
 [timing]
 max_slew_ns = 1.0
 
-# Functional and at-speed capture clocks
+# Functional and at-speed capture clocks; clk_core at the 150 MHz grade of release 1.2 (half of a
+# 300 MHz acquisition memory controller; release 1.1 and earlier ran at 135 MHz, 7.407 ns)
 [[timing.clock]]
 name = "clk_core"
 modes = ["func", "capture"]
-period_ns = 7.407
+period_ns = 6.667
 uncertainty_ns = [0.05, 0.22]
 
 [[timing.clock]]
