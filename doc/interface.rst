@@ -17,7 +17,7 @@ registers. They hold in every mode, except for the scan ports, which have a budg
 =================================  ===  ====  ========  =====  ===========  ========================================
 Port                               Dir  Bits  Clock     Edge   Budget       Meaning
 =================================  ===  ====  ========  =====  ===========  ========================================
-clk_core                           in   1               north               datapath clock, 135 MHz (7.407 ns)
+clk_core                           in   1               north               datapath clock, 150 MHz (6.667 ns)
 rst_core_n                         in   1     none      north               reset of the clk_core domain, active low
 pclk                               in   1               north               APB clock, 50 MHz (20 ns)
 presetn                            in   1     none      north               reset of the pclk domain, active low
@@ -45,6 +45,10 @@ The top module is ``wme`` with one parameter, ``TAPS`` (taps per phase, 5 by def
 legal), which the ID register reports. The scan ports are timed against both clocks in shift mode,
 because six chains hold clk_core flops and two hold pclk flops. Which port carries which chain is
 set by the flow at placement and listed in its log.
+
+clk_core runs at 150 MHz from release 1.2. Releases 1.0 and 1.1 ran it at 135 MHz (7.407 ns).
+Release 1.2 has the function, the registers and the clk_core cycle counts of release 1.1. The few
+figures below that depend on the clk_core period, in ns or in pclk cycles, are given at 150 MHz.
 
 Source streams
 --------------
@@ -145,7 +149,7 @@ apb_prdata carries no meaning in a write or with apb_pslverr.
      - no wait states, apb_pready high in the first access-phase cycle. Read data is taken at the
        end of the setup phase, and a write takes effect at the end of the access phase.
    * - APPLY write with bit 0 or 1 set, or both
-     - wait states until the core has finished, 13 when the channels are idle
+     - wait states until the core has finished, 12 when the channels are idle
    * - coefficient table write
      - wait states until the core has finished, 6 when the channel is idle
    * - coefficient table read
@@ -153,10 +157,10 @@ apb_prdata carries no meaning in a write or with apb_pslverr.
    * - coefficient table access while a slot is enabled or an apply is in progress
      - 6 wait states, then PSLVERR
 
-The wait-state counts were measured in RTL simulation at 135 and 50 MHz. They come from the
+The wait-state counts were measured in RTL simulation at 150 and 50 MHz. They come from the
 synchronisers and the drain of an apply, so another clock ratio, or a synchroniser that resolves
 late, changes them by a cycle or more, and a master must allow at least a few hundred pclk cycles.
-For a table access at 135 and 50 MHz, with every synchroniser resolving at the edge that samples a
+For a table access at 150 and 50 MHz, with every synchroniser resolving at the edge that samples a
 change, the counts in the table are exact. They hold at every phase of the two clocks, which the
 testbench sweeps as the clocks drift against each other, and for an access that follows the previous
 one back to back, because the core's side of the channel is idle again before the next request can
@@ -369,7 +373,7 @@ the APB side are kept, and register accesses are served throughout.
 * STATUS.core_ready rises when the core's own reset release has crossed to pclk. The core leaves
   reset at the second clk_core rising edge after rst_core_n rises. When that edge comes before the
   first pclk rising edge after rst_core_n rises, core_ready rises at the fifth pclk rising edge,
-  and otherwise at the sixth. At 135 and 50 MHz the core leaves reset 7.4 to 14.8 ns after
+  and otherwise at the sixth. At 150 and 50 MHz the core leaves reset 6.7 to 13.3 ns after
   rst_core_n rises, so the sixth edge applies when a pclk edge follows rst_core_n within that time.
   Each of two synchronisers can add one edge when it resolves late, the clk_core one when rst_core_n
   rises within the recovery window of a clk_core edge, and the pclk one when the core leaves reset
@@ -388,7 +392,7 @@ the APB side are kept, and register accesses are served throughout.
   recovery window of a clk_core edge), and ignores requests until then. The APB side raises a request
   only after it has seen the channel idle through two pclk flops, so at the third pclk rising edge
   after that clk_core edge at the earliest. An APPLY or table access that begins before then waits
-  for it on top of its wait states on idle channels. At 135 and 50 MHz, one that begins at the edge
+  for it on top of its wait states on idle channels. At 150 and 50 MHz, one that begins at the edge
   where core_ready rises gets one or two more wait states, one that begins at the next edge none or
   one more, and one that begins two or more edges later none.
 
@@ -532,6 +536,6 @@ interpolates at ceil(TAPS/2) - p/256 samples behind the newest, so phase 0 is a 
 In the pairs (x, y), x belongs to source 0 and y to source 1. The configuration writes of every case
 set all ten registers of both slots and then write APPLY with 3, or with 1 in apply_b.
 
-The files of the first release hold the outputs of version 0x01 and are kept as they are. The build
-of version 0x02 patches the slot 1 outputs of rates_d, the only case that uses operation 3 in the
-first release, and adds alone_a, alone_b and alone_c from ``tests/cases/eco1``.
+Every file holds the outputs of version 0x02. The files of release 1.0 stay at its commits, where
+the slot 1 outputs of rates_d, the only case of that release with operation 3, follow version 0x01
+and the three alone cases are missing.
