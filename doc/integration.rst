@@ -5,16 +5,16 @@ The waveform math engine is delivered as one hard block that sits between the ac
 reader and the display and measurement pipeline. These notes collect what the chip must provide
 around it and what it gets with it. Ports, registers and their behaviour are specified in *Waveform
 math engine interface*, and the outline, pin placement and power grid follow from *Waveform math
-engine specification*. The block is delivered as release 1.1, a functional ECO on the routed
-database of release 1.0 (section Release 1.1 below). Figures come from the run record *Release
-1.1* (``make signoff`` on a fresh clone of commit cf425b7, which signed off both releases) unless
-they name another run. Where the two releases differ, the figure is that of 1.1.
+engine specification*. The block is delivered as release 1.2, which runs clk_core at 150 MHz and
+takes the place of release 1.1 in the chip (section Release 1.2 below). Implementation figures come
+from the release run in the run record *Release 1.2 trial and closure* unless they name another
+run.
 
 Hand-off views
 --------------
 
-``make handoff`` writes every view of release 1.1 from the ECO's final database into
-``build/wme_eco1/handoff`` and reads each one back with the tool that consumes it, so a view that
+``make handoff`` writes every view of release 1.2 from the final database into
+``build/wme/handoff`` and reads each one back with the tool that consumes it, so a view that
 cannot be read stops the build.
 ``make signoff`` runs it after sign-off, and ``make handoff-bad`` checks that each read-back rejects
 a broken copy of its view. The views are built, not committed.
@@ -89,39 +89,42 @@ clock to make clk_core, it defines clk_core as a generated clock at the divider 
 stream ports against it, not against the controller's clock.
 
 pclk is asynchronous to clk_core, and the block makes every crossing between them internally.
-pclk must not run slower than about 31 MHz in the functional mode. After its own reset the core
-ignores requests from the pclk side for 15 clk_core cycles. Two of them go to its request
-synchroniser, and the other 13 (96 ns) must cover the three pclk edges that the pclk side needs to
-notice the core reset, which holds for a pclk period of at most 32 ns. The 50 MHz of the
-specification meets this.
+In the functional mode pclk must not run slower than the limit that section Release 1.2 derives
+from the core's quiet window after a reset.
 
 .. table:: Clock periods and test pins by mode
 
    =======  ========  ========  =========  =======  ========================================
    Mode     clk_core  pclk      test_mode  scan_en  Use
    =======  ========  ========  =========  =======  ========================================
-   func     7.407 ns  20 ns     0          0        135 MHz and 50 MHz
+   func     6.667 ns  20 ns     0          0        150 MHz and 50 MHz
    shift    50 ns     50 ns     1          1        scan shift at 20 MHz on both clock pins
-   capture  7.407 ns  20 ns     1          0        at-speed capture
+   capture  6.667 ns  20 ns     1          0        at-speed capture
    =======  ========  ========  =========  =======  ========================================
 
 Setup uncertainty is 220 ps on clk_core and 600 ps on pclk, and hold uncertainty is 50 ps on both.
 test_mode and scan_en are held static within a mode and carry no timing budget, so the tester must
 change scan_en between shift and capture only while both clocks are stopped.
 
+.. figure from the release run
+
 .. table:: Clock insertion and skew at the register and macro clock pins (functional mode)
 
    ========  ======  ============  =======
    Clock     Corner  Insertion ns  Skew ns
    ========  ======  ============  =======
-   clk_core  slow    1.622         0.275
-   clk_core  fast    0.651         0.119
-   pclk      slow    1.277         0.148
-   pclk      fast    0.518         0.062
+   clk_core  slow
+   clk_core  fast
+   pclk      slow
+   pclk      fast
    ========  ======  ============  =======
 
 The chip balances its clock tree to these insertion delays, which the Liberty models also give as
-clock tree arcs. The registers at the ports lie within 0.166 ns of the mean arrival of their clock.
+clock tree arcs.
+
+.. figure from the release run
+
+The registers at the ports lie within ns of the mean arrival of their clock.
 
 Resets
 ------
@@ -172,9 +175,9 @@ every output to drive 20 fF, and every output comes straight from a flip-flop.
    ================================  =====  ======  ========  ================  ====================
    Ports                             Edge   Layer   Clock     Outside, maximum  Left inside
    ================================  =====  ======  ========  ================  ====================
-   src data, slot, start, valid      west   Metal3  clk_core  3.3 ns input      3.89 ns
-   src ready                         west   Metal3  clk_core  3.3 ns output     3.89 ns
-   math data, slot, overflow, valid  east   Metal3  clk_core  3.0 ns output     4.19 ns
+   src data, slot, start, valid      west   Metal3  clk_core  3.3 ns input      3.15 ns
+   src ready                         west   Metal3  clk_core  3.3 ns output     3.15 ns
+   math data, slot, overflow, valid  east   Metal3  clk_core  3.0 ns output     3.45 ns
    APB inputs                        north  Metal2  pclk      9 ns input        10.4 ns
    APB outputs                       north  Metal2  pclk      9 ns output       10.4 ns
    scan_in, scan_out, shift only     north  Metal2  both      9 ns              40.78 ns, 40.4 ns
@@ -190,14 +193,20 @@ pin's position.
 Scan and test
 -------------
 
+.. figure from the release run
+
 Every flip-flop is a scan flip-flop, and eight chains run between scan_in and scan_out. Six chains
-hold clk_core flops (548 or 549 each) and two hold pclk flops (413 and 414), and no chain mixes the
-domains. The flow assigns the chains to the ports at placement by position and lists each chain's
-port, clock and length in its log, and the tester takes them from there. In the run record
-*Placement on the designed floorplan* the pclk chains are on scan_in[2] and scan_in[4]. The scan ports are timed against both clocks in shift
-mode. In the functional and capture modes scan_en is low, no flop takes its scan input, and the
-scan ports carry only a 9 ns bound. In test_mode the reset synchronisers are bypassed, so the tester
-controls the resets directly.
+hold clk_core flops ( or each) and two hold pclk flops ( and ), and no chain mixes the domains.
+The flow assigns the chains to the ports at placement by position and lists each chain's port,
+clock and length in its log, and the tester takes them from there.
+
+.. figure from the release run
+
+In the release run the pclk chains are on scan_in[] and scan_in[].
+
+The scan ports are timed against both clocks in shift mode. In the functional and capture modes
+scan_en is low, no flop takes its scan input, and the scan ports carry only a 9 ns bound. In
+test_mode the reset synchronisers are bypassed, so the tester controls the resets directly.
 
 Reader and display pipeline
 ---------------------------
@@ -210,50 +219,78 @@ ordinary valid/ready handshake, so the reader must follow the duties below.
 The display and measurement pipeline must accept a math sample in every cycle, because the stream
 has no backpressure.
 
+Release 1.2
+-----------
+
+Release 1.2 is the 150 MHz grade of release 1.1. A faster grade of the scope line runs the
+acquisition memory controller at 300 MHz, so clk_core, half of it, runs at 150 MHz (6.667 ns). The
+function, the ID version 0x02, the register map, the 18-cycle latency and the port budgets in ns are
+those of release 1.1, and the die, the six macros and every pin keep their place. Release 1.2
+therefore drops into the chip in place of 1.1 with the same LEF abstract, and only its Liberty
+models and SDC are new. A make target compares the LEF abstract of 1.2 with that of 1.1.
+
+The block is built anew from the RTL of record, synthesis onward, on the floorplan of release 1.1.
+The RTL is retimed within its 18 stages for the shorter period, with the fixes G1 to G3 of *Design
+review*, and the behaviour at the ports does not change. The budgets outside stay the same in ns,
+so the time left inside at the stream ports shrinks with the period (section Port timing).
+
+A few figures at the ports follow from the clk_core period. They are given in *Waveform math engine
+interface* at 150 MHz:
+
+* an APPLY on idle channels takes 12 wait states instead of 13,
+* the core leaves reset 6.7 to 13.3 ns after rst_core_n rises, which decides whether
+  STATUS.core_ready rises at the fifth or the sixth pclk edge.
+
+The lowest pclk rises as well. After its own reset the core ignores requests from the pclk side for
+15 clk_core cycles (``QUIET_CYCLES`` in the core end of each channel). Two of them go to its request
+synchroniser, and the other 13 must cover the three pclk periods that the pclk side needs to notice
+the core reset and drop a request. At 6.667 ns the 13 cycles last 86.7 ns, which holds three periods
+of at most 28.9 ns, so pclk must run faster than about 34.6 MHz in the functional mode. At 135 MHz
+they lasted 96 ns, which allowed about 31 MHz. The 50 MHz of the specification meets both.
+
+Power at the sustained workload is expected to rise with the clock from the 24.5 mW of release 1.1
+to about 27 mW.
+
+.. figure from the release run
+
+Sign-off measured mW.
+
+``make signoff`` builds and signs off release 1.2 alone. Releases 1.0 and 1.1 are rebuilt each
+from its own records commit, the commit that directly follows its build commit and carries the
+recorded figures:
+
+.. table:: Rebuilding earlier releases
+
+   =======  ============  ==============  ====================  ==========================================
+   Release  Build commit  Records commit  Target                What runs
+   =======  ============  ==============  ====================  ==========================================
+   1.0      ee9a9b7       256a1bf         ``make release-1.0``  its ``make signoff``
+   1.1      cf425b7       0a6a34e         ``make release-1.1``  its ``make signoff``, 1.0 and then the ECO
+   =======  ============  ==============  ====================  ==========================================
+
+Each target checks out its records commit as a git worktree under ``build/release/`` and runs that
+commit's own ``make signoff`` there, so the release is built with the scripts and settings it was
+signed off with. A worktree that has been moved off that commit, or changed, stops the target.
+
 Release 1.1
 -----------
 
-Release 1.1 changes one function. Operation code 3 of SLOTk_CTRL, reserved and behaving as the sum
+Release 1.1 changed one function. Operation code 3 of SLOTk_CTRL, reserved and behaving as the sum
 in release 1.0, takes source 0 alone, and the version field of ID reads 0x02 (see *Waveform math
-engine interface*). Ports, pins, the rest of the register map, clocks, budgets and the latency stay
-as they are. The change is made as an ECO on the final 1.0 database, so the outline, pins, clock
-tree and the place of every 1.0 cell are those that were signed off in release 1.0.
+engine interface*). Ports, pins, the rest of the register map, clocks, budgets and the latency
+stayed as in 1.0. It was built as an ECO on the final 1.0 database, so its outline, pins, clock tree
+and the place of every 1.0 cell are those signed off in release 1.0.
 
-The released RTL, testbench, model and test inputs stay in the repository unchanged, so that
-``make signoff`` still rebuilds release 1.0. ``eco/*.patch`` holds the change to each of them, and
-``make eco-src`` applies the patches to a copy in ``build/wme_eco1/src`` with a ``design.json`` of
-its own. New test inputs of 1.1 are in ``tests/cases/eco1``.
+The ECO added 31 cells, 8 for the ID and 23 for operation 3, each in a run of filler cells of
+exactly its width, so no 1.0 cell moved. It routed only the changed nets, with every other wire held
+and every Metal4 and Metal5 shape of the clock trunks kept out to the trunk rule's spacing, and with
+them the 12 signal wires of 1.0 that passed closer than the rule's 0.42 um to a trunk shape. The run
+record *Release 1.1* gives the gate change.
 
-The gate change is derived by hand from the RTL difference and built by ``flow/eco1.tcl`` on the
-1.0 database. It finds every register and port by its RTL name and adds 31 cells:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 12 58
-
-   * - Function
-     - Cells
-     - Gates
-   * - ID version bit moves from 8 to 9 on a read of word 0
-     - 8
-     - three nor4 and a nor2 decode paddr[12:2] = 0, pwrite, pending and pready low; a nand4 and a
-       nor2b with psel form the read of word 0; a nor2b clears prdata[8] and an or2 sets prdata[9]
-   * - first_carry[31:15] loads zero for code 3
-     - 22
-     - a nand2 of each slot's two op bits, three mux2 that select the slot named by interp0_slot
-       (six loads each, for the fanout limit of 8), and 17 and2 at the D pins
-   * - source 1's saturation left out for code 3
-     - 1
-     - an and2 on interp1_ovf, driven by one of the three mux2, ahead of the OR that feeds
-       overflow_1
-
-Each new cell replaces a run of filler cells of exactly its width near its loads, so no other cell
-moves. ``flow/eco1_route.tcl`` then routes only the changed nets, in a scratch session in which
-every other net is held as special wiring and every Metal4 and Metal5 shape of a trunk net, via
-pads and patches included, is blocked out to the trunk rule's spacing. The wiring of the changed
-nets is spliced into the edited database, and the released final stage adds fill where needed,
-extracts, times every mode and writes the netlist and DEF. The same keep-out lets the ECO route
-again the 12 signal wires that pass closer than 0.42 um to a trunk shape in the 1.0 database.
+From release 1.2 on, the change is part of the RTL, model, testbench and test inputs. The ECO's own
+files, the patches in ``eco/``, the scripts ``flow/eco1.tcl``, ``flow/eco1_route.tcl`` and
+``flow/eco1.mk``, the test inputs in ``tests/cases/eco1`` and the sign-off settings
+``signoff/wme_eco1.toml``, stay at the 1.1 commits, from which ``make release-1.1`` runs them.
 
 Software
 --------
@@ -284,10 +321,13 @@ VDD and VSS are the block's supply pins, 29 vertical TopMetal1 straps for each n
 a 60 um pitch and running the full core height. The static drop limit of 2% of the supply (24 mV
 at 1.2 V) is shared between the levels. The block's grid takes at most 1% from its strap pins to
 its cells, and the chip's network must deliver the supply to the straps within the other 1%, on
-VDD and on VSS alike. Sign-off measured 0.049% (0.6 mV) at the workload's 24.5 mW, but with each
-net fed over the whole length of all its straps. That figure holds only with the connection below,
-which *Waveform math engine specification*, section Power grid, derives from the grid and the
-current.
+VDD and on VSS alike.
+
+.. figure from the release run
+
+Sign-off measured % ( mV) at the workload's power, but with each net fed over the whole length of
+all its straps. That figure holds only with the connection below, which *Waveform math engine
+specification*, section Power grid, derives from the grid and the current.
 
 * The chip's TopMetal2 straps of each net cross the block and land a TopVia2 array of at least two
   cuts on every TopMetal1 strap of that net.
@@ -296,8 +336,10 @@ current.
   core edge, meet this.
 * Each such TopMetal2 strap is at least 3.86 um wide where it crosses, so that two cuts fit.
 
-With that connection the path from the arrays adds at most 0.67 mV, and the block's part of the
-drop stays near 0.11%.
+.. figure from the release run
+
+With that connection the path from the arrays adds at most mV, and the block's part of the drop
+stays near %.
 
 The block carries no metal fill. The chip's fill, drawn over the whole die after the block is
 placed, covers the block's area on every layer, so the density rules are not run on the block
