@@ -7,8 +7,10 @@ run that shows it. A second reading of the plan added the findings R10 to R13, w
 input interface and the reset handling. A review of the built design after RTL freeze added the
 findings A to E, read from the specification, the interface and the RTL. Version 0x02, which gives
 operation 3 of SLOTk_CTRL to source 0 alone, raises the cases F1 to F4, and its ECO on the
-released layout the case F5. The last column names the runs of the top-level testbench (selected
-by ``+test=``) and the implementation run records.
+released layout the case F5. Release 1.2 runs the same design with clk_core at 150 MHz, and a review
+of that grade against the requirements, the records of releases 1.0 and 1.1, the RTL, the
+constraints and the kit's Liberty files found the cases G1 to G3. The last column names the runs of
+the top-level testbench (selected by ``+test=``) and the implementation run records.
 
 .. list-table::
    :header-rows: 1
@@ -234,3 +236,46 @@ by ``+test=``) and the implementation run records.
        rule's spacing while the ECO routes, and the 12 wires are routed again with it.
      - scripts/clock_trunks.tcl on the 1.1 database (nearest shape of another net measured, no
        miss), run record *Release 1.1*
+   * - G1
+     - At 150 MHz a source input has 6.667 - 3.3 - 0.22 = 3.15 ns, counted from the mean clock
+       arrival at the port registers as the SDC does, for its port buffer, the wire, the logic and
+       the setup. The worst path of the 1.0 placement, from src0_valid through the accept and
+       request logic to ``src0_ready[0]``, had +0.302 ns at 7.407 ns and would miss by about
+       0.44 ns. The insertion of the capture clock earns no credit. The ready latency of one cycle
+       is fixed by the interface, so the path cannot be retimed, and a late clock on the ready
+       flops would take the same time from the ready outputs.
+     - serious
+     - The next state of the ready registers is computed from registers for the three cases, a
+       transfer to slot 0, a transfer to slot 1 or none. valid, slot and start only select among
+       them in the last gates before the flops, which are placed at the west edge.
+     - ``order`` (unanswered requests, samples of the other slot, a late reader), ``workload``
+       (``FIGURE throughput_pct 100``), ``latency``, ``rates``, and the timing of the source
+       inputs in the run record *Release 1.2 trial and closure*
+   * - G2
+     - Each slot's biquad recursion has two cycles, but they are two one-cycle stages, A into s1 and
+       B into y, each with its own clock to Q, setup and uncertainty. The two slots fix the number
+       of registers in the loop, so moving the cut between the stages gains nothing. The 1.0
+       placement had +0.573 ns on stage A and +0.511 ns on stage B at 7.407 ns, so both miss by
+       about 0.2 ns at 6.667 ns.
+     - serious
+     - The slot selects leave both stages. The slot's a1 and a2 digits and its s2 pair are selected
+       a cycle earlier into registers, which works because the digits are static and s2 is written
+       two cycles before it is used. The slot tag that steers the s1 select is replicated. Both
+       stages and the a2 term are shown met at placement before the back end starts.
+     - ``saturation`` (a1 = -1.99 and a2 = 0.995 at R = 1, and the rounding case), ``alone``,
+       ``workload``, and the placed timing of both stages and the a2 term in *Release 1.2 trial
+       and closure*
+   * - G3
+     - The worst path of 1.0 runs from a slot's filter bit through the ``cfg[slot3]`` select, the
+       filter AND and the b2 partial products to ``b2_carry4``. It takes 6.34 ns of data delay
+       under the grade, where 6.03 ns is the most that 150 MHz allows. A register after a recoding
+       of b2 would not help, because x is the Booth-recoded operand and b2 the multiplicand.
+     - serious
+     - Each slot's b0, b1 and b2, with the filter applied, are selected by slot one stage earlier
+       into registers (about 110 flops), so the multiply cycle starts at a flop. Every other select
+       by a slot tag with about a hundred loads is decoded or replicated a cycle ahead, because the
+       slot sequence is known a cycle ahead.
+     - ``workload`` (filters in both slots), ``alone`` (alone_a, one slot filtered and the other
+       not), ``apply`` and ``switch`` (new settings in mid-record while the other slot runs),
+       ``latency`` (18 cycles with and without the filter), and the timing in *Release 1.2 trial
+       and closure*
