@@ -9,7 +9,9 @@ sample of source 1 are delayed by a whole number of samples, interpolated onto t
 grid, added, subtracted or multiplied, scaled and offset, and passed through a biquad IIR filter.
 The two slots take turns cycle by cycle, so at full load one math sample leaves in every cycle.
 
-The engine is built on IHP SG13G2 for the long-life grade at 135 MHz. It is one flat level with six
+The engine is built on IHP SG13G2 for the long-life grade. Releases 1.0 and 1.1 run clk_core at
+135 MHz, and release 1.2, which this specification describes, at 150 MHz for the scope line whose
+acquisition memory controller runs at 300 MHz. It is one flat level with six
 SRAM macros and 32,154 standard cells at TAPS = 5, counted without buffers and tie cells in the run
 record *Trial synthesis*. The plan estimated 31,000, about a third of them in the biquad. Settings
 and the coefficient table are written over APB3 on its own clock. What is seen at the ports and
@@ -21,7 +23,7 @@ provide is collected in *Waveform math engine integration notes*.
    =========================  ========================================
    Item                       Value
    =========================  ========================================
-   clk_core                   135 MHz (7.407 ns), datapath and memories
+   clk_core                   150 MHz (6.667 ns), datapath and memories
    pclk                       50 MHz (20 ns), APB3, asynchronous to clk_core
    Throughput                 one math sample per clk_core cycle at full load
    Latency                    18 cycles from the completing transfer to output, limit 22 at deskew 0
@@ -447,8 +449,8 @@ raise a request. It drops that request at the third edge and ends the access wit
 the window, the core would come out of a short reset, see the request low and then high, and serve
 it, so an APPLY could enable a slot behind an access that reported an error. The 15 cycles, less the
 two of the core's request synchroniser, hold three pclk periods as long as pclk runs faster than
-about 31 MHz (three periods of 32 ns within 13 cycles of 7.407 ns). The specification's 50 MHz meets
-this.
+about 34.6 MHz (three periods of 28.9 ns within 13 cycles of 6.667 ns, where the 135 MHz releases
+allowed 31 MHz). The specification's 50 MHz meets this.
 
 Resets
 ------
@@ -706,9 +708,9 @@ so that the tester controls the resets directly.
    =======  =========  =======  ===============  ========================================
    Mode     test_mode  scan_en  Clock periods    Use
    =======  =========  =======  ===============  ========================================
-   func     0          0        7.407 ns, 20 ns  normal operation
+   func     0          0        6.667 ns, 20 ns  normal operation
    shift    1          1        50 ns on both    loading and unloading the chains at 20 MHz
-   capture  1          0        7.407 ns, 20 ns  at-speed capture with the functional periods
+   capture  1          0        6.667 ns, 20 ns  at-speed capture with the functional periods
    =======  =========  =======  ===============  ========================================
 
 The source, math and APB port budgets hold in all three modes, and the scan ports carry their 9 ns
