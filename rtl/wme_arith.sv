@@ -1,7 +1,7 @@
 // Arithmetic unit: sum, difference or product of the two interpolated samples, or source 0 alone,
 // then gain, offset and saturation to 18 bits. Each multiply is a radix-4 Booth array reduced to a
 // carry-save pair in one stage and resolved by a single adder in the next, so every operation takes
-// four stages.
+// four stages. The slot's gain digits and offset are registered in stage 2, ahead of their multiply.
 module wme_arith
   import wme_pkg::*;
 (
@@ -54,6 +54,19 @@ module wme_arith
       default:                        magnitude = '0;
     endcase
     return window[2] ? ~magnitude : magnitude;
+  endfunction
+
+  function automatic row_t digit_row(input logic signed [16:0] multiplicand, input logic one, input logic two,
+                                     input logic negative);
+    row_t magnitude;
+    if (one) begin
+      magnitude = W'(multiplicand);
+    end else if (two) begin
+      magnitude = W'(multiplicand) << 1;
+    end else begin
+      magnitude = '0;
+    end
+    return negative ? ~magnitude : magnitude;
   endfunction
 
   function automatic row_t sum_bits(input row_t x, input row_t y, input row_t z);
@@ -153,27 +166,42 @@ module wme_arith
     overflow_2 <= overflow_1;
   end
 
+  // Gain digits and offset for stage 3
+  // We select them with the stage 2 tag, so the gain multiply starts at a flop. A slot's settings
+  // change only after its samples have drained, so the early select gives the same values.
+  logic signed [15:0] gain;
+  logic [16:0]        gain_windows;
+  logic [7:0]         gain_one;
+  logic [7:0]         gain_two;
+  logic [7:0]         gain_negative;
+  logic signed [17:0] offset;
+
+  assign gain         = slot[1] ? cfg1.gain : cfg0.gain;
+  assign gain_windows = {gain, 1'b0};
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 8; i++) begin
+      gain_one[i]      <= gain_windows[2*i+1] ^ gain_windows[2*i];
+      gain_two[i]      <= gain_windows[2*i +: 3] == 3'b011 || gain_windows[2*i +: 3] == 3'b100;
+      gain_negative[i] <= gain_windows[2*i+2];
+    end
+    offset <= slot[1] ? cfg1.offset : cfg0.offset;
+  end
+
   // Stage 3: gain product, offset and rounding constant as a carry-save pair
   // The offset enters at weight 2^10 ahead of the shift, which is exact because it has no fraction.
   // The rounding constant 2^9 shares row 8 with the +1s of the negative digits.
-  logic signed [15:0] gain;
-  logic signed [17:0] offset;
-  logic [16:0]        gain_windows;
-  row_t               gain_rows [10];
-  row_t               gain_sum;
-  row_t               gain_carry;
-
-  assign gain         = slot[2] ? cfg1.gain : cfg0.gain;
-  assign offset       = slot[2] ? cfg1.offset : cfg0.offset;
-  assign gain_windows = {gain, 1'b0};
+  row_t gain_rows [10];
+  row_t gain_sum;
+  row_t gain_carry;
 
   always_comb begin
     gain_rows[8]    = '0;
     gain_rows[8][9] = 1'b1;
     gain_rows[9]    = W'(offset) << 10;
     for (int i = 0; i < 8; i++) begin
-      gain_rows[i]      = booth_row(combined_q, gain_windows[2*i +: 3]) << (2 * i);
-      gain_rows[8][2*i] = gain_windows[2*i+2];
+      gain_rows[i]      = digit_row(combined_q, gain_one[i], gain_two[i], gain_negative[i]) << (2 * i);
+      gain_rows[8][2*i] = gain_negative[i];
     end
   end
 
