@@ -82,15 +82,30 @@ module wme_slot_ctrl
   assign src1_ready = ready[1];
 
   // Transfers answering last cycle's requests
-  logic [1:0] transfer [2];
-  logic [1:0] accept   [2];
+  // A source is asked for a slot in that slot's turn and answers in the next cycle, when the slot is
+  // upcoming again. requested[n] therefore holds at most the upcoming slot's bit, and a transfer
+  // never fills the slot in turn.
+  logic       upcoming;
+  logic [3:0] accept_by_tags [2];
+  logic [1:0] transfer;
+  logic [1:0] accept;
+
+  assign upcoming = !turn;
+
+  // Accept of a valid sample for each pair of tags, indexed {slot, start}
+  always_comb begin
+    for (int n = 0; n < 2; n++) begin
+      for (int tags = 0; tags < 4; tags++) begin
+        accept_by_tags[n][tags] = requested[n][upcoming] && (tags[1] == upcoming) && enable[upcoming]
+                                  && (started[upcoming] || tags[0]);
+      end
+    end
+  end
 
   always_comb begin
-    for (int k = 0; k < 2; k++) begin
-      for (int n = 0; n < 2; n++) begin
-        transfer[k][n] = source_valid[n] && requested[n][k] && (source_slot[n] == 1'(k));
-        accept[k][n]   = transfer[k][n] && enable[k] && (started[k] || source_start[n]);
-      end
+    for (int n = 0; n < 2; n++) begin
+      transfer[n] = source_valid[n] && requested[n][upcoming] && (source_slot[n] == upcoming);
+      accept[n]   = source_valid[n] && accept_by_tags[n][{source_slot[n], source_start[n]}];
     end
   end
 
@@ -120,8 +135,10 @@ module wme_slot_ctrl
 
       if (slot_clear[k]) begin
         full_next[k] = 2'b00;
+      end else if (upcoming == 1'(k)) begin
+        full_next[k] = hold_full[k] | accept;
       end else begin
-        full_next[k] = (hold_full[k] & ~(need[k] & {2{stepping[k]}})) | accept[k];
+        full_next[k] = hold_full[k] & ~(need[k] & {2{stepping[k]}});
       end
     end
   end
@@ -132,26 +149,46 @@ module wme_slot_ctrl
   // The stop also covers the clear cycle, in which need still holds the bits of the old settings.
   // A disabled slot never fills a holding register and keeps both need bits set from its clear,
   // so it takes no step and requests on every turn without looking at the enable here.
-  logic       upcoming;
+  // The source ports arrive late in the cycle, so the outcome is worked out from registers for each
+  // of the four accept patterns, and the accepts only select one at the flops. The case results are
+  // kept as nets, or synthesis folds the accepts back into the case logic, many gates from the flops.
   logic [1:0] upcoming_full;
   logic [1:0] upcoming_need;
+  logic [1:0] upcoming_carry;
+  logic       upcoming_stop;
+  logic [1:0] case_full    [4];
+  logic [1:0] case_request [4];
   logic       upcoming_take;
-  logic [1:0] need_after;
-  logic [1:0] empty_after;
-  logic [1:0] request;
+  logic [1:0] ready_next   [2];
 
-  assign upcoming      = !turn;
-  assign upcoming_full = full_next[upcoming];
-  assign upcoming_need = need[upcoming];
-  assign upcoming_take = !slot_stop[upcoming] && (&(~upcoming_need | upcoming_full));
+  (* keep *) logic [3:0] case_take;
+  (* keep *) logic [1:0] case_ready [4][2];
+
+  assign upcoming_full  = hold_full[upcoming];
+  assign upcoming_need  = need[upcoming];
+  assign upcoming_carry = carry[upcoming];
+  assign upcoming_stop  = slot_stop[upcoming];
 
   always_comb begin
-    for (int n = 0; n < 2; n++) begin
-      need_after[n]  = upcoming_take ? carry[upcoming][n] : upcoming_need[n];
-      empty_after[n] = !upcoming_full[n] || (upcoming_take && upcoming_need[n]);
-      request[n]     = !slot_stop[upcoming] && need_after[n] && empty_after[n];
+    for (int c = 0; c < 4; c++) begin
+      logic [1:0] need_after;
+      logic [1:0] empty_after;
+
+      case_full[c] = slot_clear[upcoming] ? 2'b00 : upcoming_full | 2'(c);
+      case_take[c] = !upcoming_stop && (&(~upcoming_need | case_full[c]));
+
+      for (int n = 0; n < 2; n++) begin
+        need_after[n]      = case_take[c] ? upcoming_carry[n] : upcoming_need[n];
+        empty_after[n]     = !case_full[c][n] || (case_take[c] && upcoming_need[n]);
+        case_request[c][n] = !upcoming_stop && need_after[n] && empty_after[n];
+        case_ready[c][n]   = upcoming ? {case_request[c][n], 1'b0} : {1'b0, case_request[c][n]};
+      end
     end
   end
+
+  assign upcoming_take = case_take[accept];
+  assign ready_next[0] = case_ready[accept][0];
+  assign ready_next[1] = case_ready[accept][1];
 
   // Turn, requests and slot state
   always_ff @(posedge clk or negedge rst_n) begin
@@ -174,8 +211,7 @@ module wme_slot_ctrl
       step_ready <= upcoming_take;
 
       for (int n = 0; n < 2; n++) begin
-        ready[n][0]  <= request[n] && !upcoming;
-        ready[n][1]  <= request[n] && upcoming;
+        ready[n]     <= ready_next[n];
         requested[n] <= ready[n];
       end
 
@@ -213,7 +249,7 @@ module wme_slot_ctrl
   always_ff @(posedge clk) begin
     for (int k = 0; k < 2; k++) begin
       for (int n = 0; n < 2; n++) begin
-        if (transfer[k][n]) begin
+        if (transfer[n] && upcoming == 1'(k)) begin
           hold_data[k][n] <= source_data[n];
         end
       end
