@@ -5,6 +5,48 @@ source flow/scan.tcl
 load_stage $out_dir/4_pdn.odb
 read_constraints [lindex $timing_modes 0]
 
+# Request flops at the west pins
+# The accept logic of each source joins its port inputs with its request flops, the loads of its
+# src ready nets. Global placement does not see the detour around the delay macros, and left free
+# it put the accept logic of src0 beside the src1 pins. We hold the request flops beside their
+# ready pins through global placement, which keeps each accept logic, and with it the ready flops,
+# at its own pins. Detailed placement legalises them with the rest.
+set block [ord::get_db_block]
+set core_x [[$block getCoreArea] xMin]
+set request_flops {}
+set row_use {}
+foreach bterm [$block getBTerms] {
+  if {![string match src*_ready* [$bterm getName]]} {
+    continue
+  }
+  set pin_y [expr {([[$bterm getBBox] yMin] + [[$bterm getBBox] yMax]) / 2}]
+  foreach iterm [[$bterm getNet] getITerms] {
+    set flop [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![[$flop getMaster] isSequential]} {
+      continue
+    }
+    set row NULL
+    foreach candidate [$block getRows] {
+      set box [$candidate getBBox]
+      if {[$box xMin] < $core_x || [$box xMin] > $core_x + [dbu 20]} {
+        continue
+      }
+      if {$row eq "NULL" || abs([$box yMin] - $pin_y) < abs([[$row getBBox] yMin] - $pin_y)} {
+        set row $candidate
+      }
+    }
+    dict incr row_use [$row getName]
+    set offset [expr {([dict get $row_use [$row getName]] - 1) * 2 * [[$flop getMaster] getWidth]}]
+    $flop setOrient [$row getOrient]
+    $flop setLocation [expr {[[$row getBBox] xMin] + $offset}] [[$row getBBox] yMin]
+    $flop setPlacementStatus FIRM
+    lappend request_flops $flop
+  }
+}
+if {$request_flops eq {}} {
+  error "no request flops on the src ready nets"
+}
+
 # Global placement
 # Timing-driven placement works here because the chains are stitched only after it; its repair
 # rounds keep their buffers.
@@ -13,6 +55,9 @@ if {$gpl_timing_driven} {
   lappend density_args -timing_driven
 }
 global_placement {*}$density_args
+foreach flop $request_flops {
+  $flop setPlacementStatus PLACED
+}
 
 # Capture flops at the macro pins
 # The SRAM read leaves about 0.7 ns after its derated clock-to-output, so every flop that takes a
