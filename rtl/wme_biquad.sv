@@ -3,7 +3,9 @@
 // carry-save s1, rounds and saturates, so y is registered four cycles after x arrives. In the cycle
 // after y, stage A compresses -a1*y, b1*x and s2 into the slot's next s1 pair, and next to it
 // -a2*y and b2*x are compressed into the slot's next s2 pair. Both feedback coefficients are Booth
-// recoded once per slot, when its settings are applied.
+// recoded once per slot, when its settings are applied. The slot's coefficients, digits and s2
+// pair are selected a cycle ahead into registers, since the slot tags are known a cycle early, and
+// copies of the slot tag steer the s1 select of stage B.
 module wme_biquad
   import wme_pkg::*;
 (
@@ -147,33 +149,55 @@ module wme_biquad
     ovf3 <= ovf2;
   end
 
-  // Sample pipeline
+  // Copies of slot3 for the s1 select of stage B, each steering a slice of the pair. They are kept
+  // apart through synthesis, so that no single flop drives the whole select.
+  localparam int SLOT3_COPIES = 4;
+  localparam int SLICE = (WIDTH + SLOT3_COPIES - 1) / SLOT3_COPIES;
+
+  logic [SLOT3_COPIES-1:0] slot3_copy;
+
+  for (genvar i = 0; i < SLOT3_COPIES; i++) begin : g_slot3_copy
+    logic slot;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      slot <= slot2;
+    end
+
+    assign slot3_copy[i] = slot;
+  end
+
+  // Sample pipeline, Booth recoded in the cycle before each multiply
   logic [17:0] x1;
   logic [17:0] x2;
-  logic [17:0] x3;
+  booth_t x1_digits;
+  booth_t x3_digits;
 
   always_ff @(posedge clk) begin
     x1 <= arith_data;
     x2 <= x1;
-    x3 <= x2;
+    x1_digits <= booth_recode(arith_data, 1'b0);
+    x3_digits <= booth_recode(x2, 1'b0);
   end
 
-  // Feed-forward coefficients. With the filter off, b0 is forced to 1.0 and every other
-  // coefficient to 0, so y equals x, the state stays 0 and nothing saturates.
-  slot_cfg_t cfg_at1;
-  slot_cfg_t cfg_at3;
+  // Feed-forward coefficients, selected by slot a cycle ahead. With the filter off, b0 is forced
+  // to 1.0 and every other coefficient to 0, so y equals x, the state stays 0 and nothing saturates.
+  slot_cfg_t cfg_at0;
+  slot_cfg_t cfg_at2;
   logic [17:0] b0_at1;
   logic [17:0] b1_at3;
   logic [17:0] b2_at3;
 
-  assign cfg_at1 = cfg[slot1];
-  assign cfg_at3 = cfg[slot3];
-  assign b0_at1 = cfg_at1.filter ? cfg_at1.b0 : 18'h10000;
-  assign b1_at3 = cfg_at3.filter ? cfg_at3.b1 : 18'h0;
-  assign b2_at3 = cfg_at3.filter ? cfg_at3.b2 : 18'h0;
+  assign cfg_at0 = cfg[arith_slot];
+  assign cfg_at2 = cfg[slot2];
+
+  always_ff @(posedge clk) begin
+    b0_at1 <= cfg_at0.filter ? cfg_at0.b0 : 18'h10000;
+    b1_at3 <= cfg_at2.filter ? cfg_at2.b1 : 18'h0;
+    b2_at3 <= cfg_at2.filter ? cfg_at2.b2 : 18'h0;
+  end
 
   // b0*x, compressed in the second cycle and added in the third
-  booth_t x1_digits;
   logic [10:0][WIDTH-1:0] b0_rows;
   logic [WIDTH-1:0] b0_sum;
   logic [WIDTH-1:0] b0_carry;
@@ -181,7 +205,6 @@ module wme_biquad
   logic [35:0] b0_carry2;
   logic [35:0] b0x3;
 
-  assign x1_digits = booth_recode(x1, 1'b0);
   assign b0_rows = {booth_rows(x1_digits, b0_at1), ROUND};
 
   wme_biquad_csa #(
@@ -200,7 +223,6 @@ module wme_biquad
   end
 
   // b1*x and b2*x, compressed in the fourth cycle and kept as pairs for stage A and the a2 term
-  booth_t x3_digits;
   logic [9:0][WIDTH-1:0] b1_rows;
   logic [9:0][WIDTH-1:0] b2_rows;
   logic [WIDTH-1:0] b1_sum;
@@ -212,7 +234,6 @@ module wme_biquad
   logic [WIDTH-1:0] b2_sum4;
   logic [WIDTH-1:0] b2_carry4;
 
-  assign x3_digits = booth_recode(x3, 1'b0);
   assign b1_rows = booth_rows(x3_digits, b1_at3);
   assign b2_rows = booth_rows(x3_digits, b2_at3);
 
@@ -300,8 +321,11 @@ module wme_biquad
   logic saturated;
   logic [17:0] y;
 
-  assign s1_sum_at3 = slot3 ? g_slot[1].s1_sum : g_slot[0].s1_sum;
-  assign s1_carry_at3 = slot3 ? g_slot[1].s1_carry : g_slot[0].s1_carry;
+  for (genvar j = 0; j < WIDTH; j++) begin : g_s1_select
+    assign s1_sum_at3[j] = slot3_copy[j / SLICE] ? g_slot[1].s1_sum[j] : g_slot[0].s1_sum[j];
+    assign s1_carry_at3[j] = slot3_copy[j / SLICE] ? g_slot[1].s1_carry[j] : g_slot[0].s1_carry[j];
+  end
+
   assign b0x_wide = {{(WIDTH - 36){b0x3[35]}}, b0x3};
   assign w_majority = (s1_sum_at3 & s1_carry_at3) | (s1_sum_at3 & b0x_wide) | (s1_carry_at3 & b0x_wide);
   assign w_rounded = prefix_add(s1_sum_at3 ^ s1_carry_at3 ^ b0x_wide, {w_majority[WIDTH-2:0], 1'b0});
@@ -313,15 +337,24 @@ module wme_biquad
     bq_ovf <= ovf3 | saturated;
   end
 
-  // Stage A: s1 = b1*x - a1*y + s2, as a carry-save pair
+  // Slot state of the coming stage A, selected by slot3 a cycle ahead. The digits change only on
+  // slot_clear and the s2 pair only on the slot's own steps, at least two cycles apart, and a clear
+  // comes only with the slot drained, so these copies are current in every valid stage A.
   booth_t a1_at_y;
+  booth_t a2_at_y;
   logic [WIDTH-1:0] s2_sum_at_y;
   logic [WIDTH-1:0] s2_carry_at_y;
+
+  always_ff @(posedge clk) begin
+    a1_at_y <= slot3 ? g_slot[1].a1_digits : g_slot[0].a1_digits;
+    a2_at_y <= slot3 ? g_slot[1].a2_digits : g_slot[0].a2_digits;
+    s2_sum_at_y <= slot3 ? g_slot[1].s2_sum : g_slot[0].s2_sum;
+    s2_carry_at_y <= slot3 ? g_slot[1].s2_carry : g_slot[0].s2_carry;
+  end
+
+  // Stage A: s1 = b1*x - a1*y + s2, as a carry-save pair
   logic [13:0][WIDTH-1:0] s1_rows;
 
-  assign a1_at_y = bq_slot ? g_slot[1].a1_digits : g_slot[0].a1_digits;
-  assign s2_sum_at_y = bq_slot ? g_slot[1].s2_sum : g_slot[0].s2_sum;
-  assign s2_carry_at_y = bq_slot ? g_slot[1].s2_carry : g_slot[0].s2_carry;
   assign s1_rows = {booth_rows(a1_at_y, bq_data), b1_sum4, b1_carry4, s2_sum_at_y, s2_carry_at_y};
 
   wme_biquad_csa #(
@@ -335,10 +368,8 @@ module wme_biquad
 
   // a2 term, s2 = b2*x - a2*y, formed next to stage A in the same cycle. Stage A takes s2 as two
   // more rows, so s2 stays a carry-save pair and needs no adder.
-  booth_t a2_at_y;
   logic [11:0][WIDTH-1:0] s2_rows;
 
-  assign a2_at_y = bq_slot ? g_slot[1].a2_digits : g_slot[0].a2_digits;
   assign s2_rows = {booth_rows(a2_at_y, bq_data), b2_sum4, b2_carry4};
 
   wme_biquad_csa #(
