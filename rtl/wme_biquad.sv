@@ -142,17 +142,22 @@ module wme_biquad
   always_ff @(posedge clk) begin
     slot1 <= arith_slot;
     slot2 <= slot1;
-    slot3 <= slot2;
     bq_slot <= slot3;
     ovf1 <= arith_ovf;
     ovf2 <= ovf1;
     ovf3 <= ovf2;
   end
 
-  // Copies of slot3 for the s1 select of stage B, each steering a slice of the pair. They are kept
-  // apart through synthesis, so that no single flop drives the whole select.
-  localparam int SLOT3_COPIES = 4;
-  localparam int SLICE = (WIDTH + SLOT3_COPIES - 1) / SLOT3_COPIES;
+  // Copies of slot3 for the s1 select of stage B, one for every two bit positions of the pair, so
+  // that each drives its slice within the fanout limit. Synthesis merges equal flops into a kept
+  // one, so slot3 and every copy are kept.
+  localparam int SLICE = 2;
+  localparam int SLOT3_COPIES = (WIDTH + SLICE - 1) / SLICE;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    slot3 <= slot2;
+  end
 
   logic [SLOT3_COPIES-1:0] slot3_copy;
 
@@ -332,8 +337,20 @@ module wme_biquad
   assign saturated = (w_rounded[WIDTH-1:33] != '0) && (w_rounded[WIDTH-1:33] != '1);
   assign y = saturated ? {w_rounded[WIDTH-1], {17{~w_rounded[WIDTH-1]}}} : w_rounded[33:16];
 
+  // y for the a2 rows, a kept copy of bq_data, so that each register feeds one multiplier
+  logic [17:0] y_a2;
+
+  (* keep *)
   always_ff @(posedge clk) begin
     bq_data <= y;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    y_a2 <= y;
+  end
+
+  always_ff @(posedge clk) begin
     bq_ovf <= ovf3 | saturated;
   end
 
@@ -370,7 +387,7 @@ module wme_biquad
   // more rows, so s2 stays a carry-save pair and needs no adder.
   logic [11:0][WIDTH-1:0] s2_rows;
 
-  assign s2_rows = {booth_rows(a2_at_y, bq_data), b2_sum4, b2_carry4};
+  assign s2_rows = {booth_rows(a2_at_y, y_a2), b2_sum4, b2_carry4};
 
   wme_biquad_csa #(
     .ROWS  (12),
