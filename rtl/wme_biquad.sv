@@ -337,12 +337,18 @@ module wme_biquad
   assign saturated = (w_rounded[WIDTH-1:33] != '0) && (w_rounded[WIDTH-1:33] != '1);
   assign y = saturated ? {w_rounded[WIDTH-1], {17{~w_rounded[WIDTH-1]}}} : w_rounded[33:16];
 
-  // y for the a2 rows, a kept copy of bq_data, so that each register feeds one multiplier
+  // Kept copies of y, one for each multiplier of stage A, and bq_data for the output only
+  logic [17:0] y_a1;
   logic [17:0] y_a2;
 
   (* keep *)
   always_ff @(posedge clk) begin
     bq_data <= y;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    y_a1 <= y;
   end
 
   (* keep *)
@@ -372,7 +378,7 @@ module wme_biquad
   // Stage A: s1 = b1*x - a1*y + s2, as a carry-save pair
   logic [13:0][WIDTH-1:0] s1_rows;
 
-  assign s1_rows = {booth_rows(a1_at_y, bq_data), b1_sum4, b1_carry4, s2_sum_at_y, s2_carry_at_y};
+  assign s1_rows = {booth_rows(a1_at_y, y_a1), b1_sum4, b1_carry4, s2_sum_at_y, s2_carry_at_y};
 
   wme_biquad_csa #(
     .ROWS  (14),
