@@ -66,8 +66,13 @@ module wme_biquad
 
   localparam logic [WIDTH-1:0] BOOTH_BIAS = booth_bias();
 
+  // Last row: the bias, with the +1 of a negative top row in bit 16, which is zero there
+  function automatic logic [WIDTH-1:0] booth_last_row(input booth_t digits);
+    return BOOTH_BIAS | (WIDTH'(digits.neg[8]) << 16);
+  endfunction
+
   // Partial product rows of digits times multiplicand. The +1 of a negative row goes into a free
-  // low bit of the next row, and the last one into bit 16 of the bias row, which is zero there.
+  // low bit of the next row.
   function automatic logic [9:0][WIDTH-1:0] booth_rows(input booth_t digits, input logic [17:0] multiplicand);
     logic [8:0] one;
     logic [8:0] two;
@@ -88,7 +93,7 @@ module wme_biquad
     for (int i = 1; i < 9; i++) begin
       rows[i] = rows[i] | (WIDTH'(neg[i-1]) << (2 * i - 2));
     end
-    rows[9] = BOOTH_BIAS | (WIDTH'(neg[8]) << 16);
+    rows[9] = booth_last_row(digits);
     return rows;
   endfunction
 
@@ -317,12 +322,20 @@ module wme_biquad
     end
   end
 
-  // Stage B: w = b0*x + s1, round, saturate
+  // Stage B: w = b0*x + s1, round, saturate. The top five bits of w are added for both values of
+  // the carry into bit 33, so that the saturation test waits only for that carry.
   logic [WIDTH-1:0] s1_sum_at3;
   logic [WIDTH-1:0] s1_carry_at3;
   logic [WIDTH-1:0] b0x_wide;
+  logic [WIDTH-1:0] w_sum;
   logic [WIDTH-1:0] w_majority;
-  logic [WIDTH-1:0] w_rounded;
+  logic [WIDTH-1:0] w_carry;
+  logic [33:0] w_low;
+  logic [4:0] w_high0;
+  logic [4:0] w_high1;
+  logic saturated0;
+  logic saturated1;
+  logic [4:0] w_high;
   logic saturated;
   logic [17:0] y;
 
@@ -332,10 +345,17 @@ module wme_biquad
   end
 
   assign b0x_wide = {{(WIDTH - 36){b0x3[35]}}, b0x3};
+  assign w_sum = s1_sum_at3 ^ s1_carry_at3 ^ b0x_wide;
   assign w_majority = (s1_sum_at3 & s1_carry_at3) | (s1_sum_at3 & b0x_wide) | (s1_carry_at3 & b0x_wide);
-  assign w_rounded = prefix_add(s1_sum_at3 ^ s1_carry_at3 ^ b0x_wide, {w_majority[WIDTH-2:0], 1'b0});
-  assign saturated = (w_rounded[WIDTH-1:33] != '0) && (w_rounded[WIDTH-1:33] != '1);
-  assign y = saturated ? {w_rounded[WIDTH-1], {17{~w_rounded[WIDTH-1]}}} : w_rounded[33:16];
+  assign w_carry = {w_majority[WIDTH-2:0], 1'b0};
+  assign w_low = 34'(prefix_add({5'b0, w_sum[32:0]}, {5'b0, w_carry[32:0]}));
+  assign w_high0 = w_sum[WIDTH-1:33] + w_carry[WIDTH-1:33];
+  assign w_high1 = w_sum[WIDTH-1:33] + w_carry[WIDTH-1:33] + 5'd1;
+  assign saturated0 = (w_high0 != '0) && (w_high0 != '1);
+  assign saturated1 = (w_high1 != '0) && (w_high1 != '1);
+  assign w_high = w_low[33] ? w_high1 : w_high0;
+  assign saturated = w_low[33] ? saturated1 : saturated0;
+  assign y = saturated ? {w_high[4], {17{~w_high[4]}}} : {w_high[0], w_low[32:16]};
 
   // Kept copies of y, one for each multiplier of stage A, and bq_data for the output only
   logic [17:0] y_a1;
@@ -362,26 +382,49 @@ module wme_biquad
 
   // Slot state of the coming stage A, selected by slot3 a cycle ahead. The digits change only on
   // slot_clear and the s2 pair only on the slot's own steps, at least two cycles apart, and a clear
-  // comes only with the slot drained, so these copies are current in every valid stage A.
+  // comes only with the slot drained, so these registers are current in every valid stage A.
+  // The s2 pair is compressed here with the last row of the a1 rows, which the digits fix, so that
+  // stage A reduces 13 rows in five levels rather than 14 in six.
+  booth_t a1_ahead;
+  logic [2:0][WIDTH-1:0] base_rows;
+  logic [WIDTH-1:0] base_sum;
+  logic [WIDTH-1:0] base_carry;
+
+  assign a1_ahead = slot3 ? g_slot[1].a1_digits : g_slot[0].a1_digits;
+  assign base_rows[2] = booth_last_row(a1_ahead);
+  assign base_rows[1] = slot3 ? g_slot[1].s2_sum : g_slot[0].s2_sum;
+  assign base_rows[0] = slot3 ? g_slot[1].s2_carry : g_slot[0].s2_carry;
+
+  wme_biquad_csa #(
+    .ROWS  (3),
+    .WIDTH (WIDTH)
+  ) u_base_tree (
+    .rows  (base_rows),
+    .sum   (base_sum),
+    .carry (base_carry)
+  );
+
   booth_t a1_at_y;
   booth_t a2_at_y;
-  logic [WIDTH-1:0] s2_sum_at_y;
-  logic [WIDTH-1:0] s2_carry_at_y;
+  logic [WIDTH-1:0] base_sum_at_y;
+  logic [WIDTH-1:0] base_carry_at_y;
 
   always_ff @(posedge clk) begin
-    a1_at_y <= slot3 ? g_slot[1].a1_digits : g_slot[0].a1_digits;
+    a1_at_y <= a1_ahead;
     a2_at_y <= slot3 ? g_slot[1].a2_digits : g_slot[0].a2_digits;
-    s2_sum_at_y <= slot3 ? g_slot[1].s2_sum : g_slot[0].s2_sum;
-    s2_carry_at_y <= slot3 ? g_slot[1].s2_carry : g_slot[0].s2_carry;
+    base_sum_at_y <= base_sum;
+    base_carry_at_y <= base_carry;
   end
 
   // Stage A: s1 = b1*x - a1*y + s2, as a carry-save pair
-  logic [13:0][WIDTH-1:0] s1_rows;
+  logic [9:0][WIDTH-1:0] a1_rows;
+  logic [12:0][WIDTH-1:0] s1_rows;
 
-  assign s1_rows = {booth_rows(a1_at_y, y_a1), b1_sum4, b1_carry4, s2_sum_at_y, s2_carry_at_y};
+  assign a1_rows = booth_rows(a1_at_y, y_a1);
+  assign s1_rows = {a1_rows[8:0], b1_sum4, b1_carry4, base_sum_at_y, base_carry_at_y};
 
   wme_biquad_csa #(
-    .ROWS  (14),
+    .ROWS  (13),
     .WIDTH (WIDTH)
   ) u_s1_tree (
     .rows  (s1_rows),
