@@ -153,20 +153,18 @@ module wme_biquad
     ovf3 <= ovf2;
   end
 
-  // Copies of slot3 for the s1 select of stage B, one for every two bit positions of the pair, so
-  // that each drives its slice within the fanout limit. Synthesis merges equal flops into a kept
-  // one, so slot3 and every copy are kept.
-  localparam int SLICE = 2;
-  localparam int SLOT3_COPIES = (WIDTH + SLICE - 1) / SLICE;
+  // Copies of slot3 for the s1 select of stage B, one for each bit position of the pair, so that
+  // each drives its two mux bits without a buffer. Synthesis merges equal flops into a kept one,
+  // so slot3 and every copy are kept.
 
   (* keep *)
   always_ff @(posedge clk) begin
     slot3 <= slot2;
   end
 
-  logic [SLOT3_COPIES-1:0] slot3_copy;
+  logic [WIDTH-1:0] slot3_copy;
 
-  for (genvar i = 0; i < SLOT3_COPIES; i++) begin : g_slot3_copy
+  for (genvar i = 0; i < WIDTH; i++) begin : g_slot3_copy
     logic slot;
 
     (* keep *)
@@ -177,17 +175,28 @@ module wme_biquad
     assign slot3_copy[i] = slot;
   end
 
-  // Sample pipeline, Booth recoded in the cycle before each multiply
+  // Sample pipeline, Booth recoded in the cycle before each multiply. b1 and b2 take their own
+  // kept copies of the digits, each of which feeds 19 row bits.
   logic [17:0] x1;
   logic [17:0] x2;
   booth_t x1_digits;
-  booth_t x3_digits;
+  booth_t x3_digits_b1;
+  booth_t x3_digits_b2;
 
   always_ff @(posedge clk) begin
     x1 <= arith_data;
     x2 <= x1;
     x1_digits <= booth_recode(arith_data, 1'b0);
-    x3_digits <= booth_recode(x2, 1'b0);
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    x3_digits_b1 <= booth_recode(x2, 1'b0);
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    x3_digits_b2 <= booth_recode(x2, 1'b0);
   end
 
   // Feed-forward coefficients, selected by slot a cycle ahead. With the filter off, b0 is forced
@@ -244,8 +253,8 @@ module wme_biquad
   logic [WIDTH-1:0] b2_sum4;
   logic [WIDTH-1:0] b2_carry4;
 
-  assign b1_rows = booth_rows(x3_digits, b1_at3);
-  assign b2_rows = booth_rows(x3_digits, b2_at3);
+  assign b1_rows = booth_rows(x3_digits_b1, b1_at3);
+  assign b2_rows = booth_rows(x3_digits_b2, b2_at3);
 
   wme_biquad_csa #(
     .ROWS  (10),
@@ -323,7 +332,8 @@ module wme_biquad
   end
 
   // Stage B: w = b0*x + s1, round, saturate. The top five bits of w are added for both values of
-  // the carry into bit 33, so that the saturation test waits only for that carry.
+  // the carry into bit 33, so that the saturation test waits only for that carry. y[17] is w[37]
+  // in either case, because w[37:33] are equal when y is not saturated.
   logic [WIDTH-1:0] s1_sum_at3;
   logic [WIDTH-1:0] s1_carry_at3;
   logic [WIDTH-1:0] b0x_wide;
@@ -340,8 +350,8 @@ module wme_biquad
   logic [17:0] y;
 
   for (genvar j = 0; j < WIDTH; j++) begin : g_s1_select
-    assign s1_sum_at3[j] = slot3_copy[j / SLICE] ? g_slot[1].s1_sum[j] : g_slot[0].s1_sum[j];
-    assign s1_carry_at3[j] = slot3_copy[j / SLICE] ? g_slot[1].s1_carry[j] : g_slot[0].s1_carry[j];
+    assign s1_sum_at3[j] = slot3_copy[j] ? g_slot[1].s1_sum[j] : g_slot[0].s1_sum[j];
+    assign s1_carry_at3[j] = slot3_copy[j] ? g_slot[1].s1_carry[j] : g_slot[0].s1_carry[j];
   end
 
   assign b0x_wide = {{(WIDTH - 36){b0x3[35]}}, b0x3};
@@ -355,7 +365,8 @@ module wme_biquad
   assign saturated1 = (w_high1 != '0) && (w_high1 != '1);
   assign w_high = w_low[33] ? w_high1 : w_high0;
   assign saturated = w_low[33] ? saturated1 : saturated0;
-  assign y = saturated ? {w_high[4], {17{~w_high[4]}}} : {w_high[0], w_low[32:16]};
+  assign y[17] = w_high[4];
+  assign y[16:0] = saturated ? {17{~w_high[4]}} : w_low[32:16];
 
   // Kept copies of y, one for each multiplier of stage A, and bq_data for the output only
   logic [17:0] y_a1;
