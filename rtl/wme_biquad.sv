@@ -3,9 +3,8 @@
 // carry-save s1, rounds and saturates, so y is registered four cycles after x arrives. In the cycle
 // after y, stage A compresses -a1*y, b1*x and s2 into the slot's next s1 pair, and next to it
 // -a2*y and b2*x are compressed into the slot's next s2 pair. Both feedback coefficients are Booth
-// recoded once per slot, when its settings are applied. The slot's coefficients, digits and s2
-// pair are selected a cycle ahead into registers, since the slot tags are known a cycle early, and
-// copies of the slot tag steer the s1 select of stage B.
+// recoded once per slot, when its settings are applied, and every select by slot is made a cycle
+// ahead into registers, so that no multiply and neither loop stage starts with one.
 module wme_biquad
   import wme_pkg::*;
 (
@@ -147,36 +146,16 @@ module wme_biquad
   always_ff @(posedge clk) begin
     slot1 <= arith_slot;
     slot2 <= slot1;
+    slot3 <= slot2;
     bq_slot <= slot3;
     ovf1 <= arith_ovf;
     ovf2 <= ovf1;
     ovf3 <= ovf2;
   end
 
-  // Copies of slot3 for the s1 select of stage B, one for each bit position of the pair, so that
-  // each drives its two mux bits without a buffer. Synthesis merges equal flops into a kept one,
-  // so slot3 and every copy are kept.
-
-  (* keep *)
-  always_ff @(posedge clk) begin
-    slot3 <= slot2;
-  end
-
-  logic [WIDTH-1:0] slot3_copy;
-
-  for (genvar i = 0; i < WIDTH; i++) begin : g_slot3_copy
-    logic slot;
-
-    (* keep *)
-    always_ff @(posedge clk) begin
-      slot <= slot2;
-    end
-
-    assign slot3_copy[i] = slot;
-  end
-
   // Sample pipeline, Booth recoded in the cycle before each multiply. b1 and b2 take their own
-  // kept copies of the digits, each of which feeds 19 row bits.
+  // copies of the digits, each of which feeds 19 row bits. Synthesis merges equal flops, so every
+  // copy in this module is marked keep.
   logic [17:0] x1;
   logic [17:0] x2;
   booth_t x1_digits;
@@ -331,11 +310,21 @@ module wme_biquad
     end
   end
 
+  // s1 of the coming stage B, selected by slot2 a cycle ahead. A valid stage A writes the s1 of
+  // the slot that stage B takes next, since slots alternate, so its new pair is taken in place of
+  // the stored one. A clear comes only with the slot drained, so no valid step reads the pair
+  // stored before it.
+  logic [WIDTH-1:0] s1_sum_at3;
+  logic [WIDTH-1:0] s1_carry_at3;
+
+  always_ff @(posedge clk) begin
+    s1_sum_at3 <= bq_valid ? s1_next_sum : (slot2 ? g_slot[1].s1_sum : g_slot[0].s1_sum);
+    s1_carry_at3 <= bq_valid ? s1_next_carry : (slot2 ? g_slot[1].s1_carry : g_slot[0].s1_carry);
+  end
+
   // Stage B: w = b0*x + s1, round, saturate. The top five bits of w are added for both values of
   // the carry into bit 33, so that the saturation test waits only for that carry. y[17] is w[37]
   // in either case, because w[37:33] are equal when y is not saturated.
-  logic [WIDTH-1:0] s1_sum_at3;
-  logic [WIDTH-1:0] s1_carry_at3;
   logic [WIDTH-1:0] b0x_wide;
   logic [WIDTH-1:0] w_sum;
   logic [WIDTH-1:0] w_majority;
@@ -348,11 +337,6 @@ module wme_biquad
   logic [4:0] w_high;
   logic saturated;
   logic [17:0] y;
-
-  for (genvar j = 0; j < WIDTH; j++) begin : g_s1_select
-    assign s1_sum_at3[j] = slot3_copy[j] ? g_slot[1].s1_sum[j] : g_slot[0].s1_sum[j];
-    assign s1_carry_at3[j] = slot3_copy[j] ? g_slot[1].s1_carry[j] : g_slot[0].s1_carry[j];
-  end
 
   assign b0x_wide = {{(WIDTH - 36){b0x3[35]}}, b0x3};
   assign w_sum = s1_sum_at3 ^ s1_carry_at3 ^ b0x_wide;
@@ -368,7 +352,7 @@ module wme_biquad
   assign y[17] = w_high[4];
   assign y[16:0] = saturated ? {17{~w_high[4]}} : w_low[32:16];
 
-  // Kept copies of y, one for each multiplier of stage A, and bq_data for the output only
+  // Copies of y, one for each multiplier of stage A, and bq_data for the output only
   logic [17:0] y_a1;
   logic [17:0] y_a2;
 
@@ -443,8 +427,8 @@ module wme_biquad
     .carry (s1_next_carry)
   );
 
-  // a2 term, s2 = b2*x - a2*y, formed next to stage A in the same cycle. Stage A takes s2 as two
-  // more rows, so s2 stays a carry-save pair and needs no adder.
+  // a2 term, s2 = b2*x - a2*y, formed next to stage A in the same cycle. Stage A takes s2 as rows
+  // of its own, so s2 stays a carry-save pair and needs no adder.
   logic [11:0][WIDTH-1:0] s2_rows;
 
   assign s2_rows = {booth_rows(a2_at_y, y_a2), b2_sum4, b2_carry4};
