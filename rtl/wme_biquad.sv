@@ -3,7 +3,8 @@
 // carry-save s1, rounds and saturates, so y is registered four cycles after x arrives. In the cycle
 // after y, stage A compresses -a1*y, b1*x and s2 into the slot's next s1 pair, and next to it
 // -a2*y and b2*x are compressed into the slot's next s2 pair. Both feedback coefficients are Booth
-// recoded once per slot, when its settings are applied.
+// recoded once per slot, when its settings are applied, and every select by slot is made a cycle
+// ahead into registers, so that no multiply and neither loop stage starts with one.
 module wme_biquad
   import wme_pkg::*;
 (
@@ -64,8 +65,13 @@ module wme_biquad
 
   localparam logic [WIDTH-1:0] BOOTH_BIAS = booth_bias();
 
+  // Last row: the bias, with the +1 of a negative top row in bit 16, which is zero there
+  function automatic logic [WIDTH-1:0] booth_last_row(input booth_t digits);
+    return BOOTH_BIAS | (WIDTH'(digits.neg[8]) << 16);
+  endfunction
+
   // Partial product rows of digits times multiplicand. The +1 of a negative row goes into a free
-  // low bit of the next row, and the last one into bit 16 of the bias row, which is zero there.
+  // low bit of the next row.
   function automatic logic [9:0][WIDTH-1:0] booth_rows(input booth_t digits, input logic [17:0] multiplicand);
     logic [8:0] one;
     logic [8:0] two;
@@ -86,7 +92,7 @@ module wme_biquad
     for (int i = 1; i < 9; i++) begin
       rows[i] = rows[i] | (WIDTH'(neg[i-1]) << (2 * i - 2));
     end
-    rows[9] = BOOTH_BIAS | (WIDTH'(neg[8]) << 16);
+    rows[9] = booth_last_row(digits);
     return rows;
   endfunction
 
@@ -147,33 +153,49 @@ module wme_biquad
     ovf3 <= ovf2;
   end
 
-  // Sample pipeline
+  // Sample pipeline, Booth recoded in the cycle before each multiply. b1 and b2 take their own
+  // copies of the digits, each of which feeds 19 row bits. Synthesis merges equal flops, so every
+  // copy in this module is marked keep.
   logic [17:0] x1;
   logic [17:0] x2;
-  logic [17:0] x3;
+  booth_t x1_digits;
+  booth_t x3_digits_b1;
+  booth_t x3_digits_b2;
 
   always_ff @(posedge clk) begin
     x1 <= arith_data;
     x2 <= x1;
-    x3 <= x2;
+    x1_digits <= booth_recode(arith_data, 1'b0);
   end
 
-  // Feed-forward coefficients. With the filter off, b0 is forced to 1.0 and every other
-  // coefficient to 0, so y equals x, the state stays 0 and nothing saturates.
-  slot_cfg_t cfg_at1;
-  slot_cfg_t cfg_at3;
+  (* keep *)
+  always_ff @(posedge clk) begin
+    x3_digits_b1 <= booth_recode(x2, 1'b0);
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    x3_digits_b2 <= booth_recode(x2, 1'b0);
+  end
+
+  // Feed-forward coefficients, selected by slot a cycle ahead. With the filter off, b0 is forced
+  // to 1.0 and every other coefficient to 0, so y equals x, the state stays 0 and nothing saturates.
+  slot_cfg_t cfg_at0;
+  slot_cfg_t cfg_at2;
   logic [17:0] b0_at1;
   logic [17:0] b1_at3;
   logic [17:0] b2_at3;
 
-  assign cfg_at1 = cfg[slot1];
-  assign cfg_at3 = cfg[slot3];
-  assign b0_at1 = cfg_at1.filter ? cfg_at1.b0 : 18'h10000;
-  assign b1_at3 = cfg_at3.filter ? cfg_at3.b1 : 18'h0;
-  assign b2_at3 = cfg_at3.filter ? cfg_at3.b2 : 18'h0;
+  assign cfg_at0 = cfg[arith_slot];
+  assign cfg_at2 = cfg[slot2];
+
+  always_ff @(posedge clk) begin
+    b0_at1 <= cfg_at0.filter ? cfg_at0.b0 : 18'h10000;
+    b1_at3 <= cfg_at2.filter ? cfg_at2.b1 : 18'h0;
+    b2_at3 <= cfg_at2.filter ? cfg_at2.b2 : 18'h0;
+  end
 
   // b0*x, compressed in the second cycle and added in the third
-  booth_t x1_digits;
   logic [10:0][WIDTH-1:0] b0_rows;
   logic [WIDTH-1:0] b0_sum;
   logic [WIDTH-1:0] b0_carry;
@@ -181,7 +203,6 @@ module wme_biquad
   logic [35:0] b0_carry2;
   logic [35:0] b0x3;
 
-  assign x1_digits = booth_recode(x1, 1'b0);
   assign b0_rows = {booth_rows(x1_digits, b0_at1), ROUND};
 
   wme_biquad_csa #(
@@ -200,7 +221,6 @@ module wme_biquad
   end
 
   // b1*x and b2*x, compressed in the fourth cycle and kept as pairs for stage A and the a2 term
-  booth_t x3_digits;
   logic [9:0][WIDTH-1:0] b1_rows;
   logic [9:0][WIDTH-1:0] b2_rows;
   logic [WIDTH-1:0] b1_sum;
@@ -212,9 +232,8 @@ module wme_biquad
   logic [WIDTH-1:0] b2_sum4;
   logic [WIDTH-1:0] b2_carry4;
 
-  assign x3_digits = booth_recode(x3, 1'b0);
-  assign b1_rows = booth_rows(x3_digits, b1_at3);
-  assign b2_rows = booth_rows(x3_digits, b2_at3);
+  assign b1_rows = booth_rows(x3_digits_b1, b1_at3);
+  assign b2_rows = booth_rows(x3_digits_b2, b2_at3);
 
   wme_biquad_csa #(
     .ROWS  (10),
@@ -291,41 +310,116 @@ module wme_biquad
     end
   end
 
-  // Stage B: w = b0*x + s1, round, saturate
+  // s1 of the coming stage B, selected by slot2 a cycle ahead. A valid stage A writes the s1 of
+  // the slot that stage B takes next, since slots alternate, so its new pair is taken in place of
+  // the stored one. A clear comes only with the slot drained, so no valid step reads the pair
+  // stored before it.
   logic [WIDTH-1:0] s1_sum_at3;
   logic [WIDTH-1:0] s1_carry_at3;
+
+  always_ff @(posedge clk) begin
+    s1_sum_at3 <= bq_valid ? s1_next_sum : (slot2 ? g_slot[1].s1_sum : g_slot[0].s1_sum);
+    s1_carry_at3 <= bq_valid ? s1_next_carry : (slot2 ? g_slot[1].s1_carry : g_slot[0].s1_carry);
+  end
+
+  // Stage B: w = b0*x + s1, round, saturate. The top five bits of w are added for both values of
+  // the carry into bit 33, so that the saturation test waits only for that carry. y[17] is w[37]
+  // in either case, because w[37:33] are equal when y is not saturated.
   logic [WIDTH-1:0] b0x_wide;
+  logic [WIDTH-1:0] w_sum;
   logic [WIDTH-1:0] w_majority;
-  logic [WIDTH-1:0] w_rounded;
+  logic [WIDTH-1:0] w_carry;
+  logic [33:0] w_low;
+  logic [4:0] w_high0;
+  logic [4:0] w_high1;
+  logic saturated0;
+  logic saturated1;
+  logic [4:0] w_high;
   logic saturated;
   logic [17:0] y;
 
-  assign s1_sum_at3 = slot3 ? g_slot[1].s1_sum : g_slot[0].s1_sum;
-  assign s1_carry_at3 = slot3 ? g_slot[1].s1_carry : g_slot[0].s1_carry;
   assign b0x_wide = {{(WIDTH - 36){b0x3[35]}}, b0x3};
+  assign w_sum = s1_sum_at3 ^ s1_carry_at3 ^ b0x_wide;
   assign w_majority = (s1_sum_at3 & s1_carry_at3) | (s1_sum_at3 & b0x_wide) | (s1_carry_at3 & b0x_wide);
-  assign w_rounded = prefix_add(s1_sum_at3 ^ s1_carry_at3 ^ b0x_wide, {w_majority[WIDTH-2:0], 1'b0});
-  assign saturated = (w_rounded[WIDTH-1:33] != '0) && (w_rounded[WIDTH-1:33] != '1);
-  assign y = saturated ? {w_rounded[WIDTH-1], {17{~w_rounded[WIDTH-1]}}} : w_rounded[33:16];
+  assign w_carry = {w_majority[WIDTH-2:0], 1'b0};
+  assign w_low = 34'(prefix_add({5'b0, w_sum[32:0]}, {5'b0, w_carry[32:0]}));
+  assign w_high0 = w_sum[WIDTH-1:33] + w_carry[WIDTH-1:33];
+  assign w_high1 = w_sum[WIDTH-1:33] + w_carry[WIDTH-1:33] + 5'd1;
+  assign saturated0 = (w_high0 != '0) && (w_high0 != '1);
+  assign saturated1 = (w_high1 != '0) && (w_high1 != '1);
+  assign w_high = w_low[33] ? w_high1 : w_high0;
+  assign saturated = w_low[33] ? saturated1 : saturated0;
+  assign y[17] = w_high[4];
+  assign y[16:0] = saturated ? {17{~w_high[4]}} : w_low[32:16];
 
+  // Copies of y, one for each multiplier of stage A, and bq_data for the output only
+  logic [17:0] y_a1;
+  logic [17:0] y_a2;
+
+  (* keep *)
   always_ff @(posedge clk) begin
     bq_data <= y;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    y_a1 <= y;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    y_a2 <= y;
+  end
+
+  always_ff @(posedge clk) begin
     bq_ovf <= ovf3 | saturated;
   end
 
-  // Stage A: s1 = b1*x - a1*y + s2, as a carry-save pair
-  booth_t a1_at_y;
-  logic [WIDTH-1:0] s2_sum_at_y;
-  logic [WIDTH-1:0] s2_carry_at_y;
-  logic [13:0][WIDTH-1:0] s1_rows;
+  // Slot state of the coming stage A, selected by slot3 a cycle ahead. The digits change only on
+  // slot_clear and the s2 pair only on the slot's own steps, at least two cycles apart, and a clear
+  // comes only with the slot drained, so these registers are current in every valid stage A.
+  // The s2 pair is compressed here with the last row of the a1 rows, which the digits fix, so that
+  // stage A reduces 13 rows in five levels rather than 14 in six.
+  booth_t a1_ahead;
+  logic [2:0][WIDTH-1:0] base_rows;
+  logic [WIDTH-1:0] base_sum;
+  logic [WIDTH-1:0] base_carry;
 
-  assign a1_at_y = bq_slot ? g_slot[1].a1_digits : g_slot[0].a1_digits;
-  assign s2_sum_at_y = bq_slot ? g_slot[1].s2_sum : g_slot[0].s2_sum;
-  assign s2_carry_at_y = bq_slot ? g_slot[1].s2_carry : g_slot[0].s2_carry;
-  assign s1_rows = {booth_rows(a1_at_y, bq_data), b1_sum4, b1_carry4, s2_sum_at_y, s2_carry_at_y};
+  assign a1_ahead = slot3 ? g_slot[1].a1_digits : g_slot[0].a1_digits;
+  assign base_rows[2] = booth_last_row(a1_ahead);
+  assign base_rows[1] = slot3 ? g_slot[1].s2_sum : g_slot[0].s2_sum;
+  assign base_rows[0] = slot3 ? g_slot[1].s2_carry : g_slot[0].s2_carry;
 
   wme_biquad_csa #(
-    .ROWS  (14),
+    .ROWS  (3),
+    .WIDTH (WIDTH)
+  ) u_base_tree (
+    .rows  (base_rows),
+    .sum   (base_sum),
+    .carry (base_carry)
+  );
+
+  booth_t a1_at_y;
+  booth_t a2_at_y;
+  logic [WIDTH-1:0] base_sum_at_y;
+  logic [WIDTH-1:0] base_carry_at_y;
+
+  always_ff @(posedge clk) begin
+    a1_at_y <= a1_ahead;
+    a2_at_y <= slot3 ? g_slot[1].a2_digits : g_slot[0].a2_digits;
+    base_sum_at_y <= base_sum;
+    base_carry_at_y <= base_carry;
+  end
+
+  // Stage A: s1 = b1*x - a1*y + s2, as a carry-save pair
+  logic [9:0][WIDTH-1:0] a1_rows;
+  logic [12:0][WIDTH-1:0] s1_rows;
+
+  assign a1_rows = booth_rows(a1_at_y, y_a1);
+  assign s1_rows = {a1_rows[8:0], b1_sum4, b1_carry4, base_sum_at_y, base_carry_at_y};
+
+  wme_biquad_csa #(
+    .ROWS  (13),
     .WIDTH (WIDTH)
   ) u_s1_tree (
     .rows  (s1_rows),
@@ -333,13 +427,11 @@ module wme_biquad
     .carry (s1_next_carry)
   );
 
-  // a2 term, s2 = b2*x - a2*y, formed next to stage A in the same cycle. Stage A takes s2 as two
-  // more rows, so s2 stays a carry-save pair and needs no adder.
-  booth_t a2_at_y;
+  // a2 term, s2 = b2*x - a2*y, formed next to stage A in the same cycle. Stage A takes s2 as rows
+  // of its own, so s2 stays a carry-save pair and needs no adder.
   logic [11:0][WIDTH-1:0] s2_rows;
 
-  assign a2_at_y = bq_slot ? g_slot[1].a2_digits : g_slot[0].a2_digits;
-  assign s2_rows = {booth_rows(a2_at_y, bq_data), b2_sum4, b2_carry4};
+  assign s2_rows = {booth_rows(a2_at_y, y_a2), b2_sum4, b2_carry4};
 
   wme_biquad_csa #(
     .ROWS  (12),
