@@ -5,8 +5,10 @@ source flow/config.tcl
 set placed_file [expr {[info exists ::env(CHECK_PLACED)] ? $::env(CHECK_PLACED) : "$out_dir/5_place.odb"}]
 set floorplan_file $out_dir/2_floorplan.odb
 
-# The outline is snapped up to whole rows and sites, which lowers the starting utilisation by less
-# than 0.4 points at this size.
+# The outline was fixed at the RTL freeze of release 1.0, where the scan netlist gave 52% within
+# the rounding to whole rows and sites. Later netlists keep that outline, so the die and pins stay
+# those of the released abstract, and their starting utilisation is only reported. It may not fall
+# below the frozen figure's rounding, which would mean a larger outline.
 set start_tolerance 0.005
 # Placement adds the repair buffers for the fanout limit of 8 (the scan enable and the coefficient
 # words among them) and a tie cell beside each constant pin. Four points hold them; more would mean
@@ -68,11 +70,13 @@ proc utilisation {block} {
 
 set start [utilisation $floorplan_block]
 set placed [utilisation $block]
-if {abs($start - $core_utilization) <= $start_tolerance} {
-  pass utilisation [format "%.2f %% at the floorplan, target %.0f %%" [expr {100 * $start}] [expr {100 * $core_utilization}]]
+if {$start >= $core_utilization - $start_tolerance && $start <= $core_utilization + $placed_headroom} {
+  pass utilisation [format "%.2f %% at the floorplan on the frozen outline (%.0f %% at the RTL freeze)" \
+    [expr {100 * $start}] [expr {100 * $core_utilization}]]
 } else {
-  fail utilisation [format "%.2f %% at the floorplan, target %.0f %% within %.1f" [expr {100 * $start}] \
-    [expr {100 * $core_utilization}] [expr {100 * $start_tolerance}]]
+  fail utilisation [format "%.2f %% at the floorplan on the frozen outline, outside %.1f to %.0f %%" \
+    [expr {100 * $start}] [expr {100 * ($core_utilization - $start_tolerance)}] \
+    [expr {100 * ($core_utilization + $placed_headroom)}]]
 }
 if {$placed >= $start - $start_tolerance && $placed <= $core_utilization + $placed_headroom} {
   pass utilisation [format "%.2f %% after placement and repair, at most %.0f %%" [expr {100 * $placed}] \
@@ -83,8 +87,10 @@ if {$placed >= $start - $start_tolerance && $placed <= $core_utilization + $plac
 }
 if {[$core dx] < [$core dy] * 1.49 || [$core dx] > [$core dy] * 1.51} {
   fail outline "core [um [$core dx]] x [um [$core dy]] um is not 1.5:1"
+} elseif {[$core dx] != round($core_width * $unit) || [$core dy] != round($core_height * $unit)} {
+  fail outline "core [um [$core dx]] x [um [$core dy]] um is not the frozen $core_width x $core_height um"
 } else {
-  pass outline "core [um [$core dx]] x [um [$core dy]] um"
+  pass outline "core [um [$core dx]] x [um [$core dy]] um, the frozen outline"
 }
 
 # Macros
