@@ -12,14 +12,30 @@ proc microns {dbu_value} {
   return [expr {double($dbu_value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
 
-proc read_kit {} {
+proc read_kit_lef {} {
   read_lef $::tech_lef
   read_lef $::cell_lef
   foreach lef $::macro_lefs {
     read_lef $lef
   }
+}
+
+proc read_kit {} {
+  read_kit_lef
   foreach lib $::slow_libs {
     read_liberty $lib
+  }
+}
+
+# Slow and fast corners in one session
+proc read_kit_corners {} {
+  define_corners slow fast
+  read_kit_lef
+  foreach lib $::slow_libs {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::fast_libs {
+    read_liberty -corner fast $lib
   }
 }
 

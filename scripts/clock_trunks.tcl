@@ -1,6 +1,7 @@
 # Clock trunk rule on the routed database: openroad -no_init -exit scripts/clock_trunks.tcl
 
 source flow/config.tcl
+source flow/layout.tcl
 
 set database [expr {[info exists ::env(LAYOUT_DB)] ? $::env(LAYOUT_DB) : "$out_dir/6_final.odb"}]
 set report [expr {[info exists ::env(TRUNK_REPORT)] ? $::env(TRUNK_REPORT) : "$report_dir/clock_trunks.rpt"}]
@@ -95,27 +96,15 @@ proc clock_nets {} {
 # Wire segments of a net as {layer width_um length_um rule box}; vias are left out.
 proc segments {net} {
   set found {}
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return {}
-  }
-  set paths [odb::dbWirePathItr]
-  $paths begin $wire
-  set path [odb::dbWirePath]
-  set piece [odb::dbWirePathShape]
-  while {[$paths getNextPath $path]} {
-    set rule [odb::dbWirePath_rule_get $path]
-    set rule_name [expr {$rule eq "NULL" ? "default" : [$rule getName]}]
-    while {[$paths getNextShape $piece]} {
-      set shape [odb::dbWirePathShape_shape_get $piece]
-      if {[$shape isVia]} {
-        continue
-      }
-      set width [expr {min([$shape getDX], [$shape getDY])}]
-      set length [expr {max([$shape getDX], [$shape getDY]) - $width}]
-      lappend found [list [[$shape getTechLayer] getName] [um $width] [um $length] $rule_name \
-        [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
+  foreach piece [wire_pieces $net] {
+    lassign $piece kind layer x1 y1 x2 y2 rule
+    if {$kind ne "wire"} {
+      continue
     }
+    set rule_name [expr {$rule eq "NULL" ? "default" : [$rule getName]}]
+    set width [expr {min($x2 - $x1, $y2 - $y1)}]
+    set length [expr {max($x2 - $x1, $y2 - $y1) - $width}]
+    lappend found [list [$layer getName] [um $width] [um $length] $rule_name [list $x1 $y1 $x2 $y2]]
   }
   return $found
 }
@@ -261,84 +250,24 @@ proc format_table {table} {
 # Shapes on the trunk layers
 # Each shape is {layer x1 y1 x2 y2 kind} in database units, the kind being wire, pad, patch, a supply
 # wire's shape type, pin, port or obstruction.
-proc via_boxes {via x y} {
-  set boxes {}
-  foreach box [$via getBoxes] {
-    set layer [$box getTechLayer]
-    if {$layer eq "NULL" || [$layer getName] ni $::clock_trunk_layers} {
-      continue
-    }
-    lappend boxes [list [$layer getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
-      [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}] pad]
-  }
-  return $boxes
-}
-
-# The path iterator leaves out the router's patches (RECT in the DEF), and the decoder gives their
-# point and layer but not their offsets, which Tcl cannot receive. The offsets are therefore read
-# from the wire's own entries, where a patch is opcode 14 followed by three operands, and both
-# readings must agree in number, or the check stops.
-proc wire_shapes {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return {}
-  }
+proc trunk_layer_shapes {shapes {kind ""}} {
   set found {}
-  set paths [odb::dbWirePathItr]
-  $paths begin $wire
-  set path [odb::dbWirePath]
-  set piece [odb::dbWirePathShape]
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $piece]} {
-      set shape [odb::dbWirePathShape_shape_get $piece]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        lappend found {*}[via_boxes $via {*}[$shape getViaXY]]
-      } elseif {[[$shape getTechLayer] getName] in $::clock_trunk_layers} {
-        lappend found [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] wire]
-      }
-    }
-  }
-
-  # Patches
-  set patches {}
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
-    if {$opcode == $::odb::dbWireDecoder_POINT || $opcode == $::odb::dbWireDecoder_POINT_EXT} {
-      set point [lrange [$decoder getPoint] 0 1]
-    } elseif {$opcode == $::odb::dbWireDecoder_RECT} {
-      lappend patches [list [[$decoder getLayer] getName] {*}$point]
-    }
-  }
-  if {$patches eq {}} {
-    return $found
-  }
-  set offsets {}
-  for {set i 0} {$i < [$wire length]} {incr i} {
-    if {([$wire getOpcode $i] & 0x1f) == 14} {
-      lappend offsets [lmap k {0 1 2 3} {$wire getData [expr {$i + $k}]}]
-    }
-  }
-  if {[llength $offsets] != [llength $patches]} {
-    puts "ERROR [$net getName]: [llength $patches] patches decoded, [llength $offsets] found in the wire"
-    exit 2
-  }
-  foreach patch $patches offset $offsets {
-    lassign $patch layer x y
-    lassign $offset dx1 dy1 dx2 dy2
-    if {$dx1 > 0 || $dy1 > 0 || $dx2 < 0 || $dy2 < 0} {
-      puts "ERROR [$net getName]: patch ($dx1 $dy1 $dx2 $dy2) does not hold its point ($x $y)"
-      exit 2
-    }
-    if {$layer in $::clock_trunk_layers} {
-      lappend found [list $layer [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}] patch]
+  foreach shape $shapes {
+    lassign $shape layer x1 y1 x2 y2 shape_kind
+    if {[$layer getName] in $::clock_trunk_layers} {
+      lappend found [list [$layer getName] $x1 $y1 $x2 $y2 [expr {$kind eq "" ? $shape_kind : $kind}]]
     }
   }
   return $found
+}
+
+# Wires, via pads and patches of a net. A patch that cannot be read stops the check.
+proc wire_shapes {net} {
+  if {[catch {net_shapes $net} shapes]} {
+    puts "ERROR $shapes"
+    exit 2
+  }
+  return [trunk_layer_shapes $shapes]
 }
 
 proc supply_shapes {net} {
@@ -350,7 +279,7 @@ proc supply_shapes {net} {
         if {$via eq "NULL"} {
           set via [$box getBlockVia]
         }
-        lappend found {*}[via_boxes $via {*}[$box getViaXY]]
+        lappend found {*}[trunk_layer_shapes [via_shapes $via {*}[$box getViaXY]] pad]
       } elseif {[[$box getTechLayer] getName] in $::clock_trunk_layers} {
         lappend found [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
           [string tolower [$box getWireShapeType]]]
