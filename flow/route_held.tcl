@@ -1,19 +1,20 @@
-# Routing of the nets that the 1.1 ECO changed, with every other wire held as it is
+# Routing of a list of nets with every other wire held as it is and the trunk keep-out
+# ROUTE_HELD_START names the edited database, ROUTE_HELD_NETS a file with one net name a line,
+# ROUTE_HELD_OUTPUT the routed database, and ROUTE_HELD_STAGE the stage whose reports it writes.
 
 source flow/common.tcl
 source flow/trunk_keepout.tcl
-set stage 5_4_eco
+set start $::env(ROUTE_HELD_START)
+set nets_file $::env(ROUTE_HELD_NETS)
+set output $::env(ROUTE_HELD_OUTPUT)
+set stage $::env(ROUTE_HELD_STAGE)
 set report $report_dir/${stage}_route.rpt
-set pass [expr {[info exists ::env(ECO_ROUTE_PASS)] ? $::env(ECO_ROUTE_PASS) : ""}]
+set routes_def $out_dir/${stage}_routes.def
+set pass [expr {[info exists ::env(ROUTE_HELD_PASS)] ? $::env(ROUTE_HELD_PASS) : ""}]
 
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef $macro_lefs {
-  read_lef $lef
-}
-read_db $out_dir/${stage}_edit.odb
+read_kit_lef
+read_db $start
 set block [ord::get_db_block]
-set tech [ord::get_db_tech]
 
 proc log {text} {
   puts $text
@@ -23,11 +24,11 @@ proc log {text} {
 }
 
 set reroute {}
-set file [open $out_dir/${stage}_nets.txt]
+set file [open $nets_file]
 while {[gets $file name] >= 0} {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
-    error "net $name of the ECO is not in the edited database"
+    error "net $name of $nets_file is not in $start"
   }
   dict set reroute $name $net
 }
@@ -37,10 +38,10 @@ close $file
 # The detailed router reroutes neighbours and clock trunks when it runs on a routed database, and it
 # holds a fixed wire only to its layer's spacing. So every other net is made special here, with its
 # wires copied into special wires that the router only avoids, and the trunk rule's extra spacing is
-# blocked around each trunk shape. The changed nets' wiring is then spliced into the edited database.
+# blocked around each trunk shape. The routed nets' wiring is then spliced into the start database.
 if {$pass eq ""} {
   set file [open $report w]
-  puts $file "ECO 1.1 routing of [dict size $reroute] nets"
+  puts $file "routing of [dict size $reroute] nets in $start, every other wire held"
   close $file
 
   # Keep-out around the trunk shapes on Metal4 and Metal5
@@ -63,30 +64,18 @@ if {$pass eq ""} {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       set swire [odb::dbSWire_create $net ROUTED]
-      set paths [odb::dbWirePathItr]
-      $paths begin $wire
-      set path [odb::dbWirePath]
-      set piece [odb::dbWirePathShape]
-      while {[$paths getNextPath $path]} {
-        while {[$paths getNextShape $piece]} {
-          set shape [odb::dbWirePathShape_shape_get $piece]
-          if {[$shape isVia]} {
-            set via [$shape getTechVia]
-            if {$via eq "NULL"} {
-              set via [$shape getVia]
-            }
-            set bounds [$via getBBox]
-            odb::dbSBox_create $swire $via [expr {[$shape xMin] - [$bounds xMin]}] \
-              [expr {[$shape yMin] - [$bounds yMin]}] STRIPE
-          } else {
-            set x2 [$shape xMax]
-            if {[$shape getDX] % 2 && [$shape getDY] % 2} {
-              incr x2 -1
-            }
-            odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] $x2 [$shape yMax] STRIPE
+      foreach piece [wire_pieces $net] {
+        if {[lindex $piece 0] eq "via"} {
+          lassign $piece kind via x y
+          odb::dbSBox_create $swire $via $x $y STRIPE
+        } else {
+          lassign $piece kind layer x1 y1 x2 y2
+          if {($x2 - $x1) % 2 && ($y2 - $y1) % 2} {
+            incr x2 -1
           }
-          incr boxes
+          odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 STRIPE
         }
+        incr boxes
       }
       foreach patch [wire_patches $net] {
         odb::dbSBox_create $swire {*}$patch STRIPE
@@ -102,7 +91,7 @@ if {$pass eq ""} {
   }
   log "nets held as special wiring: $held, $boxes shapes"
 
-  # Wires of the changed nets are routed afresh
+  # Wires of the listed nets are routed afresh
   dict for {name net} $reroute {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -125,53 +114,38 @@ if {$pass eq ""} {
   close $file
   log "router violations $violations"
   if {$violations > 0} {
-    error "the router left $violations violations on the ECO's nets"
+    error "the router left $violations violations on the listed nets"
   }
 
-  # Wiring of the changed nets, for the splice
-  write_def $out_dir/${stage}_scratch.def
-  set file [open $out_dir/${stage}_scratch.def]
-  set text [read $file]
-  close $file
-  file delete $out_dir/${stage}_scratch.def
-  set start [string first "\n" $text [string first "\nNETS " $text]]
-  set stop [string first "\nEND NETS" $text]
+  # Wiring of the listed nets, for the splice
+  # The DEF writes a name without the database's escapes, so both are compared without them.
   set plain_names {}
   dict for {name net} $reroute {
     dict set plain_names [string map {\\ ""} $name] 1
   }
   set kept {}
-  set entry ""
-  foreach line [split [string range $text [expr {$start + 1}] $stop] "\n"] {
-    append entry $line "\n"
-    if {[string match "*;" [string trimright $line]]} {
-      if {[regexp {^\s*-\s+(\S+)} $entry -> name] && [dict exists $plain_names [string map {\\ ""} $name]]} {
-        lappend kept $entry
-      }
-      set entry ""
+  foreach entry [def_net_entries $block] {
+    lassign $entry name text
+    if {[dict exists $plain_names [string map {\\ ""} $name]]} {
+      lappend kept $text
     }
   }
-  set file [open $out_dir/${stage}_routes.def w]
-  puts $file "VERSION 5.8 ;\nDIVIDERCHAR \"/\" ;\nBUSBITCHARS \"\[\]\" ;\nDESIGN $design ;"
-  puts $file "UNITS DISTANCE MICRONS [$block getDbUnitsPerMicron] ;\nNETS [llength $kept] ;"
-  puts -nonewline $file [join $kept ""]
-  puts $file "END NETS\nEND DESIGN"
-  close $file
+  write_nets_def $routes_def $block $kept
   if {[llength $kept] != [dict size $reroute]} {
     error "[llength $kept] of [dict size $reroute] routed nets written"
   }
-  exec env ECO_ROUTE_PASS=splice openroad -threads $num_threads -no_init -exit flow/eco1_route.tcl \
+  exec env ROUTE_HELD_PASS=splice openroad -threads $num_threads -no_init -exit flow/route_held.tcl \
     >@ stdout 2>@ stderr
   exit
 }
 
-# Splice into the edited database
+# Splice into the start database
 dict for {name net} $reroute {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-read_def -floorplan_initialize $out_dir/${stage}_routes.def
+read_def -floorplan_initialize $routes_def
 set unrouted 0
 dict for {name net} $reroute {
   if {[$net getWire] eq "NULL"} {
@@ -179,10 +153,10 @@ dict for {name net} $reroute {
   }
 }
 if {$unrouted > 0} {
-  error "$unrouted nets of the ECO have no wiring after the splice"
+  error "$unrouted listed nets have no wiring after the splice"
 }
 if {![design_is_routed]} {
-  error "design has unrouted nets after the ECO"
+  error "design has unrouted nets after the splice"
 }
 
 # Routed nets beside the trunks
@@ -191,25 +165,28 @@ if {![design_is_routed]} {
 set bin_size [dbu 20]
 set trunk_boxes {}
 foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] eq "NULL"} {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL"} {
     continue
   }
-  foreach box [net_boxes $net] {
+  foreach box [net_shapes $net] {
     lassign $box layer x1 y1 x2 y2
     if {[$layer getName] ni $clock_trunk_layers} {
       continue
     }
+    set spacing [[$rule getLayerRule $layer] getSpacing]
     for {set bx [expr {$x1 / $bin_size}]} {$bx <= $x2 / $bin_size} {incr bx} {
       for {set by [expr {$y1 / $bin_size}]} {$by <= $y2 / $bin_size} {incr by} {
-        dict lappend trunk_boxes [list [$layer getName] $bx $by] [list $x1 $y1 $x2 $y2 [$net getName]]
+        dict lappend trunk_boxes [list [$layer getName] $bx $by] [list $x1 $y1 $x2 $y2 [$net getName] $spacing]
       }
     }
   }
 }
 set nearest {}
+set close {}
 dict for {name net} $reroute {
   set best ""
-  foreach box [net_boxes $net] {
+  foreach box [net_shapes $net] {
     lassign $box layer x1 y1 x2 y2
     if {[$layer getName] ni $clock_trunk_layers} {
       continue
@@ -221,10 +198,13 @@ dict for {name net} $reroute {
           continue
         }
         foreach trunk [dict get $trunk_boxes $key] {
-          lassign $trunk a1 b1 a2 b2 trunk_net
+          lassign $trunk a1 b1 a2 b2 trunk_net spacing
           set dx [expr {max(0, max($a1 - $x2, $x1 - $a2))}]
           set dy [expr {max(0, max($b1 - $y2, $y1 - $b2))}]
           set gap [expr {hypot($dx, $dy)}]
+          if {$gap < $spacing} {
+            dict set close $name 1
+          }
           if {$best eq "" || $gap < [lindex $best 0]} {
             set best [list $gap [$layer getName] $trunk_net [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]
           }
@@ -242,5 +222,18 @@ foreach entry [lrange [lsort -real -index 1 $nearest] 0 9] {
   log [format "  %-44s %.3f um on %s from %s, near (%.2f, %.2f) um" $name [microns $gap] $layer $trunk_net \
     [microns $x] [microns $y]]
 }
+log "routed nets closer to a trunk shape than its rule's spacing: [dict size $close]"
+if {[dict size $close] > 0} {
+  error "routed nets closer to a trunk shape than its rule's spacing: [dict keys $close]"
+}
 
-write_db $out_dir/$stage.odb
+# Antennas of the routed nets
+# Diodes cannot be added here without moving held wires, so a miss is reported and left to the
+# sign-off's antenna check.
+set antennas 0
+dict for {name net} $reroute {
+  incr antennas [check_antennas -net $name]
+}
+log "routed nets with antenna violations: $antennas"
+
+write_db $output
