@@ -48,7 +48,7 @@ proc via_shapes {via x y} {
 # The path iterator skips the router's patches (RECT in the DEF), and the decoder gives their point
 # and layer but not their offsets, which Tcl cannot receive. The offsets are therefore read from the
 # wire's own entries, where a patch is opcode 14 followed by three operands. Both readings must agree
-# in number, and each patch must hold its point.
+# in number. A patch need not hold its point: the router wrote RECT ( -105 145 105 235 ) beside a jog.
 proc wire_patches {net} {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
@@ -80,9 +80,6 @@ proc wire_patches {net} {
   foreach point $points offset $offsets {
     lassign $point layer x y
     lassign $offset dx1 dy1 dx2 dy2
-    if {$dx1 > 0 || $dy1 > 0 || $dx2 < 0 || $dy2 < 0} {
-      error "[$net getName]: patch ($dx1 $dy1 $dx2 $dy2) does not hold its point ($x $y)"
-    }
     lappend boxes [list $layer [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}]]
   }
   return $boxes

@@ -1,6 +1,7 @@
 # Global route, repair on its parasitics, antenna repair, trunk routing, detailed route
 
 source flow/common.tcl
+source flow/trunk_keepout.tcl
 set stage 5_3_route
 set report $report_dir/$stage.rpt
 set stage_start [clock seconds]
@@ -13,11 +14,7 @@ set pass [expr {[info exists ::env(ROUTE_PASS)] ? $::env(ROUTE_PASS) : ""}]
 # special for this session so that the router leaves it alone, and it loses its guides, which
 # the router would otherwise reject (DRT-0218). The wires are handed on as fixed wiring in a DEF.
 if {$pass eq "trunks"} {
-  read_lef $tech_lef
-  read_lef $cell_lef
-  foreach lef $macro_lefs {
-    read_lef $lef
-  }
+  read_kit_lef
   set round [expr {[info exists ::env(ROUTE_TRUNK_ROUND)] ? $::env(ROUTE_TRUNK_ROUND) : 0}]
   set repair [expr {[info exists ::env(ROUTE_TRUNK_REPAIR)] && $::env(ROUTE_TRUNK_REPAIR)}]
   if {$repair} {
@@ -240,30 +237,13 @@ if {$pass eq "trunks"} {
   }
 
   # Trunk wiring as fixed wires, in a DEF of its own
-  write_def $out_dir/${stage}_all.def
-  set file [open $out_dir/${stage}_all.def]
-  set text [read $file]
-  close $file
-  file delete $out_dir/${stage}_all.def
-  set start [string first "\n" $text [string first "\nNETS " $text]]
-  set stop [string first "\nEND NETS" $text]
   set kept {}
-  set entry ""
-  foreach line [split [string range $text [expr {$start + 1}] $stop] "\n"] {
-    append entry $line "\n"
-    if {[string match "*;" [string trimright $line]]} {
-      if {[string match "*+ NONDEFAULTRULE *" $entry]} {
-        lappend kept [regsub {\+ ROUTED } $entry {+ FIXED }]
-      }
-      set entry ""
+  foreach entry [def_net_entries $block] {
+    if {[string match "*+ NONDEFAULTRULE *" [lindex $entry 1]]} {
+      lappend kept [regsub {\+ ROUTED } [lindex $entry 1] {+ FIXED }]
     }
   }
-  set file [open $out_dir/${stage}_trunks.def w]
-  puts $file "VERSION 5.8 ;\nDIVIDERCHAR \"/\" ;\nBUSBITCHARS \"\[\]\" ;\nDESIGN $design ;"
-  puts $file "UNITS DISTANCE MICRONS [$block getDbUnitsPerMicron] ;\nNETS [llength $kept] ;"
-  puts -nonewline $file [join $kept ""]
-  puts $file "END NETS\nEND DESIGN"
-  close $file
+  write_nets_def $out_dir/${stage}_trunks.def $block $kept
   if {[llength $kept] != [llength $trunk_nets]} {
     error "[llength $kept] of [llength $trunk_nets] trunk nets written"
   }
@@ -272,14 +252,7 @@ if {$pass eq "trunks"} {
 
 # Every other net, in a session of its own
 if {$pass eq "signals"} {
-  read_lef $tech_lef
-  read_lef $cell_lef
-  foreach lef $macro_lefs {
-    read_lef $lef
-  }
-  foreach lib $slow_libs {
-    read_liberty $lib
-  }
+  read_kit
   read_db $out_dir/5_2_grt.odb
   set block [ord::get_db_block]
   set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
@@ -296,42 +269,21 @@ if {$pass eq "signals"} {
   global_connect
   read_def -floorplan_initialize $out_dir/${stage}_trunks.def
 
-  # Keep-out around the fixed trunk wiring
-  # The router reads a fixed wire at its layer's default width, so the trunk wires on Metal4 and
-  # Metal5 are blocked for the other nets as well, grown by the rule's extra spacing. That keeps
-  # every other wire the rule's double spacing away.
+  # Keep-out around the fixed trunk wiring, its via pads and patches included
   set trunk_nets {}
-  set keep_out {}
   foreach net [$block getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule eq "NULL"} {
+    if {[$net getNonDefaultRule] eq "NULL"} {
       continue
     }
     if {[$net getWire] eq "NULL"} {
       error "trunk net [$net getName] has no wiring from the trunk routing"
     }
     lappend trunk_nets $net
-    set paths [odb::dbWirePathItr]
-    $paths begin [$net getWire]
-    set path [odb::dbWirePath]
-    set piece [odb::dbWirePathShape]
-    while {[$paths getNextPath $path]} {
-      while {[$paths getNextShape $piece]} {
-        set shape [odb::dbWirePathShape_shape_get $piece]
-        if {[$shape isVia]} {
-          continue
-        }
-        set layer [$shape getTechLayer]
-        set layer_rule [$rule getLayerRule $layer]
-        if {$layer_rule eq "NULL"} {
-          continue
-        }
-        set grow [expr {[$layer_rule getSpacing] - [$layer getSpacing]}]
-        lappend keep_out [odb::dbObstruction_create $block $layer [expr {[$shape xMin] - $grow}] \
-          [expr {[$shape yMin] - $grow}] [expr {[$shape xMax] + $grow}] [expr {[$shape yMax] + $grow}]]
-      }
-    }
   }
+  set keep_out [trunk_keepout $block]
+  set file [open $report a]
+  puts $file "\n== keep-out of [llength $trunk_nets] trunk nets: [llength $keep_out] boxes on [join $clock_trunk_layers { and }]"
+  close $file
 
   # Detailed route
   set route_args [list -output_drc $report_dir/${stage}_drc.rpt -drc_report_iter_step 10 -verbose 1]
@@ -414,18 +366,7 @@ if {$pass eq "signals"} {
 }
 
 # Both corners in one session, as for the tree
-define_corners slow fast
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef $macro_lefs {
-  read_lef $lef
-}
-foreach lib $slow_libs {
-  read_liberty -corner slow $lib
-}
-foreach lib $fast_libs {
-  read_liberty -corner fast $lib
-}
+read_kit_corners
 read_db $out_dir/5_1_cts.odb
 set_kit_layer_rc
 set ::clock_tree_built 1
