@@ -103,6 +103,31 @@ set signal_max_layer Metal5
 set global_route_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 # Clock tree
+# Levels are the cells (buffers and clock gates) between a clock port and a register. The depth is
+# the least for which every driver has 4 to 8 loads, within the limit below. IHP's Liberty allows a
+# fanout of 8, clocks included.
+set clock_tree_max_levels 6
+set clock_fanout_min 4
+set clock_fanout_max 8
+set clock_buffer sg13g2_buf_8
+set clock_root_buffer sg13g2_buf_16
+
+# Loads above this (fF) take the root's cell
+set clock_strong_load 100
+
+# sg13g2_slgcp_1 reaches 0.5 ns transition near 70 fF, so a clock gate drives small buffers only,
+# placed within this distance (um)
+set clock_gate_buffer sg13g2_buf_4
+set clock_gate_reach 20.0
+
+# Useful skew: each SRAM clock arrives this far ahead of the mean of its DOUT capture flops (ns).
+# The SRAM's own clock buffer joins the tree beside the buffers three levels above the registers,
+# and takes the size that gives the lead nearest the middle.
+set sram_clock_lead {0.3 0.5}
+set sram_clock_stage 4
+set sram_clock_buffer sg13g2_buf_4
+set sram_clock_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+
 # Clock nets from the root to the last buffer before the flops keep to Metal4 and Metal5, at
 # double width and spacing.
 set clock_trunk_layers {Metal4 Metal5}

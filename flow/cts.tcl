@@ -1,4 +1,4 @@
-# Clock trees of clk_core and pclk, trunk rule and timing repair at both corners
+# Clock trees of clk_core and pclk, SRAM clock lead, trunk rule and timing repair at both corners
 
 source flow/common.tcl
 set stage 5_1_cts
@@ -23,23 +23,14 @@ read_db $out_dir/5_place.odb
 set_kit_layer_rc
 read_constraints [lindex $timing_modes 0]
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set block [ord::get_db_block]
 
 # Clock trees
-# IHP's fanout limit of 8 binds the tree as well, so leaves get clusters of 8 at most. Root and
-# trunk wires get a buffer every 200 um, which keeps the trunk short of needless repeater levels.
-# The tree builder applies no rule of its own, because its rules have stopped repair_timing with
-# ODB-0445 on this kit; the trunk rule follows below.
-set cluster_size 8
-set cluster_diameter 60
-set buffer_distance 200
-clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \
-  -sink_clustering_enable -sink_clustering_size $cluster_size \
-  -sink_clustering_max_diameter $cluster_diameter -distance_between_buffers $buffer_distance \
-  -repair_clock_nets -apply_ndr none
-report_cts -out_file $report_dir/${stage}_tree.rpt
-
-# Clock nets of the trees, from each clock port through buffers, inverters and clock gates. The tree
-# builder's dummy loads are inverters with no output net.
+# We build both trees ourselves rather than with clock_tree_synthesis. Its H-tree halves each
+# region, so most of its levels have a fanout of two, and it splits a clock at the port into a
+# register tree and a tree for gates and macros that share nothing below the port. Here every
+# driver has 4 to 8 loads, and each level is formed by splitting its loads into groups by
+# position, with a buffer at the centre of each group.
 proc clock_output_net {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -53,6 +44,11 @@ proc is_clock_cell {inst} {
   return [regexp {^sg13g2_(buf|inv|slgcp|lgcp)_} [[$inst getMaster] getName]]
 }
 
+proc is_clock_gate {inst} {
+  return [regexp {^sg13g2_(slgcp|lgcp)_} [[$inst getMaster] getName]]
+}
+
+# Clock nets of the trees, from each clock port through buffers, inverters and clock gates
 proc clock_nets {} {
   set block [ord::get_db_block]
   set pending {}
@@ -73,135 +69,391 @@ proc clock_nets {} {
   return $nets
 }
 
-# Where the H-tree's short upper branches carry no buffers, a small tree's first buffer drives up
-# to 16 branch buffers. We copy such a driver, so that each copy drives at most 8 of them, nearest
-# first. The copies share the input, so no level is added and the tree stays balanced.
-set block [ord::get_db_block]
-set copies 0
-foreach net [clock_nets] {
-  set driver [$net getFirstOutput]
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      lappend loads [list $iterm {*}[lrange [$iterm getAvgXY] 1 2]]
-    }
+# A load of the tree: its input pin and where it sits (dbu)
+proc load_item {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  return [list $iterm $x $y]
+}
+
+proc centre {items} {
+  set x 0.0
+  set y 0.0
+  foreach item $items {
+    set x [expr {$x + [lindex $item 1]}]
+    set y [expr {$y + [lindex $item 2]}]
   }
-  if {[llength $loads] <= $cluster_size || $driver eq "NULL"
-      || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
-    continue
+  return [list [expr {round($x / [llength $items])}] [expr {round($y / [llength $items])}]]
+}
+
+# Groups of near-equal size, by recursive bisection across the wider side
+proc split_items {items count} {
+  if {$count <= 1} {
+    return [list $items]
   }
-  set source [$driver getInst]
-  set input [[$source findITerm A] getNet]
-  set groups [expr {([llength $loads] + $cluster_size - 1) / $cluster_size}]
-  set loads [lsort -integer -index 1 $loads]
-  set size [expr {([llength $loads] + $groups - 1) / $groups}]
-  for {set group 1} {$group < $groups} {incr group} {
-    set name [$source getName]_copy$group
-    set copy [odb::dbInst_create $block [$source getMaster] $name]
-    $copy setLocation {*}[$source getLocation]
-    $copy setPlacementStatus PLACED
-    [$copy findITerm A] connect $input
-    set output [odb::dbNet_create $block [$net getName]_copy$group]
-    $output setSigType CLOCK
-    [$copy findITerm X] connect $output
-    foreach load [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {
-      [lindex $load 0] connect $output
-    }
-    incr copies
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set high [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set items [lsort -integer -index [expr {$wide >= $high ? 1 : 2}] $items]
+  set first [expr {$count / 2}]
+  set size [expr {round(double([llength $items]) * $first / $count)}]
+  return [concat [split_items [lrange $items 0 $size-1] $first] \
+    [split_items [lrange $items $size end] [expr {$count - $first}]]]
+}
+
+# A buffer at the centre of a group that falls on a macro goes to the nearest point outside the
+# macro's halo, so that legalisation has little to move.
+set core [$block getCoreArea]
+set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set halo [dbu $macro_halo]
+    lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
   }
 }
-puts "clock drivers copied for the fanout limit: $copies"
 
+proc free_location {x y} {
+  for {set round 0} {$round < 4} {incr round} {
+    set inside 0
+    foreach box $::macro_boxes {
+      lassign $box low_x low_y high_x high_y
+      if {$x > $low_x && $x < $high_x && $y > $low_y && $y < $high_y} {
+        set inside 1
+        set moves [list [list [expr {$x - $low_x}] $low_x $y] [list [expr {$high_x - $x}] $high_x $y] \
+          [list [expr {$y - $low_y}] $x $low_y] [list [expr {$high_y - $y}] $x $high_y]]
+        lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+      }
+    }
+    if {!$inside} {
+      break
+    }
+  }
+  lassign $::core_box low_x low_y high_x high_y
+  return [list [expr {min(max($x, $low_x), $high_x)}] [expr {min(max($y, $low_y), $high_y)}]]
+}
+
+proc place_centred {inst x y} {
+  set master [$inst getMaster]
+  lassign [free_location $x $y] x y
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  return [list $x $y]
+}
+
+proc attach {items net} {
+  foreach item $items {
+    set iterm [lindex $item 0]
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+    }
+    $iterm connect $net
+  }
+}
+
+# New clock buffer with its own output net; returns its input as a load item, and the net
+proc add_clock_buffer {master_name clock level x y} {
+  set block [ord::get_db_block]
+  set index [incr ::clock_buffer_count]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] clkbuf_${clock}_${level}_$index]
+  lassign [place_centred $inst $x $y] x y
+  set net [odb::dbNet_create $block clknet_${clock}_${level}_$index]
+  $net setSigType CLOCK
+  [$inst findITerm X] connect $net
+  return [list [list [$inst findITerm A] $x $y] $net]
+}
+
+# Stage by stage from the registers up: the items of a stage, with those that join there, are split
+# into the planned number of groups, and each group gets a buffer. Returns the items of the last
+# stage, which the caller's driver takes. With an anchor {x y reach}, the last stage's buffers stand
+# within reach of that point, on the way to their groups.
+proc build_levels {clock items joins counts masters {anchor {}}} {
+  set level 0
+  foreach count $counts master $masters {
+    incr level
+    if {[dict exists $joins $level]} {
+      lappend items {*}[dict get $joins $level]
+    }
+    if {$count == 0} {
+      continue
+    }
+    set next {}
+    foreach group [split_items $items $count] {
+      lassign [centre $group] x y
+      if {$anchor ne {} && $level == [llength $counts]} {
+        lassign $anchor anchor_x anchor_y reach
+        set distance [expr {hypot($x - $anchor_x, $y - $anchor_y)}]
+        if {$distance > $reach} {
+          set x [expr {round($anchor_x + ($x - $anchor_x) * $reach / $distance)}]
+          set y [expr {round($anchor_y + ($y - $anchor_y) * $reach / $distance)}]
+        }
+      }
+      lassign [add_clock_buffer $master $clock $level $x $y] item net
+      attach $group $net
+      lappend next $item
+    }
+    set items $next
+  }
+  incr level
+  if {[dict exists $joins $level]} {
+    lappend items {*}[dict get $joins $level]
+  }
+  return $items
+}
+
+# Buffers per stage for a number of loads at stage 1, where plan_joins gives the number of items
+# that join each later stage, so that every driver has 4 to 8 loads and one cell drives the top
+# stage. The cost counts short fanouts first and buffers second.
+proc plan_stage {level loads} {
+  global plan_memo plan_joins plan_depth clock_fanout_min clock_fanout_max
+  if {[dict exists $plan_joins $level]} {
+    incr loads [dict get $plan_joins $level]
+  }
+  if {[info exists plan_memo($level,$loads)]} {
+    return $plan_memo($level,$loads)
+  }
+  if {$level == $plan_depth} {
+    if {$loads > $clock_fanout_max} {
+      set result {1e15 {}}
+    } else {
+      set result [list [expr {max(0, $clock_fanout_min - $loads) * 1e6}] {}]
+    }
+  } elseif {$loads == 0} {
+    lassign [plan_stage [expr {$level + 1}] 0] cost counts
+    set result [list $cost [linsert $counts 0 0]]
+  } else {
+    set result {1e15 {}}
+    set low [expr {($loads + $clock_fanout_max - 1) / $clock_fanout_max}]
+    for {set count $low} {$count <= max($low, $loads / $clock_fanout_min)} {incr count} {
+      lassign [plan_stage [expr {$level + 1}] $count] cost counts
+      set cost [expr {$cost + $count + max(0.0, $clock_fanout_min - double($loads) / $count) * 1e6}]
+      if {$cost < [lindex $result 0]} {
+        set result [list $cost [linsert $counts 0 $count]]
+      }
+    }
+  }
+  set plan_memo($level,$loads) $result
+  return $result
+}
+
+# The least depth from the given one up whose plan has no short fanout: {depth counts}
+proc plan_tree {loads joins least} {
+  set best {}
+  for {set depth $least} {$depth <= $::clock_tree_max_levels} {incr depth} {
+    array unset ::plan_memo
+    set ::plan_joins $joins
+    set ::plan_depth $depth
+    lassign [plan_stage 1 $loads] cost counts
+    if {$cost < 1e15 && ($best eq {} || $cost < [lindex $best 0])} {
+      set best [list $cost $depth $counts]
+    }
+    if {$cost < 1e6} {
+      break
+    }
+  }
+  if {$best eq {}} {
+    error "no clock tree of at most $::clock_tree_max_levels levels for $loads loads and $joins"
+  }
+  return [lrange $best 1 2]
+}
+
+# The tree of one clock port. Each clock gate gets its own subtree first, with small buffers close
+# to the gate, which is moved to the centre of its registers. A clock gate with the buffers beside
+# it takes about as long as two levels of the register tree, so its branch joins the port's tree
+# one stage higher than its cells give. The DOUT capture flops of each SRAM get leaves of their
+# own, and its clock pins a buffer of their own, which joins the tree where the lead comes out as
+# planned.
+proc build_clock_tree {port} {
+  global clock_buffer clock_root_buffer clock_gate_buffer
+  set block [ord::get_db_block]
+  set net [[$block findBTerm $port] getNet]
+  set registers {}
+  set gates {}
+  set macro_pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      dict lappend macro_pins [$inst getName] $iterm
+    } elseif {[is_clock_gate $inst]} {
+      lappend gates $iterm
+    } elseif {[[$inst getMaster] isSequential]} {
+      dict set registers [$inst getName] $iterm
+    } else {
+      error "$port drives [$inst getName] ([[$inst getMaster] getName]), which is no register, clock gate or macro"
+    }
+  }
+
+  # SRAM clock buffers beside the clock pins, and the DOUT capture flops
+  set joins {}
+  set srams {}
+  dict for {macro pins} $macro_pins {
+    set items [lmap pin $pins {load_item $pin}]
+    lassign [add_clock_buffer $::sram_clock_buffer $port sram {*}[centre $items]] item output
+    attach $items $output
+    dict lappend joins $::sram_clock_stage $item
+    set capture {}
+    foreach output [[$block findInst $macro] getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$output getNet] getITerms] {
+        set name [[$load getInst] getName]
+        if {[dict exists $registers $name]} {
+          lappend capture [load_item [dict get $registers $name]]
+          dict unset registers $name
+        }
+      }
+    }
+    dict set srams $macro [dict create buffer [[lindex $item 0] getInst] pins $pins \
+      capture [lmap item $capture {lindex $item 0}]]
+    if {$capture eq {}} {
+      continue
+    }
+
+    # One buffer over leaves of their own where fanouts allow, else the leaves alone
+    lassign [plan_tree [llength $capture] {} 2] height counts
+    if {$height == 2 && [llength $capture] >= $::clock_fanout_min * $::clock_fanout_min} {
+      dict lappend joins 3 {*}[build_levels $port $capture {} [concat $counts 1] [list $clock_buffer $clock_buffer]]
+    } else {
+      set count [expr {([llength $capture] + $::clock_fanout_max - 1) / $::clock_fanout_max}]
+      dict lappend joins 2 {*}[build_levels $port $capture {} [list $count] [list $clock_buffer]]
+    }
+  }
+
+  # Clock gates
+  set gate_joins {}
+  foreach pin $gates {
+    set gate [$pin getInst]
+    set output [clock_output_net $gate]
+    set loads [lmap iterm [$output getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      load_item $iterm
+    }]
+    lassign [plan_tree [llength $loads] {} 1] height counts
+    set masters [lrepeat [llength $counts] $clock_buffer]
+    if {$masters ne {}} {
+      lset masters end $clock_gate_buffer
+    }
+    set anchor [concat [place_centred $gate {*}[centre $loads]] [dbu $::clock_gate_reach]]
+    attach [build_levels $port $loads {} $counts $masters $anchor] $output
+    dict lappend gate_joins $height [load_item $pin]
+  }
+
+  # Port tree, with one root buffer at the port
+  dict for {height items} $gate_joins {
+    dict lappend joins [expr {$height + 2}] {*}$items
+  }
+  set join_counts [dict map {level items} $joins {llength $items}]
+  lassign [plan_tree [dict size $registers] $join_counts [tcl::mathfunc::max 2 {*}[dict keys $joins]]] depth counts
+  set masters [lrepeat [llength $counts] $clock_buffer]
+  lappend counts 1
+  lappend masters $clock_root_buffer
+  set box [[lindex [$net getBTerms] 0] getBBox]
+  set anchor [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] 0]
+  set items [lmap iterm [dict values $registers] {load_item $iterm}]
+  attach [build_levels $port $items $joins $counts $masters $anchor] $net
+  puts "clock tree of $port: $depth levels, buffers per level from the registers up: $counts"
+  return $srams
+}
+
+set clock_buffer_count 0
+set sram_macros {}
+foreach port $clock_ports {
+  set sram_macros [dict merge $sram_macros [build_clock_tree $port]]
+}
+detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Buffers that drive long wires
+# Upper levels spread their loads over hundreds of um. Where a buffer's load is above the setting
+# it takes the root's stronger cell. Buffers below a clock gate stay small.
+set scene [sta::find_scene slow]
+set upsized 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] || [[$inst getMaster] getName] ne $clock_buffer} {
+    continue
+  }
+  set load [[sta::find_net [[clock_output_net $inst] getName]] capacitance $scene max]
+  if {$load > $clock_strong_load * 1e-15} {
+    $inst swapMaster [[ord::get_db] findMaster $clock_root_buffer]
+    incr upsized
+  }
+}
+puts "clock buffers upsized for their load: $upsized"
 detailed_placement
 estimate_parasitics -placement
+
+# SRAM clock lead
+# The SRAM read leaves no room for a macro clock later than its capture flops, so each SRAM clock is
+# planned to arrive 0.3 to 0.5 ns ahead of the mean of its own DOUT capture flops (useful skew).
+# The tree builder of OpenROAD ignores latencies set on pins, so the lead is built into the tree:
+# the SRAM's own buffer joined it three levels above the registers, and here takes the size whose
+# lead comes closest to the middle of the window. Arrivals are taken at the slow corner, midway
+# between the early and the late path, as the port budgets take them.
+proc sta_pin {iterm} {
+  return [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+proc clock_arrival {pin} {
+  sta::worst_slack_cmd max
+  set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {[dict size $arrival] == 0} {
+    return ""
+  }
+  return [expr {[dict get [lindex [dict values $arrival] 0] slow] * 1e9}]
+}
+
+proc mean_arrival {iterms} {
+  set times [lmap iterm $iterms {clock_arrival [sta_pin $iterm]}]
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# Lead, capture flops' arrival and SRAM clock arrival (ns)
+proc sram_lead {macro} {
+  set capture [mean_arrival [dict get $::sram_macros $macro capture]]
+  set arrival [mean_arrival [dict get $::sram_macros $macro pins]]
+  return [list [expr {$capture - $arrival}] $capture $arrival]
+}
+
+lassign $sram_clock_lead lead_low lead_high
+set lead_target [expr {($lead_low + $lead_high) / 2}]
+set file [open $report w]
+puts $file "stage $stage of $design\n\n== SRAM clocks, slow corner (ns): lead over the mean of the DOUT capture flops, planned $lead_low to $lead_high"
+dict for {macro entry} $sram_macros {
+  if {[dict get $entry capture] eq {}} {
+    continue
+  }
+  set buffer [dict get $entry buffer]
+  set best {}
+  foreach master $sram_clock_sizes {
+    $buffer swapMaster [[ord::get_db] findMaster $master]
+    set off [expr {abs([lindex [sram_lead $macro] 0] - $lead_target)}]
+    if {$best eq {} || $off < [lindex $best 0]} {
+      set best [list $off $master]
+    }
+  }
+  $buffer swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+}
+detailed_placement
+estimate_parasitics -placement
+dict for {macro entry} $sram_macros {
+  if {[dict get $entry capture] eq {}} {
+    continue
+  }
+  lassign [sram_lead $macro] lead capture arrival
+  puts $file [format "%-26s clock %.3f, capture flops %.3f (%d), lead %.3f, %s" $macro $arrival $capture \
+    [llength [dict get $entry capture]] $lead [[[dict get $entry buffer] getMaster] getName]]
+}
+close $file
 
 # Port budgets follow the tree
 # With the tree built the SDC puts every port delay at the registers' mean clock arrival, so it
 # is read again before any repair.
 set ::clock_tree_built 1
 read_constraints [lindex $timing_modes 0]
-
-# SRAM clocks no later than their capture flops
-# The tree builder balances the macros against the gated branches with chains of delay buffers,
-# which left the macro clocks up to 0.17 ns behind the flops that capture their DOUT, where the
-# derated read leaves about 0.7 ns. We take delay buffers off a macro's own chain until its clock
-# arrives no later than the mean of its capture flops, as long as the buffer clocks macros only.
-# An early macro clock also eases the long hold times at its inputs.
-proc clock_arrival {pin} {
-  sta::worst_slack_cmd max
-  set arrival [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
-  if {![dict exists $arrival clk_core slow]} {
-    return ""
-  }
-  return [dict get $arrival clk_core slow]
-}
-
-# The path ends go stale once timing is updated, so the capture flops are listed first.
-proc capture_arrival {macro} {
-  set clock_pins {}
-  foreach path [find_timing_paths -from [get_cells $macro] -path_delay max -scenes slow \
-                  -group_path_count 1000 -endpoint_path_count 1] {
-    if {[$path is_check] && ![$path is_output_delay]} {
-      lappend clock_pins [regsub {/[^/]+$} [get_full_name [$path pin]] /CLK]
-    }
-  }
-  set times {}
-  foreach pin $clock_pins {
-    lappend times {*}[clock_arrival $pin]
-  }
-  if {$times eq {}} {
-    return ""
-  }
-  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-}
-
-set block [ord::get_db_block]
-set file [open $report w]
-puts $file "stage $stage of $design\n\n== SRAM clocks at the slow corner (ns), after trimming their delay chains"
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set macro [$inst getName]
-  set capture [capture_arrival $macro]
-  if {$capture eq ""} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || ![string match *CLK [[$iterm getMTerm] getName]] || ![$iterm isInputSignal]} {
-      continue
-    }
-    set pin $macro/[[$iterm getMTerm] getName]
-    if {[clock_arrival $pin] eq ""} {
-      continue
-    }
-    set removed 0
-    while {[clock_arrival $pin] > $capture} {
-      set driver [[$iterm getNet] getFirstOutput]
-      if {$driver eq "NULL" || ![string match delaybuf_* [[$driver getInst] getName]]} {
-        break
-      }
-      set macros_only 1
-      foreach load [[$iterm getNet] getITerms] {
-        if {$load ne $driver && ![[[$load getInst] getMaster] isBlock]} {
-          set macros_only 0
-        }
-      }
-      if {!$macros_only} {
-        break
-      }
-      remove_buffers [[$driver getInst] getName]
-      estimate_parasitics -placement
-      incr removed
-    }
-    puts $file [format "%-36s %.3f, capture flops %.3f, %d delay buffers removed" $pin \
-      [expr {[clock_arrival $pin] * 1e9}] [expr {$capture * 1e9}] $removed]
-  }
-}
-close $file
 
 # scan_en and test_mode are constants in every mode. We free them for the repair so that the
 # shift paths between scan flops get hold repair in this functional session too. Shift mode also
@@ -372,15 +624,123 @@ dict for {clock pins} [::clock_arrival::latencies] {
     }
   }
 }
-puts $file "\n== SRAM read paths at the slow corner: worst DOUT capture"
+puts $file "planned: clk_core insertion near 1.1 ns at the slow corner"
+
+# Tree figures: cells from the port to each register and SRAM clock pin, fanout of each level,
+# clock gates, drivers of a single load and cells by type
+foreach port $clock_ports {
+  set depths {registers {} macros {}}
+  set fanouts {}
+  set gates {}
+  set gate_reach {}
+  set sram_buffers {}
+  set single {}
+  set cells {}
+  set pending [list [list [[$block findBTerm $port] getNet] 0]]
+  while {$pending ne {}} {
+    set pending [lassign $pending entry]
+    lassign $entry net level
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      incr loads
+      set inst [$iterm getInst]
+      if {[is_clock_cell $inst] && [clock_output_net $inst] ne "NULL"} {
+        lappend pending [list [clock_output_net $inst] [expr {$level + 1}]]
+        dict incr cells [[$inst getMaster] getName]
+      } elseif {[[$inst getMaster] isBlock]} {
+        dict lappend depths macros $level
+      } else {
+        dict lappend depths registers $level
+      }
+    }
+    if {$level == 0} {
+      continue
+    }
+    set driver [[$net getFirstOutput] getInst]
+    lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+    set macros_only 1
+    set reach 0.0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        set macros_only [expr {$macros_only && [[[$iterm getInst] getMaster] isBlock]}]
+        lassign [$iterm getAvgXY] found x y
+        set reach [expr {max($reach, [microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]])}]
+      }
+    }
+    if {[is_clock_gate $driver]} {
+      dict lappend gates $level $loads
+      dict lappend gate_reach $level $reach
+    } elseif {$macros_only} {
+      dict lappend sram_buffers $level $loads
+    } else {
+      dict lappend fanouts $level $loads
+    }
+    if {$loads == 1} {
+      lappend single [$driver getName]
+    }
+  }
+  puts $file "\n== $port tree: levels are cells (buffers and clock gates) from the port"
+  foreach kind {registers macros} {
+    set counts {}
+    foreach level [dict get $depths $kind] {
+      dict incr counts $level
+    }
+    if {$counts ne {}} {
+      puts $file [format "%-9s by level: %s; deepest %d (planned at most %d)" $kind \
+        [join [lmap level [lsort -integer [dict keys $counts]] {string cat $level: [dict get $counts $level]}] {, }] \
+        [tcl::mathfunc::max {*}[dict keys $counts]] $clock_tree_max_levels]
+    }
+  }
+  puts $file "planned: fanout $clock_fanout_min to $clock_fanout_max on every level, a single load only at an SRAM clock"
+  foreach {kind table} [list buffers $fanouts "clock gates" $gates "SRAM clock" $sram_buffers] {
+    foreach level [lsort -integer [dict keys $table]] {
+      set values [dict get $table $level]
+      set line [format "level %d %-11s %4d, fanout %d to %d, mean %.1f" $level $kind [llength $values] \
+        [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+        [expr {double([tcl::mathop::+ {*}$values]) / [llength $values]}]]
+      if {$kind eq "clock gates"} {
+        append line [format ", loads within %.0f um of the gate" [tcl::mathfunc::max {*}[dict get $gate_reach $level]]]
+      }
+      puts $file $line
+    }
+  }
+  puts $file "drivers of a single load: [llength $single] [lsort $single]"
+  puts $file "cells: [join [lmap master [lsort [dict keys $cells]] {string cat $master " " [dict get $cells $master]}] {, }]"
+}
+
+puts $file "\n== SRAM clocks after repair, slow corner (ns): lead planned $lead_low to $lead_high"
+dict for {macro entry} $sram_macros {
+  if {[dict get $entry capture] eq {}} {
+    continue
+  }
+  lassign [sram_lead $macro] lead capture arrival
+  puts $file [format "%-26s clock %.3f, capture flops %.3f, lead %.3f%s" $macro $arrival $capture $lead \
+    [expr {$lead < $lead_low || $lead > $lead_high ? ", outside the plan" : ""}]]
+}
+
+# With the early SRAM clocks the input setup shrinks and the input hold eases by the lead
+puts $file "\n== SRAM paths: worst DOUT capture and input setup at the slow corner, input hold at both (ns)"
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
-  foreach path [find_timing_paths -from [get_cells [$inst getName]] -path_delay max -scenes slow -group_path_count 1] {
-    puts $file [format "%-26s to %-40s capture clock %.3f ns, slack %.3f ns" [$inst getName] \
-      [get_full_name [$path pin]] [sta::time_sta_ui [$path target_clk_delay]] [sta::time_sta_ui [$path slack]]]
+  set macro [get_cells [$inst getName]]
+  set figures {}
+  foreach {label options} {
+    read {-from $macro -path_delay max -scenes slow}
+    "input setup" {-to $macro -path_delay max -scenes slow}
+    "hold slow" {-to $macro -path_delay min -scenes slow}
+    "hold fast" {-to $macro -path_delay min -scenes fast}
+  } {
+    set path [lindex [find_timing_paths {*}[subst $options] -group_path_count 1] 0]
+    if {$path ne ""} {
+      lappend figures [format "%s %.3f (%s)" $label [sta::time_sta_ui [$path slack]] [get_full_name [$path pin]]]
+    }
   }
+  puts $file "[$inst getName]: [join $figures {, }]"
 }
 close $file
 tee -file $report -append -quiet {report_cell_usage}
