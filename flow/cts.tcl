@@ -636,10 +636,11 @@ foreach port $clock_ports {
   set sram_buffers {}
   set single {}
   set cells {}
-  set pending [list [list [[$block findBTerm $port] getNet] 0]]
+  set arrivals {0 {} 1 {}}
+  set pending [list [list [[$block findBTerm $port] getNet] 0 0]]
   while {$pending ne {}} {
     set pending [lassign $pending entry]
-    lassign $entry net level
+    lassign $entry net level gated
     set loads 0
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -648,12 +649,13 @@ foreach port $clock_ports {
       incr loads
       set inst [$iterm getInst]
       if {[is_clock_cell $inst] && [clock_output_net $inst] ne "NULL"} {
-        lappend pending [list [clock_output_net $inst] [expr {$level + 1}]]
+        lappend pending [list [clock_output_net $inst] [expr {$level + 1}] [expr {$gated || [is_clock_gate $inst]}]]
         dict incr cells [[$inst getMaster] getName]
       } elseif {[[$inst getMaster] isBlock]} {
         dict lappend depths macros $level
       } else {
         dict lappend depths registers $level
+        dict lappend arrivals $gated [clock_arrival [sta_pin $iterm]]
       }
     }
     if {$level == 0} {
@@ -708,6 +710,13 @@ foreach port $clock_ports {
     }
   }
   puts $file "drivers of a single load: [llength $single] [lsort $single]"
+  foreach {gated label} {0 "registers without a clock gate" 1 "registers below clock gates"} {
+    set values [dict get $arrivals $gated]
+    if {$values ne {}} {
+      puts $file [format "%s: %d, mean arrival %.3f ns at the slow corner" $label [llength $values] \
+        [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+    }
+  }
   puts $file "cells: [join [lmap master [lsort [dict keys $cells]] {string cat $master " " [dict get $cells $master]}] {, }]"
 }
 
