@@ -1,11 +1,26 @@
-# Timing ECO on the routed database: the last hold, setup and slew misses
+# Timing ECO on the routed database: the last hold, setup and slew misses, routed with every other wire held
 
 source flow/common.tcl
+source flow/layout.tcl
 set stage 5_4_eco
 set report $report_dir/$stage.rpt
 set mode [lindex $timing_modes 0]
 set setup_margin 0.02
 set hold_margin 0.02
+
+# Test margins
+# To try the stage on a database that meets timing, ECO_TEST_SETUP_MARGIN and ECO_TEST_HOLD_MARGIN
+# (ns) count every endpoint with less slack than they give as a miss, and the repair works to them.
+set setup_trigger 0.0
+set hold_trigger 0.0
+if {[info exists ::env(ECO_TEST_SETUP_MARGIN)]} {
+  set setup_trigger $::env(ECO_TEST_SETUP_MARGIN)
+  set setup_margin [expr {max($setup_margin, $setup_trigger)}]
+}
+if {[info exists ::env(ECO_TEST_HOLD_MARGIN)]} {
+  set hold_trigger $::env(ECO_TEST_HOLD_MARGIN)
+  set hold_margin [expr {max($hold_margin, $hold_trigger)}]
+}
 
 # Extraction, in a session of its own
 # Extraction rewrites the routed wires in memory: it drops the router's patches and left diagonal
@@ -39,18 +54,7 @@ puts $file "stage $stage of $design"
 close $file
 exec env ECO_EXTRACT=$input openroad -threads $num_threads -no_init -exit flow/eco.tcl >@ stdout 2>@ stderr
 
-define_corners slow fast
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef $macro_lefs {
-  read_lef $lef
-}
-foreach lib $slow_libs {
-  read_liberty -corner slow $lib
-}
-foreach lib $fast_libs {
-  read_liberty -corner fast $lib
-}
+read_kit_corners
 read_db $input
 set_kit_layer_rc
 
@@ -82,84 +86,232 @@ tee -file $report -append -quiet {report_check_types -max_slew -max_capacitance 
 tee -file $report -append -quiet {report_checks -path_delay max -scenes slow -group_path_count 5 -format end}
 tee -file $report -append -quiet {report_checks -path_delay min -scenes {slow fast} -group_path_count 5 -format end}
 
-# Only a real miss starts the ECO: its detailed route also rerouted clock trunks, and took their
-# share below Metal4 from 5% to 27% for six touched nets. The violation counts are read after the
-# check report, which sets them up; read before it, the fanout count crashed the timer. Fanout
-# is left out: the only nets over 8 are those where the antenna repair put its diodes, which don't
-# count against the limit.
+
+# Only a miss starts the ECO. The violation counts are read after the check report, which sets them
+# up; read before it, the fanout count crashed the timer. Fanout is left out: the only nets over 8
+# are those where the antenna repair put its diodes, which don't count against the limit.
 set misses 0
 foreach scene {slow fast} {
-  if {[sta::worst_slack -max -scene $scene] < 0 || [sta::worst_slack -min -scene $scene] < 0} {
+  if {[sta::worst_slack -max -scene $scene] < $setup_trigger || [sta::worst_slack -min -scene $scene] < $hold_trigger} {
     incr misses
   }
 }
 foreach check {slew capacitance} {
   incr misses [sta::max_${check}_violation_count]
 }
-
-if {$misses > 0} {
-  set block [ord::get_db_block]
-
-  # Only new and resized cells may move: the rest is locked for the legaliser.
-  set before {}
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-
-  # The extracted parasitics stay on every net that the repair leaves alone.
-  set_routing_layers -signal $signal_min_layer-$signal_max_layer -clock [join $clock_trunk_layers -]
-  foreach {layer adjustment} $global_route_adjustment {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
-  global_route -start_incremental
-  repair_design -slew_margin 20 -cap_margin 20
-  repair_timing -setup -setup_margin $setup_margin -verbose
-  repair_timing -hold -hold_margin $hold_margin -verbose
-  detailed_placement
-
-  # Wires of every net whose pins were added, resized or moved are routed again.
-  set touched {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
-    set now [list [[$inst getMaster] getName] [$inst getLocation]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
+if {$setup_trigger > 0 || $hold_trigger > 0} {
   set file [open $report a]
-  puts $file "\nECO: [dict size $touched] nets routed again"
+  puts $file [format "\ntest margins: setup %.3f ns, hold %.3f ns" $setup_trigger $hold_trigger]
   close $file
-  global_route -end_incremental
-  set route_args [list -output_drc $report_dir/${stage}_drc.rpt -verbose 1]
-  detailed_route {*}$route_args
-  for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
-    detailed_route {*}$route_args
-  }
+  tee -file $report -append -quiet "report_checks -path_delay max -scenes slow -slack_max $setup_trigger \
+    -group_path_count 100 -format end"
+  tee -file $report -append -quiet "report_checks -path_delay min -slack_max $hold_trigger -group_path_count 100 \
+    -format end"
+}
+set block [ord::get_db_block]
+if {$misses == 0} {
+  write_db $out_dir/$stage.odb
+  exit
+}
 
-  set antennas [check_antennas -report_file $report_dir/${stage}_antenna.rpt]
-  set file [open $report a]
-  puts $file "nets with antenna violations after the ECO: $antennas"
-  close $file
-  if {![design_is_routed]} {
-    error "design has unrouted nets after the ECO"
+# Repair
+# Only new and resized cells may move: the rest is locked for the legaliser. The trunk wiring is
+# fixed and the held route cannot touch it, so the trunk nets and every cell on them are kept as
+# they are.
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getOrient] [$inst getLocation] \
+    [lmap iterm [$inst getITerms] {expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}}]]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
   }
 }
-write_db $out_dir/$stage.odb
+set kept {}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL"} {
+    continue
+  }
+  foreach object [list $net {*}[lmap iterm [$net getITerms] {$iterm getInst}]] {
+    if {![$object isDoNotTouch]} {
+      $object setDoNotTouch 1
+      lappend kept $object
+    }
+  }
+}
+
+# Repair on the extracted parasitics
+# On a routed database repair_timing re-estimates the nets it changes with the incremental global
+# router, and with none in the session it crashed (GlobalRouter::getPinGridPositions). So the nets
+# are routed globally first, with the trunk rule set aside as in the route stage, because the
+# incremental router miscounts a rule's resources. These guides serve the repair only, and the held
+# route makes its own. Rebuffering, buffer removal and cloning build a net's tree from its global
+# route and stopped on one (RSZ-0074, a route to 1 of 3 pins), so setup is repaired by sizing and
+# pin swaps alone.
+set_routing_layers -signal $signal_min_layer-$signal_max_layer -clock [join $clock_trunk_layers -]
+foreach {layer adjustment} $global_route_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set rules {}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    lappend rules $net [$net getNonDefaultRule]
+    $net setNonDefaultRule NULL
+  }
+}
+global_route
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_removal -skip_gate_cloning \
+  -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && [lindex [dict get $before [$inst getName]] 0] ne [[$inst getMaster] getName]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+foreach {net rule} $rules {
+  $net setNonDefaultRule $rule
+}
+foreach object $kept {
+  $object setDoNotTouch 0
+}
+set file [open $report a]
+puts $file "\n== after the repair, global-route estimates on its nets"
+foreach scene {slow fast} {
+  puts $file [format "%s corner: setup WNS %.3f ns TNS %.3f ns, hold WNS %.3f ns TNS %.3f ns" $scene \
+    [sta::worst_slack -max -scene $scene] [sta::total_negative_slack -max -scene $scene] \
+    [sta::worst_slack -min -scene $scene] [sta::total_negative_slack -min -scene $scene]]
+}
+close $file
+
+# Nets to route again
+# Every net on a new, removed, resized or moved cell, or on a cell whose pins changed nets. So is
+# every net with Metal1 or Via1 within 0.2 um of a changed cell, or with Metal2 within 0.2 um of a
+# column of its signal pins. Held in place, such Metal2 left a new pin unreachable in the 1.1 ECO.
+set changed {}
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+  set now [list [[$inst getMaster] getName] [$inst getOrient] [$inst getLocation] \
+    [lmap iterm [$inst getITerms] {expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}}]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    dict unset before $name
+    continue
+  }
+  dict unset before $name
+  lappend changed $inst
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+dict for {name entry} $before {
+  foreach net_name [lindex $entry 3] {
+    set net [$block findNet $net_name]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched $net_name 1
+    }
+  }
+}
+# The repair also drops the wiring of some nets that it leaves connected as they were (23 nets on the
+# first trial, one of them outside the list above), so every net without wiring is routed again too.
+set unwired 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 \
+    && ![dict exists $touched [$net getName]]} {
+    dict set touched [$net getName] 1
+    incr unwired
+  }
+}
+set margin [dbu 0.2]
+set bin_size [dbu 10]
+set areas {}
+foreach inst $changed {
+  set box [$inst getBBox]
+  lappend areas [list Metal1 [expr {[$box xMin] - $margin}] [$box yMin] [expr {[$box xMax] + $margin}] [$box yMax]]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry layer pin
+      lappend areas [list Metal2 [expr {[$pin xMin] - $margin}] [$box yMin] [expr {[$pin xMax] + $margin}] [$box yMax]]
+    }
+  }
+}
+set bins {}
+foreach area $areas {
+  lassign $area layer x1 y1 x2 y2
+  for {set bx [expr {$x1 / $bin_size}]} {$bx <= $x2 / $bin_size} {incr bx} {
+    for {set by [expr {$y1 / $bin_size}]} {$by <= $y2 / $bin_size} {incr by} {
+      dict lappend bins [list $bx $by] $area
+    }
+  }
+}
+set crossing 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $touched [$net getName]]} {
+    continue
+  }
+  foreach shape [net_shapes $net] {
+    lassign $shape layer x1 y1 x2 y2
+    set name [$layer getName]
+    if {$name eq "Via1"} {
+      set name Metal1
+    } elseif {$name ni {Metal1 Metal2}} {
+      continue
+    }
+    set hit 0
+    for {set bx [expr {$x1 / $bin_size}]} {$bx <= $x2 / $bin_size && !$hit} {incr bx} {
+      for {set by [expr {$y1 / $bin_size}]} {$by <= $y2 / $bin_size && !$hit} {incr by} {
+        if {![dict exists $bins [list $bx $by]]} {
+          continue
+        }
+        foreach area [dict get $bins [list $bx $by]] {
+          lassign $area area_layer a1 b1 a2 b2
+          if {$area_layer eq $name && $a1 < $x2 && $x1 < $a2 && $b1 < $y2 && $y1 < $b2} {
+            set hit 1
+            break
+          }
+        }
+      }
+    }
+    if {$hit} {
+      dict set touched [$net getName] 1
+      incr crossing
+      break
+    }
+  }
+}
+foreach name [dict keys $touched] {
+  if {[[$block findNet $name] getNonDefaultRule] ne "NULL"} {
+    error "trunk net $name runs over a changed cell or through one of its pins"
+  }
+}
+set file [open $report a]
+puts $file "\nECO: [llength $changed] cells new, resized or moved, [dict size $before] removed,\
+  [dict size $touched] nets to route again ($crossing of them for wires over a changed cell, $unwired left\
+  without wiring by the repair)"
+close $file
+
+# Access points of the changed cells, found while every net is plain: the router stops (DRT-0300)
+# when it writes access points back in the held routing session, where the other nets are special.
+pin_access
+set file [open $out_dir/${stage}_nets.txt w]
+foreach name [lsort [dict keys $touched]] {
+  puts $file $name
+}
+close $file
+write_db $out_dir/${stage}_edit.odb
+
+exec env ROUTE_HELD_START=$out_dir/${stage}_edit.odb ROUTE_HELD_NETS=$out_dir/${stage}_nets.txt \
+  ROUTE_HELD_OUTPUT=$out_dir/$stage.odb ROUTE_HELD_STAGE=$stage \
+  openroad -threads $num_threads -no_init -exit flow/route_held.tcl >@ stdout 2>@ stderr
