@@ -262,6 +262,59 @@ clock-report-bad: $(OUT_DIR)/6_final.odb $(OUT_DIR)/2_floorplan.odb
 	SELF_TEST=1 $(OPENROAD) -threads $(NUM_THREADS) -no_init -exit scripts/clock_report.tcl 2>&1 | \
 	  tee $(LOGS)/clock_report_bad.log
 
+# ---- Trunk keep-out in routing, the held ECO route, and the abstract against release 1.1 ----
+
+# The route and ECO stages and the trunk report also rerun when the layout procedures or the held
+# route change.
+$(OUT_DIR)/5_3_route.sha256: STAMP_INPUTS += flow/layout.tcl flow/trunk_keepout.tcl
+$(OUT_DIR)/5_4_eco.sha256: STAMP_INPUTS += flow/layout.tcl flow/trunk_keepout.tcl flow/route_held.tcl
+$(OUT_DIR)/reports/clock_trunks.rpt: flow/layout.tcl
+
+# ECO stage on a copy of the routed database, started by test margins: every endpoint with less
+# slack than they give counts as a miss. The held route must end with no router violation, and the
+# trunk check must pass on its result.
+ECO_TEST_DIR          ?= $(OUT_DIR)/eco-test
+ECO_TEST_SETUP_MARGIN ?= 0.0
+ECO_TEST_HOLD_MARGIN  ?= 0.05
+
+.PHONY: eco-test lef-table lef-compare lef-compare-bad
+eco-test: $(OUT_DIR)/5_3_route.odb
+	@rm -rf $(ECO_TEST_DIR) && mkdir -p $(ECO_TEST_DIR)/reports
+	cp $< $(ECO_TEST_DIR)/
+	OUT_DIR=$(ECO_TEST_DIR) ECO_TEST_SETUP_MARGIN=$(ECO_TEST_SETUP_MARGIN) ECO_TEST_HOLD_MARGIN=$(ECO_TEST_HOLD_MARGIN) \
+	  $(OPENROAD) -threads $(NUM_THREADS) -no_init -exit flow/eco.tcl > $(ECO_TEST_DIR)/eco.log 2>&1 \
+	  || { tail -20 $(ECO_TEST_DIR)/eco.log; exit 1; }
+	@test -s $(ECO_TEST_DIR)/5_4_eco_nets.txt || { echo "eco-test: the margins started no repair"; exit 1; }
+	@grep -E '^(ECO:|router violations|routed nets)' $(ECO_TEST_DIR)/reports/5_4_eco*.rpt
+	LAYOUT_DB=$(ECO_TEST_DIR)/5_4_eco.odb TRUNK_REPORT=$(ECO_TEST_DIR)/reports/clock_trunks.rpt OUT_DIR=$(ECO_TEST_DIR) \
+	  $(OPENROAD) -no_init -exit scripts/clock_trunks.tcl > $(ECO_TEST_DIR)/clock_trunks.log 2>&1 \
+	  || { tail -5 $(ECO_TEST_DIR)/clock_trunks.log; exit 1; }
+	@tail -3 $(ECO_TEST_DIR)/clock_trunks.log | head -2
+
+# The abstract must be a drop-in for release 1.1: same die, pin names, directions, layers and shapes.
+# The table of 1.1 is written by lef-table from the final database of a release-1.1 build, with the
+# same physical step of the hand-off.
+LEF_TABLE         ?= tests/cases/abstract_release_1_1.txt
+LEF_ABSTRACT      ?= $(HANDOFF_DIR)/$(DESIGN).lef
+LEF_RELEASE_BUILD ?= $(RELEASE_ROOT)/1.1/build/$(DESIGN)_eco1
+LEF_SCRATCH       ?= $(OUT_DIR)/lef-compare
+
+lef-table:
+	@rm -rf $(LEF_SCRATCH)/release && mkdir -p $(LEF_SCRATCH)/release
+	OUT_DIR=$(LEF_RELEASE_BUILD) HANDOFF_DIR=$(LEF_SCRATCH)/release HANDOFF_STEP=physical \
+	  $(OPENROAD) -no_init -exit flow/handoff.tcl > $(LEF_SCRATCH)/release/physical.log 2>&1
+	$(PYTHON3) scripts/lef_compare.py table $(LEF_SCRATCH)/release/$(DESIGN).lef $(LEF_TABLE) \
+	  --source "Abstract of release 1.1, written by scripts/lef_compare.py table from the LEF that the physical step of flow/handoff.tcl wrote of $(DESIGN)_eco1/6_final.odb in the build of release 1.1 (build commit cf425b7, records commit $(RELEASE_COMMIT_1.1))"
+
+lef-compare:
+	$(PYTHON3) scripts/lef_compare.py compare $(LEF_TABLE) $(LEF_ABSTRACT)
+
+# Passes only when a moved pin, a renamed pin and a wider die are each rejected
+lef-compare-bad:
+	$(PYTHON3) scripts/lef_compare.py self-test $(LEF_TABLE) $(LEF_ABSTRACT) $(LEF_SCRATCH)/bad
+
+# ---- end of the trunk keep-out, held route and abstract targets ----
+
 # doc/summary.rst, after 'signoff run signoff/wme.toml', whose report.json the summary quotes when it
 # judged this database; otherwise the summary quotes the final stage's report and says so.
 summary: $(OUT_DIR)/reports/clock_trunks.rpt $(OUT_DIR)/reports/clock_report.rpt
