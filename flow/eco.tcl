@@ -221,6 +221,7 @@ dict for {name entry} $before {
     }
   }
 }
+
 # The repair also drops the wiring of some nets that it leaves connected as they were (23 nets on the
 # first trial, one of them outside the list above), so every net without wiring is routed again too.
 set unwired 0
@@ -231,6 +232,8 @@ foreach net [$block getNets] {
     incr unwired
   }
 }
+
+# Wires over the changed cells
 set margin [dbu 0.2]
 set bin_size [dbu 10]
 set areas {}
@@ -293,7 +296,7 @@ foreach net [$block getNets] {
 }
 foreach name [dict keys $touched] {
   if {[[$block findNet $name] getNonDefaultRule] ne "NULL"} {
-    error "trunk net $name runs over a changed cell or through one of its pins"
+    error "trunk net $name would have to be routed again, over or beside a changed cell"
   }
 }
 set file [open $report a]
