@@ -262,7 +262,7 @@ clock-report-bad: $(OUT_DIR)/6_final.odb $(OUT_DIR)/2_floorplan.odb
 	SELF_TEST=1 $(OPENROAD) -threads $(NUM_THREADS) -no_init -exit scripts/clock_report.tcl 2>&1 | \
 	  tee $(LOGS)/clock_report_bad.log
 
-# ---- Trunk keep-out in routing, the held ECO route, and the abstract against release 1.1 ----
+# Trunk keep-out, held ECO route and abstract comparison
 
 # The route and ECO stages and the trunk report also rerun when the layout procedures or the held
 # route change.
@@ -313,8 +313,6 @@ lef-compare:
 lef-compare-bad:
 	$(PYTHON3) scripts/lef_compare.py self-test $(LEF_TABLE) $(LEF_ABSTRACT) $(LEF_SCRATCH)/bad
 
-# ---- end of the trunk keep-out, held route and abstract targets ----
-
 # doc/summary.rst, after 'signoff run signoff/wme.toml', whose report.json the summary quotes when it
 # judged this database; otherwise the summary quotes the final stage's report and says so.
 summary: $(OUT_DIR)/reports/clock_trunks.rpt $(OUT_DIR)/reports/clock_report.rpt
@@ -341,6 +339,7 @@ signoff: gds $(OUT_DIR)/6_final.v
 	$(PYTHON3) scripts/summary.py --signoff $(SIGNOFF_OUT)/report.json --release $(RELEASE) || status=1; \
 	$(PYTHON3) scripts/summary.py --signoff $(SIGNOFF_OUT)/report.json --self-test || status=1; \
 	{ $(MAKE) handoff && $(MAKE) handoff-bad; } || status=1; \
+	$(MAKE) lef-compare lef-compare-bad || status=1; \
 	exit $$status
 
 # Releases 1.0 and 1.1, each rebuilt from its own commit in a worktree under build/ by its own
