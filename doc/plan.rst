@@ -176,6 +176,18 @@ taken in that turn. Every sample thus waits exactly one cycle in its holding reg
 rates. The request bits come straight from flops, and they are worked out one cycle ahead with that
 cycle's transfer taken into account.
 
+The source inputs are the tightest port paths. Port budgets count from the mean clock arrival at
+the registers, so the tree's insertion earns no credit, and an input has 6.667 - 3.3 - 0.22 = 3.15
+ns at 150 MHz for its port buffer, the wire, the logic and the setup. Only the upcoming slot can
+take a transfer in a cycle, because a request is raised in its slot's own turn and answered in the
+next. The slot control therefore computes the next state of the request bits and of the step
+decision from registers for each of the four patterns of the two sources' accepts, and valid, slot
+tag and start tag only form the accepts and select among the four results in the last gates before
+the flops. During global placement the flow holds the flops that record the requests beside the
+ready pins at the west edge, so each source's accept logic is placed at its own pins. The math
+outputs have 6.667 - 3.0 - 0.22 = 3.45 ns for clock to output and the wire, with their registers in
+a column at the east edge.
+
 While slot k runs, source N requests for slot k when the step of slot k's next turn consumes from N
 and the holding register will be empty after the current turn. On slot k's turn, the step is taken
 when every source that it consumes from has its holding register full, and the step empties those
@@ -259,12 +271,13 @@ the turn cycle in which the step is taken.
      - multiply, sum, round and saturate, interpolated sample registered at the end of S+6
      - source
    * - S+7 to S+10
-     - sum, difference, product or source 0 alone, gain, offset and saturation, x registered at the
-       end of S+10
+     - sum, difference, product or source 0 alone (S+7), the slot's gain digits and offset
+       registered (S+8), gain, offset and saturation, x registered at the end of S+10
      - arithmetic
    * - S+11 to S+14
-     - x moved into the biquad (S+11), b0 times x compressed (S+12) and added up (S+13), b1 and b2
-       times x compressed and loop stage B (S+14), y registered at the end of S+14
+     - x moved into the biquad and recoded, the slot's b0 registered (S+11), b0 times x compressed
+       (S+12) and added up (S+13), b1 and b2 times x compressed and loop stage B (S+14), y
+       registered at the end of S+14
      - biquad
    * - S+15
      - loop stage A and the a2 term, which update the slot's state from y, and output rounding and
@@ -298,11 +311,12 @@ from y back to y must close in those two cycles. It holds one 18x18 multiply (a1
 additions and a rounding saturate. The biquad keeps s1 and s2 of each slot as carry-save pairs, a
 sum word and a carry word of 38 bits each. The loop and the a2 term are built as follows:
 
-* Stage B, in S+14, selects the slot's s1 pair and adds it to b0 times x through one row of full
-  adders and one 38-bit carry-propagate adder. It then rounds, saturates and registers y.
-* Stage A, in the following cycle, takes y straight from that register. It compresses the Booth
-  partial products of -a1 times y with the b1 times x pair and the slot's s2 pair into the slot's
-  next s1 pair.
+* Stage B, in S+14, adds the slot's s1 pair to b0 times x through one row of full adders and one
+  38-bit carry-propagate adder. It then rounds, saturates and registers y. The top five bits of the
+  sum are formed for both values of the carry into bit 33, so the saturation test waits only for
+  that carry.
+* Stage A, in the following cycle, compresses the Booth partial products of -a1 times y with the
+  b1 times x pair and the slot's s2 pair into the slot's next s1 pair.
 * The a2 term is built in the same cycle beside stage A. The partial products of -a2 times y and the
   b2 times x pair are compressed into the slot's next s2 pair. Stage A takes s2 as two more rows, so
   s2 stays in carry-save form and the a2 term needs no adder.
@@ -310,8 +324,7 @@ sum word and a carry word of 38 bits each. The loop and the a2 term are built as
 Counted from step n, the s1 pair is therefore ready for stage B of step n + 1 in S+16, and the s2
 pair for its stage A in S+17. The feed-forward products are formed ahead of the loop. b0 times x is
 compressed to a pair in S+12 and added up in S+13, with the rounding constant 2^15 as one more row,
-so it reaches stage B as one word. b1 and b2 times x are compressed in S+14 and kept as pairs. S+11
-has no logic and only moves x from the arithmetic unit into the biquad.
+so it reaches stage B as one word. b1 and b2 times x are compressed in S+14 and kept as pairs.
 
 The a1 and a2 coefficients are negated and Booth-recoded once per slot, in the clear cycle that ends
 an apply, and held in registers of that slot, so the loop starts from ready digits. With the filter
@@ -319,18 +332,40 @@ off, b0 is forced to 1.0 and the other four coefficients to 0, rather than the s
 bypassed. Every step then keeps the same path and latency, y equals x exactly and the state stays
 at zero.
 
-The run record *Placement on the designed floorplan* gives the placed slack of each stage at
-TAPS = 5, at the slow corner with the grade, ideal clocks and placement parasitics.
+At 150 MHz neither loop stage nor any multiply may start with a select by slot, because the slot
+tag drives well over a hundred loads and its buffer tree alone took up to 2.1 ns in the trial of
+the 1.1 RTL at 6.667 ns. The slot sequence is known a cycle ahead, so every such select is made a
+cycle earlier into registers:
 
-.. table:: Placed slack of the biquad loop
+* b0, b1 and b2 of the coming step, with the filter applied, and x in Booth digits, one copy of the
+  digits for each multiply.
+* The s1 pair that stage B reads, selected by the slot two stages ahead. When stage A is valid, it
+  is writing the s1 of the slot that stage B takes next, so its new pair is taken in place of the
+  stored one.
+* The a1 and a2 digits and the s2 pair of the coming stage A. The last row of the a1 partial
+  products depends only on the digits, so it is compressed with the s2 pair in the same cycle, and
+  stage A reduces 13 rows in five levels rather than 14 in six.
+* y itself is registered three times, once for the a1 rows, once for the a2 rows and once
+  (``bq_data``) for the output, so that each copy drives one multiplier.
 
-   ========================  =========  ==============================================
-   Stage                     Slack      Worst path
-   ========================  =========  ==============================================
-   stage B, into y           +0.511 ns  ``u_biquad.slot3`` to ``bq_data[10]``
-   stage A, into s1          +0.573 ns  ``bq_slot`` to ``g_slot[0].s1_sum[22]``
-   a2 term, into s2          +0.780 ns  ``bq_slot`` to ``g_slot[0].s2_carry[19]``
-   ========================  =========  ==============================================
+These registers are never stale on a valid step. A clear comes only with the slot drained, 20
+cycles after its stop against 17 from step to output, the digits change only on a clear, and the
+slot's state changes only on its own steps, which are at least two cycles apart. Equal registers
+are marked keep, because synthesis would otherwise merge the copies back into one flop.
+
+The table gives the slack of each stage in the placement of the frozen RTL (commit 9d9c2e9), with
+ideal clocks and placement parasitics, and after the global-route estimate, from the run record
+*Release 1.2 trial and closure*.
+
+.. table:: Biquad loop at 6.667 ns, placement and global-route estimate
+
+   ========================  =========  ================  =========================================
+   Stage                     Placement  Global route      Worst endpoint
+   ========================  =========  ================  =========================================
+   stage B                   +0.676 ns  +0.221 ns         ``u_biquad.y_a2[10]``, a copy of y
+   stage A                   +0.980 ns  +0.451 ns         ``u_biquad.s1_sum_at3[9]``, stage B's s1
+   a2 term                   +1.290 ns  +0.840 ns         ``u_biquad.g_slot[0].s2_sum``
+   ========================  =========  ================  =========================================
 
 Memories
 --------
@@ -371,25 +406,28 @@ per slot returns zero until D samples have been written since the record started
 
 The slow-corner read path of the 256x64 macro sets the pipeline around it. Its clock-to-DOUT is
 5.24 ns at 8 fF and 5.43 ns at the 64 fF that DOUT may carry, and the long-life late derate brings
-that to 6.05 ns. The budget then leaves no room for logic.
+that to 6.05 ns. At 150 MHz the budget leaves nothing for the wire and the clock, so each macro's
+clock is planned to arrive 0.3 to 0.5 ns before its capture flops.
 
 .. table:: Macro read budget, slow corner
 
-   ====================================================  =====
-   Item                                                  ns
-   ====================================================  =====
-   clk_core period                                       7.407
-   clock to DOUT at 64 fF, with aging derate and OCV     -6.05
-   capture flop setup, derated                           -0.37
-   setup uncertainty                                     -0.22
-   left for the wire to the capture flop and clock skew  0.77
-   ====================================================  =====
+   ====================================================  =====  =====
+   Item                                                  ns     ns
+   ====================================================  =====  =====
+   clk_core period                                       7.407  6.667
+   clock to DOUT at 64 fF, with aging derate and OCV     -6.05  -6.05
+   capture flop setup, derated                           -0.37  -0.37
+   setup uncertainty                                     -0.22  -0.22
+   macro clock ahead of the capture flops                       +0.30
+   left for the wire to the capture flop and clock skew  0.77   0.33
+   ====================================================  =====  =====
 
 Every DOUT bit therefore goes straight into a flop, with no logic in front of it. After global
 placement the flow moves each of these capture flops to just outside the halo in front of its pin.
-In the placement run at TAPS = 5 all 248 of them lie within 24 um of their pins, and the read paths
-keep +1.100 ns (coefficient macros) and +1.184 ns (delay macros) before the clock tree. That is more
-than the 0.7 ns of the budget, because the short wire puts far less than 64 fF on DOUT. The captured
+In the placement run at TAPS = 5 all 248 of them lie within 24 um of their pins, so DOUT carries far
+less than 64 fF. The tree stage then sets each macro's clock 0.3 to 0.5 ns ahead of the mean
+arrival at its own capture flops (section Clock). The earlier macro clock takes the same amount
+from the input paths, which keep about 4 ns of setup, and makes the long input hold easier. The captured
 coefficient bits then reach their multiplier through one buffer level, because each bit feeds about
 12 Booth selects and the kit's fanout limit is 8. The macro input hold times are long at the slow
 corner (0.85 ns on address, 1.02 ns on data and mask), so hold repair adds delay cells next to the
@@ -633,6 +671,30 @@ Both clock pins enter at the north gap. The clk_core tree runs south through the
 the middle band and the two source bands, and the small pclk tree serves the APB logic under the
 gap. No clock trunk has to cross a macro. Each clock buffer drives at most 8 loads, the kit's
 fanout limit.
+
+The tree stage builds both trees itself, level by level from the sinks up. At each level the loads
+are grouped by position and each group gets one buffer at its centre, with the number of groups
+chosen so that every driver has four to eight loads in the fewest levels. The root is an
+``sg13g2_buf_16`` at the port, and a buffer with more than 100 fF of load is an ``sg13g2_buf_16``
+too. With some 3,700 clk_core sinks that gives six levels from the port to a register, where the 1.0
+tree stood ten buffers deep, and an insertion delay near 1.2 ns at the slow corner. Launch and
+capture share all but the last levels, so OCV takes back less.
+
+Every register, clock gate and macro hangs on the same tree. A clock gate sits at the centre of its
+registers and drives four to eight ``sg13g2_buf_4`` within 20 um of it, since the gate cell reaches
+the 0.5 ns transition limit near 70 fF. A gate and its buffers take about as long as two buffer
+levels, so a gated branch joins the tree one level higher than the ungated registers. The largest
+gates serve 143 to 162 registers and cannot join any higher without a root fanout over 8, so gated
+registers arrive about 0.1 ns after ungated ones.
+
+Each SRAM macro's clock pins get a buffer beside the macro, which joins the tree three levels above
+the registers. The stage times the tree, computes the mean arrival at that macro's DOUT capture
+flops, and keeps the buffer size (``sg13g2_buf_2``, ``_4`` or ``_8``) whose clock arrives nearest
+0.4 ns ahead of them, within the planned 0.3 to 0.5 ns. This lead is useful skew on purpose. The
+read paths gain it, and the macro input paths, which start at flops on the later register clock,
+lose it against several ns of slack. The stage report lists the levels, fanout per level,
+insertion, skew and each macro's lead, and the run record *Release 1.2 trial and closure* compares
+them with the 1.0 tree.
 
 Every clock net from the root to the last buffer before the flops is a trunk net. In the netlist
 that is every net from a clock port, or from the output of a clock buffer, inverter or clock gate,
