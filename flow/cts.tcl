@@ -259,6 +259,21 @@ proc plan_tree {loads joins least} {
   return [lrange $best 1 2]
 }
 
+# A clock gate that drives its registers directly reaches sign-off's 150 ps clock-pin slew at the
+# typical corner when one of them sits far off, so such registers are moved beside the gate and left
+# to the legaliser. Only small banks on slow paths drive registers directly.
+proc pull_registers {items x y} {
+  set reach [dbu $::clock_gate_register_reach]
+  foreach item $items {
+    lassign $item iterm item_x item_y
+    if {abs($item_x - $x) + abs($item_y - $y) <= $reach} {
+      continue
+    }
+    place_centred [$iterm getInst] $x $y
+    puts "moved [[$iterm getInst] getName] beside its clock gate"
+  }
+}
+
 # The tree of one clock port. Each clock gate gets its own subtree first, with small buffers close
 # to the gate, which is moved to the centre of its registers. A clock gate with the buffers beside
 # it takes about as long as two levels of the register tree, so its branch joins the port's tree
@@ -337,6 +352,9 @@ proc build_clock_tree {port} {
       lset masters end $clock_gate_buffer
     }
     set anchor [concat [place_centred $gate {*}[centre $loads]] [dbu $::clock_gate_reach]]
+    if {$counts eq {}} {
+      pull_registers $loads [lindex $anchor 0] [lindex $anchor 1]
+    }
     attach [build_levels $port $loads {} $counts $masters $anchor] $output
     dict lappend gate_joins $height [load_item $pin]
   }
