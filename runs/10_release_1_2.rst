@@ -191,3 +191,56 @@ setup slack stays near 4 ns, so the earlier macro clock costs the inputs nothing
 Hold repair put 133 of its 350 delay cells at the SRAM inputs, mostly on the mask pins. After the
 stage's repair the slow corner had setup +0.075 ns and hold +0.089 ns, and the fast corner hold
 +0.036 ns.
+
+First build to GDS
+------------------
+
+The frozen RTL with the new tree went through routing, the ECO stage and the final stage at commit
+454da67 (with the tree stage of 3f109eb), four threads. The route stage took 1,224 s, with two
+trunk rounds (one antenna miss in the first, none in the second) and the signal pass behind the
+keep-out of 6,896 boxes round every trunk shape. The router ended with no violation, and 98.3% of
+the 54,860 um of trunk wire lies on Metal4 and Metal5. The routed and extracted database met
+timing (func +0.197 ns and capture +0.114 ns setup at the slow corner, +0.009 ns hold at the fast
+corner, in the final stage's own timing), so the ECO stage found no miss and passed the database
+on unchanged.
+
+``make signoff`` on that build (900 s) passed every check but two. ``record`` failed as it must,
+since ``runs/signoff.csv`` still held the figures of 1.1. ``clocks`` failed on the clock-pin slew
+at the typical corner:
+
+.. code-block:: text
+
+   FAIL  clocks       21 of 24 items passed, 131 s
+           fail slew/func/typ_1p20V_25C: 175.14 ps (at most 150), u_apb.g_slot[0].control[3]$_DFF_PN0_/CLK; 8 of 4503 pins over
+
+The eight pins are the four control registers of each slot's staging bank in the APB block. Their
+clock gate drives them directly, since it has only four, and the tree stage had put the gate at
+their centre. One register of each bank sat 120 um from the others, so the ``sg13g2_slgcp_1``
+drove about 250 um of wire. The tree stage now moves a register that a gate drives directly beside
+that gate when it is farther than 50 um. That moved five pclk registers, which have over 4 ns of
+setup slack, and no clk_core register. Setup +0.133 ns (capture) and +0.267 ns (func), hold
++0.041 ns, power 29.9 mW and IR drop 0.094% were sign-off's figures of that first build, and the
+scripts of the project (scan shift through all eight chains, four-state reset, trunk check with 0
+spacing misses and the worst shape 0.430 um from another net, clock report, summary, hand-off
+read-back, abstract comparison) all passed on it.
+
+Release 1.1 rebuilt
+-------------------
+
+``make release-1.1 NUM_THREADS=4 SIGNOFF_JOBS=4`` on a fresh clone of commit c6264f8 checked out the
+records commit 0a6a34e as a worktree under ``build/release/1.1`` and ran its own ``make signoff``
+there, which rebuilt release 1.0, signed it off, ran the ECO and signed that off. It ended with
+``exit 0 after 4545 s``:
+
+.. code-block:: text
+
+   SIGNOFF PASS wme: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS wme_eco1: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+The record check of each run passed. Each of the 15 figures that ``runs/signoff.csv`` of 0a6a34e
+holds for each of the two configurations came out equal to it (setup +0.258 ns, hold +0.080 ns,
+24.5 mW, 36,536 and 36,615 synthesized cells, 6,562 excepted endpoints and the rest). The 1.0
+trunk check failed on its 12 listed spacing misses, as that commit's pending list says. The lock
+check was not applicable there, because the worktree has no locked files beside it. The abstract
+that the 1.1 hand-off wrote in that rebuild is byte-identical to the LEF from which the committed
+table ``tests/cases/abstract_release_1_1.txt`` was written.

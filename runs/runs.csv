@@ -13,3 +13,6 @@ run,commit,stage,taps,wns_ns,tns_ns,hold_ns,overflow,drc,std_cell_area_um2,utili
 09_release_1_1,6d62442+,eco,5,,,,,0,,,sites under Metal1 refused and Metal2 crossers routed again: 0 violations then DRT-0300 at access-point write-back
 09_release_1_1,3f29187+,final,5,0.258,0,0.080,0,0,643802,56.47,development build; SIGNOFF FAIL only on frozen.except matching nothing and the missing record row
 09_release_1_1,cf425b7,final,5,0.258,0,0.080,0,0,643802,56.47,clean checkout; 1.0 rebuilt and SIGNOFF PASS 29 checks; ECO 31 cells 0 moved 90 nets rerouted; SIGNOFF PASS 30 checks; trunk check pass with 0 spacing misses (1.0: 12)
+10_release_1_2,c6264f8,place,5,-0.022,-0.044,,0,,588103,53.69,trial of the 1.1 RTL at 6.667 ns; -0.629 ns (TNS -72.76) after the global-route estimate
+10_release_1_2,9d9c2e9,place,5,0.360,0,,0,,610867,54.83,frozen RTL of the grade; capture +0.312; +0.221 ns after the global-route estimate
+10_release_1_2,454da67,final,5,0.133,0,0.041,0,0,656871,57.12,first build with the new tree; SIGNOFF FAIL on clock-pin slew at typical (175 ps at 8 APB control pins) and on record

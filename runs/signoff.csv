@@ -14,18 +14,3 @@ wme,setup_slack_ns,0.257929
 wme,synth_cells,36536
 wme,timed_endpoints,29731
 wme,wire_length_um,1.88299e+06
-wme_eco1,bench_latency_cycles,18
-wme_eco1,bench_throughput_pct,100
-wme_eco1,cell_area_um2,643802
-wme_eco1,core_area_um2,2.00374e+06
-wme_eco1,die_area_um2,2.0668e+06
-wme_eco1,excepted_endpoints,6562
-wme_eco1,exceptions,10
-wme_eco1,hold_slack_ns,0.080008
-wme_eco1,max_delays_ns,71.407
-wme_eco1,period_ns,7.407
-wme_eco1,power_mw,24.5131
-wme_eco1,setup_slack_ns,0.257876
-wme_eco1,synth_cells,36615
-wme_eco1,timed_endpoints,29731
-wme_eco1,wire_length_um,1.88717e+06
