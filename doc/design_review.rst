@@ -9,7 +9,8 @@ findings A to E, read from the specification, the interface and the RTL. Version
 operation 3 of SLOTk_CTRL to source 0 alone, raises the cases F1 to F4, and its ECO on the
 released layout the case F5. Release 1.2 runs the same design with clk_core at 150 MHz, and a review
 of that grade against the requirements, the records of releases 1.0 and 1.1, the RTL, the
-constraints and the kit's Liberty files found the cases G1 to G3. The last column names the runs of
+constraints and the kit's Liberty files found the cases G1 to G3, and its implementation raised the
+cases G4 and G5. The last column names the runs of
 the top-level testbench (selected by ``+test=``) and the implementation run records.
 
 .. list-table::
@@ -279,3 +280,22 @@ the top-level testbench (selected by ``+test=``) and the implementation run reco
        not), ``apply`` and ``switch`` (new settings in mid-record while the other slot runs),
        ``latency`` (18 cycles with and without the filter), and the timing in *Release 1.2 trial
        and closure*
+   * - G4
+     - The fixes of G2 and G3 add 384 flops. On the outline frozen at the RTL freeze of 1.0, the
+       scan netlist of 1.2 starts at 53.32% utilisation, outside the floorplan check's 52% +-0.5,
+       while a new 52% outline would move the die and every pin of the abstract that 1.1 handed
+       over.
+     - minor
+     - The outline stays the frozen one, so that 1.2 drops in for 1.1. The floorplan check holds the
+       core to that outline and reports a later netlist's starting utilisation, which must lie
+       between 51.5% and the 56% ceiling of placement.
+     - ``make check-floorplan`` in CI, ``make lef-compare`` in *Release 1.2 trial and closure*
+   * - G5
+     - A clock gate with four registers drives them directly. The tree stage puts the gate at their
+       centre, but one of the four APB control registers of each slot lies 120 um from the others,
+       and the ``sg13g2_slgcp_1`` reaches 175 ps at their clock pins at the typical corner, over
+       sign-off's 150 ps.
+     - minor
+     - A register that a clock gate drives directly is moved beside the gate when it lies more than
+       50 um away. Only small banks on slow paths are driven directly, so the move costs no timing.
+     - sign-off's clock check in *Release 1.2 trial and closure*

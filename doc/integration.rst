@@ -106,25 +106,25 @@ Setup uncertainty is 220 ps on clk_core and 600 ps on pclk, and hold uncertainty
 test_mode and scan_en are held static within a mode and carry no timing budget, so the tester must
 change scan_en between shift and capture only while both clocks are stopped.
 
-.. figure from the release run
-
-.. table:: Clock insertion and skew at the register and macro clock pins (functional mode)
+.. table:: Clock insertion and skew at the register clock pins (functional mode)
 
    ========  ======  ============  =======
    Clock     Corner  Insertion ns  Skew ns
    ========  ======  ============  =======
-   clk_core  slow
-   clk_core  fast
-   pclk      slow
-   pclk      fast
+   clk_core  slow    1.217         0.291
+   clk_core  fast    0.511         0.112
+   pclk      slow    0.985         0.264
+   pclk      fast    0.409         0.104
    ========  ======  ============  =======
+
+The clock pins of the six SRAM macros arrive earlier on purpose, at a mean of 0.828 ns at the slow
+corner and 0.356 ns at the fast one, so that each macro's clock leads its own DOUT capture flops by
+0.3 to 0.5 ns.
 
 The chip balances its clock tree to these insertion delays, which the Liberty models also give as
 clock tree arcs.
 
-.. figure from the release run
-
-The registers at the ports lie within ns of the mean arrival of their clock.
+The registers at the ports lie within 0.165 ns of the mean arrival of their clock.
 
 Resets
 ------
@@ -193,16 +193,13 @@ pin's position.
 Scan and test
 -------------
 
-.. figure from the release run
-
 Every flip-flop is a scan flip-flop, and eight chains run between scan_in and scan_out. Six chains
-hold clk_core flops ( or each) and two hold pclk flops ( and ), and no chain mixes the domains.
+hold clk_core flops (612 or 613 each) and two hold pclk flops (413 and 414), and no chain mixes the
+domains.
 The flow assigns the chains to the ports at placement by position and lists each chain's port,
 clock and length in its log, and the tester takes them from there.
 
-.. figure from the release run
-
-In the release run the pclk chains are on scan_in[] and scan_in[].
+In the release run the pclk chains are on scan_in[3] and scan_in[4].
 
 The scan ports are timed against both clocks in shift mode. In the functional and capture modes
 scan_en is low, no flop takes its scan input, and the scan ports carry only a 9 ns bound. In
@@ -227,7 +224,8 @@ acquisition memory controller at 300 MHz, so clk_core, half of it, runs at 150 M
 function, the ID version 0x02, the register map, the 18-cycle latency and the port budgets in ns are
 those of release 1.1, and the die, the six macros and every pin keep their place. Release 1.2
 therefore drops into the chip in place of 1.1 with the same LEF abstract, and only its Liberty
-models and SDC are new. A make target compares the LEF abstract of 1.2 with that of 1.1.
+models and SDC are new. ``make lef-compare`` compares the LEF abstract of 1.2 with that of 1.1 (die,
+pin names, directions, layers and shapes), and ``make signoff`` runs it.
 
 The block is built anew from the RTL of record, synthesis onward, on the floorplan of release 1.1.
 The RTL is retimed within its 18 stages for the shorter period, with the fixes G1 to G3 of *Design
@@ -248,12 +246,9 @@ the core reset and drop a request. At 6.667 ns the 13 cycles last 86.7 ns, which
 of at most 28.9 ns, so pclk must run faster than about 34.6 MHz in the functional mode. At 135 MHz
 they lasted 96 ns, which allowed about 31 MHz. The 50 MHz of the specification meets both.
 
-Power at the sustained workload is expected to rise with the clock from the 24.5 mW of release 1.1
-to about 27 mW.
-
-.. figure from the release run
-
-Sign-off measured mW.
+Power at the sustained workload rises with the clock. The plan expected about 27 mW from the 24.5 mW
+of release 1.1, and sign-off measured 29.9 mW, of which the clock network takes 10.2 mW. The
+retiming added 384 flops to the 4,119 of release 1.1.
 
 ``make signoff`` builds and signs off release 1.2 alone. Releases 1.0 and 1.1 are rebuilt each
 from its own records commit, the commit that directly follows its build commit and carries the
@@ -323,9 +318,7 @@ at 1.2 V) is shared between the levels. The block's grid takes at most 1% from i
 its cells, and the chip's network must deliver the supply to the straps within the other 1%, on
 VDD and on VSS alike.
 
-.. figure from the release run
-
-Sign-off measured % ( mV) at the workload's power, but with each net fed over the whole length of
+Sign-off measured 0.074% (0.88 mV) at the workload's power, but with each net fed over the whole length of
 all its straps. That figure holds only with the connection below, which *Waveform math engine
 specification*, section Power grid, derives from the grid and the current.
 
@@ -336,10 +329,8 @@ specification*, section Power grid, derives from the grid and the current.
   core edge, meet this.
 * Each such TopMetal2 strap is at least 3.86 um wide where it crosses, so that two cuts fit.
 
-.. figure from the release run
-
-With that connection the path from the arrays adds at most mV, and the block's part of the drop
-stays near %.
+With that connection the path from the arrays adds at most 0.81 mV at the measured power, and the
+block's part of the drop stays near 0.14%.
 
 The block carries no metal fill. The chip's fill, drawn over the whole die after the block is
 placed, covers the block's area on every layer, so the density rules are not run on the block

@@ -751,13 +751,13 @@ the netlist, which is the only flop the synthesis uses, by its scan twin ``sg13g
 global placement it stitches eight chains between scan_in and scan_out by location. No chain mixes
 clk_core and pclk flops, so the chains are shared out by the flop count of each domain. Each domain
 gets one chain, and each further chain goes to the domain whose chains are longest at that point. At
-TAPS = 5, pclk holds 821 of the 4,111 flops and clk_core 3,290, which gives six clk_core chains of
-548 or 549 flops and two pclk chains of 410 and 411. Eight chains of equal length, about 514 flops
-each, are not possible without a chain that mixes the two domains, which this specification does not
-allow. The chains are assigned to the scan ports west to east, in the order of their mean positions
-and of the ports along the north edge, so the port of each domain follows from the placement. The
-flow log lists every chain with its port, domain and length, and in the TAPS = 5 placement run the
-pclk chains are on scan_in[2] and scan_in[4].
+TAPS = 5 and with the retiming of release 1.2, pclk holds 827 of the 4,503 flops and clk_core 3,676,
+which gives six clk_core chains of 612 or 613 flops and two pclk chains of 413 and 414. Eight chains
+of equal length, about 563 flops each, are not possible without a chain that mixes the two domains,
+which this specification does not allow. The chains are assigned to the scan ports west to east, in
+the order of their mean positions and of the ports along the north edge, so the port of each domain
+follows from the placement. The flow log lists every chain with its port, domain and length, and in
+the placement of release 1.2 the pclk chains are on scan_in[3] and scan_in[4].
 
 No chain ends on the first stage of a synchroniser, because that flop captures from the other domain
 and its value cannot be predicted. Where a chain would end on one, the flow moves the last flop of

@@ -244,3 +244,84 @@ trunk check failed on its 12 listed spacing misses, as that commit's pending lis
 check was not applicable there, because the worktree has no locked files beside it. The abstract
 that the 1.1 hand-off wrote in that rebuild is byte-identical to the LEF from which the committed
 table ``tests/cases/abstract_release_1_1.txt`` was written.
+
+Release run
+-----------
+
+``make signoff NUM_THREADS=4 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record`` ran on a fresh clone of commit
+3c6130c with an empty build folder, beside the locked files, and ended with ``exit 0 after 2320
+s``. It rebuilt the block from synthesis to GDS (route stage 1,218 s, ECO stage 19 s with no miss to
+repair), signed it off and ran every script of the project's own:
+
+.. code-block:: text
+
+   SIGNOFF PASS wme: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   scan_shift: PASS (8 chains, 4503 flops)
+   scan_shift: self-test PASS (the copy with chain 0 broken failed)
+   xreset: PASS (3045 checks)
+   clock_trunks: PASS, 210 trunk nets comply (695 leaf nets free)
+   clock_trunks self-test: the check rejected every broken copy
+   summary self-test: every broken copy stopped the summary
+   handoff: every view was written and read back
+   handoff-bad: every broken view was rejected
+   lef_compare: PASS, build/wme/handoff/wme.lef matches tests/cases/abstract_release_1_1.txt: die 1752.48 x 1179.36 um, 159 pins, 215 pin shapes
+   lef_compare self-test: the comparison rejected every broken copy
+
+``signoff run signoff/wme.toml --release`` on the same build then gave ``SIGNOFF PASS wme: 30
+passed``, the record check comparing against the figures that the first run wrote. Every figure of
+sign-off's report equals that of the build of commit 4e93841 in the working tree, which differs
+from 3c6130c only in records.
+
+.. table:: Release 1.2 against release 1.1, sign-off's figures
+
+   ====================================  ===============  ================
+   Figure                                1.1 (cf425b7)    1.2 (3c6130c)
+   ====================================  ===============  ================
+   clk_core period                       7.407 ns         6.667 ns
+   setup, func and capture, slow corner  +0.258 ns        +0.281 ns
+   setup, shift                          +0.445 ns        +0.303 ns
+   hold, every mode, fast corner         +0.080 ns        +0.055 ns
+   clk_core insertion, registers, slow   1.622 ns         1.217 ns
+   clk_core skew, registers, slow        0.275 ns         0.291 ns
+   port register skew                    0.166 ns         0.165 ns
+   power on the workload                 24.5 mW          29.9 mW
+   static IR drop                        0.049%           0.074% (0.88 mV)
+   synthesized cells (logic cells)       36,615 (32,583)  37,247 (32,831)
+   placed cells                          43,938           43,767
+   cell area                             643,802 um2      656,971 um2
+   trunk nets, nearest other net         299, 0.420 um    210, 0.430 um
+   ====================================  ===============  ================
+
+The SRAM clocks of the final database lead their capture flops as planned. The figures below come
+from a session of our own on the final database with the final stage's slow SPEF, arrivals taken
+midway between early and late as the clock report takes them. That session is not part of the
+flow, and the stage report of the tree gives the same figures at placement.
+
+.. table:: SRAM clock lead over the mean of its DOUT capture flops, final database, slow corner (ns)
+
+   ==========================  ======  ==============  =====
+   Macro                       Clock   Capture flops   Lead
+   ==========================  ======  ==============  =====
+   ``u_src0.u_coef_a``         0.855   1.253 (64)      0.398
+   ``u_src0.u_coef_b``         0.862   1.260 (64)      0.398
+   ``u_src0.u_delay``          0.866   1.204 (12)      0.338
+   ``u_src1.u_coef_a``         0.791   1.163 (64)      0.373
+   ``u_src1.u_coef_b``         0.833   1.254 (16)      0.422
+   ``u_src1.u_delay``          0.776   1.100 (12)      0.324
+   ==========================  ======  ==============  =====
+
+Not done or not met
+-------------------
+
+* The insertion delay is 1.217 ns against the plan's 1.1 ns, and gated registers arrive about
+  0.09 ns after ungated ones. Power is 29.9 mW against the plan's 27 mW.
+* The ECO stage did not run in the release, because nothing missed. Its setup repair on a routed
+  database is limited to sizing and pin swaps, since rebuffering stopped with RSZ-0074 there. It
+  was shown on a copy of a routed database with test margins (``make eco-test``: five hold
+  buffers, 75 nets routed again with no router violation, trunk check passing), and on a real miss
+  of an earlier build of the 1.1 RTL at 6.667 ns, where it resized 7 cells and routed 47 nets but
+  did not close the miss.
+* The formal comparison of the old and new slot control and the eleven assertions on the biquad's
+  early selects ran in scratch copies, outside the project.
+* The two mutants that survived in 1.1 survive here too (91, and 100 in this draw, the deskew write
+  pointer's start address).

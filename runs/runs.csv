@@ -16,3 +16,4 @@ run,commit,stage,taps,wns_ns,tns_ns,hold_ns,overflow,drc,std_cell_area_um2,utili
 10_release_1_2,c6264f8,place,5,-0.022,-0.044,,0,,588103,53.69,trial of the 1.1 RTL at 6.667 ns; -0.629 ns (TNS -72.76) after the global-route estimate
 10_release_1_2,9d9c2e9,place,5,0.360,0,,0,,610867,54.83,frozen RTL of the grade; capture +0.312; +0.221 ns after the global-route estimate
 10_release_1_2,454da67,final,5,0.133,0,0.041,0,0,656871,57.12,first build with the new tree; SIGNOFF FAIL on clock-pin slew at typical (175 ps at 8 APB control pins) and on record
+10_release_1_2,3c6130c,final,5,0.281,0,0.055,0,0,656971,57.13,clean checkout; SIGNOFF PASS 29 checks (--release PASS 30); trunk check pass 210 nets nearest 0.430 um; LEF equal to 1.1; 29.9 mW; no ECO
