@@ -29,7 +29,8 @@ and the pictures of releases 1.0 and 1.1 in `runs/wme_route.png` and `runs/wme_e
 with `SIGNOFF PASS wme: 29 passed` and ran every script of the project's own, all passing, in
 39 minutes. `signoff run signoff/wme.toml --release` on the same build, with the release bars,
 gave `SIGNOFF PASS wme: 30 passed`. Release 1.2 is named by the build commit 3c6130c and the
-records commit that follows it, which changes only records and documents.
+records commit fc3c591 directly on it, which changes only records and documents, so a checkout of
+either rebuilds the same views and figures.
 
 What changed from 1.1, each with the report that called for it in the run record
 `runs/10_release_1_2.rst`:
@@ -169,7 +170,7 @@ The test command:
 `bash .ci/run` runs it with the model's self-test, then the flow through placement with its checks
 (`make flow-ci`: floorplan and scan targets, scan shift simulation, four-state reset simulation,
 each with a self-test on a broken input) and `signoff run --early` on the placed database.
-A clean clone of commit 4e93841 passed it in 290 s with HOME unset.
+A clean clone of commit fc3c591 passed it in 231 s with HOME unset.
 
 `make signoff` rebuilds the block to GDS, runs the whole sign-off and the project's own scripts
 (scan shift and four-state simulations on the final netlist, clock-trunk compliance, clock figures,
