@@ -292,6 +292,27 @@ from 3c6130c only in records.
    trunk nets, nearest other net         299, 0.420 um    210, 0.430 um
    ====================================  ===============  ================
 
+Timing through the stages of the release build, setup at the slow corner with the grade and hold at
+the fast corner, in func mode unless said otherwise:
+
+.. table:: Stages of the release build of 3c6130c
+
+   =================================  ==============  =========  ======  ===========
+   Stage                              Setup WNS (ns)  Hold (ns)  Cells   Utilisation
+   =================================  ==============  =========  ======  ===========
+   placement, ideal clocks            +0.360                     40,938  54.83%
+   placement, global-route estimate   +0.221
+   tree stage, after repair           +0.075          +0.036     43,354  56.87%
+   global route, after repair         -0.096          +0.038
+   final global route, trunk rule     -0.099          +0.032
+   routed and extracted (final)       +0.210          +0.035     43,767  57.13%
+   sign-off, own extraction           +0.281          +0.055     43,767  57.13%
+   =================================  ==============  =========  ======  ===========
+
+The global-route estimate reads about 0.3 ns worse than the extracted layout. The route stage's
+repair stopped there at -0.1 ns, and once routed and extracted the design met timing, so the ECO
+stage had nothing to mend. The global route had no overflow (Metal2 46.3% and Metal3 44.8% used).
+
 The SRAM clocks of the final database lead their capture flops as planned. The figures below come
 from a session of our own on the final database with the final stage's slow SPEF, arrivals taken
 midway between early and late as the clock report takes them. That session is not part of the
