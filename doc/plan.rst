@@ -409,18 +409,18 @@ The slow-corner read path of the 256x64 macro sets the pipeline around it. Its c
 that to 6.05 ns. At 150 MHz the budget leaves nothing for the wire and the clock, so each macro's
 clock is planned to arrive 0.3 to 0.5 ns before its capture flops.
 
-.. table:: Macro read budget, slow corner
+.. table:: Macro read budget, slow corner (ns), at 135 MHz and at 150 MHz
 
-   ====================================================  =====  =====
-   Item                                                  ns     ns
-   ====================================================  =====  =====
-   clk_core period                                       7.407  6.667
-   clock to DOUT at 64 fF, with aging derate and OCV     -6.05  -6.05
-   capture flop setup, derated                           -0.37  -0.37
-   setup uncertainty                                     -0.22  -0.22
-   macro clock ahead of the capture flops                       +0.30
-   left for the wire to the capture flop and clock skew  0.77   0.33
-   ====================================================  =====  =====
+   ====================================================  =======  =======
+   Item                                                  135 MHz  150 MHz
+   ====================================================  =======  =======
+   clk_core period                                       7.407    6.667
+   clock to DOUT at 64 fF, with aging derate and OCV     -6.05    -6.05
+   capture flop setup, derated                           -0.37    -0.37
+   setup uncertainty                                     -0.22    -0.22
+   macro clock ahead of the capture flops                         +0.30
+   left for the wire to the capture flop and clock skew  0.77     0.33
+   ====================================================  =======  =======
 
 Every DOUT bit therefore goes straight into a flop, with no logic in front of it. After global
 placement the flow moves each of these capture flops to just outside the halo in front of its pin.
