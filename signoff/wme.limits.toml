@@ -92,3 +92,15 @@ max = 22
 [[goal]]
 figure = "die_area_um2"
 max = 2066805
+
+# Power of release 1.3, clock gating at the 150 MHz grade: the workload run (the locked testbench's
+# run named workload, with the locked stimulus tests/cases/workload.hex), whole, from its start, in
+# the functional mode at the typical corner; at most half of release 1.2's 29.9 mW
+[power]
+workload = "test=workload"
+mode = "func"
+from_ns = 0
+
+[[goal]]
+figure = "power_mw"
+max = 15.0
