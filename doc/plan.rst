@@ -743,6 +743,215 @@ Setup uncertainty is 220 ps on clk_core and 600 ps on pclk, and hold uncertainty
 Paths between the two clocks pass only through synchronisers or held transfer registers, so each
 crossing is bounded to one clk_core period instead of being cut.
 
+Clock gating
+------------
+
+Release 1.3 gates the clocks of the datapath where no data moves. The engine spends most of its
+time with both slots stopped, for instance while software loads the coefficient table or while a
+math channel is off, and an ungated clk_core scan flop takes about 6.6 uW at 150 MHz at the typical
+corner whatever its data does. In release 1.2, 2,385 of the 3,676 clk_core flops sat below no gate,
+and the clock reached them in every cycle.
+
+Every register group of the pipeline now hangs on a clock gate (``wme_clock_gate``, an
+``sg13g2_slgcp_1`` with its test enable on scan_en) that opens only in a cycle in which the stage
+before holds a valid step. The gate's enable is that stage's registered valid bit, taken straight
+from its flop or through at most two gates of logic. The gate's clock arrives one or two tree levels
+ahead of its registers' clocks, so the enable path has a little less than a period, and about 5 ns
+of it is left at the slow corner. The valid bits, the slot tags, the table read tags and the control
+that decides a step stay on the free clock. Every consumer of a stage's data is qualified by that
+stage's valid bit, so a register that holds its old value through a bubble changes no output. At
+full load every stage is valid in every cycle and the gates stay open. With both slots stopped they
+open only for table accesses.
+
+.. list-table:: Gated register groups of clk_core
+   :header-rows: 1
+   :widths: 14 40 8 30 8
+
+   * - Unit
+     - Registers
+     - Flops
+     - Enable
+     - Gates
+   * - slot control
+     - held samples ``hold_data`` of each slot
+     - 2 x 24
+     - the slot's enable setting and a request for that slot from either source
+     - 2
+   * - slot control
+     - phase accumulator ``phase`` of each slot
+     - 2 x 16
+     - the slot's clear, or ``step_ready`` in the slot's turn
+     - 2
+   * - source
+     - macro input data and addresses, first step flags (``delay_wr_addr``, ``delay_wr_data``,
+       ``delay_rd_addr``, ``consume_s1``, ``bypass_s1``, ``zero_s1``)
+     - 30
+     - ``step_ready``
+     - 1
+   * - source
+     - coefficient address ``coef_addr``
+     - 8
+     - ``step_ready`` or ``tbl_en``
+     - 1
+   * - source
+     - bypass samples and step flags of the second stage
+     - 15
+     - ``valid_s1``
+     - 1
+   * - source
+     - coefficient captures ``coef_captured_a`` and ``coef_captured_b``
+     - 128 (source 1: 80)
+     - ``valid_s2`` or ``table_read_s2``
+     - 1
+   * - source
+     - deskew capture ``delay_captured``, bypass samples and flags of the third stage
+     - 27
+     - ``valid_s2``
+     - 1
+   * - source
+     - ``write_pointer`` and ``fill_count`` of each slot
+     - 2 x 14
+     - the slot's clear, or ``step_ready`` in the slot's turn
+     - 2
+   * - interpolator
+     - coefficient words and Booth digits of each tap
+     - 170
+     - ``in_valid``
+     - 1
+   * - interpolator
+     - staged carry-save rows
+     - 215
+     - ``valid_s4``
+     - 1
+   * - interpolator
+     - column sums and low bits
+     - 36
+     - ``valid_s5``
+     - 1
+   * - interpolator
+     - interpolated sample and its flag
+     - 17
+     - ``valid_s6``
+     - 1
+   * - arithmetic
+     - first sum and carry, negate, first flag
+     - 60
+     - ``interp_valid``
+     - 1
+   * - arithmetic
+     - combined value, gain digits, offset, second flag
+     - 60
+     - ``valid[1]``
+     - 1
+   * - arithmetic
+     - second sum and carry, third flag
+     - 59
+     - ``valid[2]``
+     - 1
+   * - arithmetic
+     - ``arith_data``, ``arith_ovf``
+     - 19
+     - ``valid[3]``
+     - 1
+   * - biquad
+     - x, its Booth digits, the slot's b0, first flag
+     - 54
+     - ``arith_valid``
+     - 1
+   * - biquad
+     - x of the second stage, b0 times x sum and carry, second flag
+     - 85
+     - ``valid1``
+     - 1
+   * - biquad
+     - digits of x for b1 and b2, the slot's b1 and b2, the s1 pair of stage B, third flag
+     - 199
+     - ``valid2``
+     - 1
+   * - biquad
+     - y and its copies, b1 and b2 products, the slot's a1 and a2 digits and s2 base, ``bq_ovf``
+     - 314
+     - ``valid3``
+     - 1
+   * - output
+     - rounded sample and flag
+     - 17
+     - ``bq_valid``
+     - 1
+   * - output
+     - port registers ``math_data``, ``math_slot``, ``math_overflow``
+     - 18
+     - ``valid_q``
+     - 1
+
+Rows marked source and interpolator are present once for each source, with the flop counts of
+source 0. Release 1.2 already gated the tap lines of each slot, the biquad's state of each slot, the
+active settings, the table write data and mask and the table read data, and those gates stay. The
+settings and read data gates of the core control now take their enables from registers loaded a
+cycle ahead (``copy`` and ``table_capture``), where 1.2 decoded them from counters seven and three
+cells deep. With the gates above, about 3,550 of the 3,680 clk_core flops, or 96%, sit below a
+gate. The flops left on the free clock are the valid bits, slot tags, table read tags, macro enable
+flops, the slot control's request and step registers and the core control's sequencing.
+
+The first stage of each source has no registered valid of its own, because step_valid is formed in
+the turn. Its gates open on ``step_ready``, which is set in every cycle in which a step is taken and
+in a few more (a stop that rises in the slot's own turn). The extra loads are harmless, because
+every consumer of these registers is qualified by valid. The held samples of a slot open only while
+the slot is enabled, since a disabled slot requests on every turn and would keep its gate open
+through a whole table load.
+
+Table path
+~~~~~~~~~~
+
+Table accesses run with both slots stopped, so step_valid and step_ready are low throughout, and
+they share the macro-side registers of each source with the steps. The coefficient address
+register therefore opens on ``step_ready | tbl_en``, because on the step alone every table word
+would go to the row of the last step. The capture flops open on a valid read stage or a table read
+in that stage (``valid_s2 | table_read_s2``), so a table read returns the row just read. The macro
+enable flops (read, enable and write of each coefficient macro, and the delay line's write and read
+enables) stay on the free clock, because they must fall in the cycle after a step or an access
+ends. With no step and no access they hold the macros idle.
+
+Per-slot state
+~~~~~~~~~~~~~~
+
+The phase accumulators, the deskew write pointers and the fill counts change only on their own
+slot's steps, at most every second cycle, and on that slot's clear when settings are applied. Each
+slot has its own gate for them, which opens on the clear or on ``step_ready`` in the slot's turn.
+The clear must be part of the enable, because an apply loads the start phase and zeroes the
+pointers in a cycle in which the slot takes no step. The tap lines and the biquad's state were
+gated the same way in release 1.2.
+
+Gate size and tree
+~~~~~~~~~~~~~~~~~~
+
+A gate drives at most eight leaf buffers and a leaf buffer at most eight flops, because the fanout
+limit of 8 holds on clock nets too. So one gate serves at most 64 registers. The RTL has one gate
+for each enable group, and the tree stage splits a gate of more than 64 registers into clones on the
+same enable net, each placed at the centre of its part of the registers. The staged rows of an
+interpolator (215 flops), the coefficient captures of source 0 (128), the operands of an
+interpolator (170) and the two largest biquad groups (199 and 314) are split in this way.
+
+Power figures
+~~~~~~~~~~~~~
+
+Two figures describe the power of the block, and each is measured by the sign-off power check on
+the final layout of its release:
+
+* the whole workload run, from its start, in the functional mode at the typical corner. It lasts
+  29,195 clk_core cycles, and its outputs fill about 1,200 of them. The rest loads the coefficient
+  table with both slots stopped. The specification's limit for release 1.3 is 15 mW.
+* the sustained window, the testbench's throughput window of 1,000 clk_core cycles with both slots
+  at full rate (186,934.046 to 193,602.046 ns of the workload run). There every gate is open, and
+  release 1.3 must take no more than release 1.2.
+
+The expected saving on the whole run is about 6.3 uW for each newly gated flop, about 14 mW for the
+2,265 flops, before the gates' own clock pins. The idle budget is about 9 mW: the flops left on the
+free clock (about 0.8 mW), the tree above the gates and the gates' clock pins (about 3 mW), the pclk
+side, the table loads and the macros (about 1.5 mW), and the active part of the run. At full load
+the gates save nothing, and the saving in the sustained window comes from clock buffers sized for
+their load.
+
 Scan and test modes
 -------------------
 
