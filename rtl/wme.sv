@@ -153,6 +153,7 @@ module wme
   );
 
   // Slot turns, requests and steps
+  logic                step_ready;
   logic                step_valid;
   logic                step_slot;
   logic [1:0]          step_consume;
@@ -164,6 +165,7 @@ module wme
   wme_slot_ctrl u_slot_ctrl (
     .clk          (clk_core),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .cfg0         (cfg0),
     .cfg1         (cfg1),
     .slot_stop    (slot_stop),
@@ -179,6 +181,7 @@ module wme
     .src1_valid   (src1_valid),
     .src1_ready   (src1_ready),
     .slot_running (slot_running),
+    .step_ready   (step_ready),
     .step_valid   (step_valid),
     .step_slot    (step_slot),
     .step_consume (step_consume),

@@ -7,6 +7,7 @@ module wme_slot_ctrl
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   // verilator lint_off UNUSEDSIGNAL
   input  slot_cfg_t          cfg0,
   input  slot_cfg_t          cfg1,
@@ -24,6 +25,7 @@ module wme_slot_ctrl
   input  logic               src1_valid,
   output logic [1:0]         src1_ready,
   output logic [1:0]         slot_running,
+  output logic               step_ready,
   output logic               step_valid,
   output logic               step_slot,
   output logic [1:0]         step_consume,
@@ -76,7 +78,6 @@ module wme_slot_ctrl
   logic [1:0]  need      [2];
   logic [7:0]  phase     [2][2];
   logic [1:0]  started;
-  logic        step_ready;
 
   assign src0_ready = ready[0];
   assign src1_ready = ready[1];
@@ -203,8 +204,6 @@ module wme_slot_ctrl
       for (int k = 0; k < 2; k++) begin
         hold_full[k] <= 2'b00;
         need[k]      <= 2'b11;
-        phase[k][0]  <= 8'd0;
-        phase[k][1]  <= 8'd0;
       end
     end else begin
       turn       <= upcoming;
@@ -221,15 +220,9 @@ module wme_slot_ctrl
         if (slot_clear[k]) begin
           started[k] <= 1'b0;
           need[k]    <= 2'b11;
-          for (int n = 0; n < 2; n++) begin
-            phase[k][n] <= start_phase[k][n];
-          end
         end else if (stepping[k]) begin
           started[k] <= 1'b1;
           need[k]    <= carry[k];
-          for (int n = 0; n < 2; n++) begin
-            phase[k][n] <= advanced[k][n];
-          end
         end
       end
     end
@@ -245,9 +238,50 @@ module wme_slot_ctrl
     end
   end
 
-  // Held samples
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 2; k++) begin
+  // Phase accumulators and held samples, gated per slot
+  // The phase gate opens on step_ready in the slot's turn, which covers every step, and the
+  // next-state logic below still picks the cycles that load.
+  // The held samples open only for an enabled slot, because a disabled slot requests on every turn
+  // and would hold its gate open through a whole table load.
+  logic [1:0] phase_load;
+  logic [1:0] hold_load;
+  logic [1:0] phase_clk;
+  logic [1:0] hold_clk;
+
+  for (genvar k = 0; k < 2; k++) begin : g_slot
+    assign phase_load[k] = slot_clear[k] | (step_ready & (turn == 1'(k)));
+    assign hold_load[k]  = enable[k] & (requested[0][k] | requested[1][k]);
+
+    wme_clock_gate u_phase_gate (
+      .clk     (clk),
+      .enable  (phase_load[k]),
+      .scan_en (scan_en),
+      .gclk    (phase_clk[k])
+    );
+
+    wme_clock_gate u_hold_gate (
+      .clk     (clk),
+      .enable  (hold_load[k]),
+      .scan_en (scan_en),
+      .gclk    (hold_clk[k])
+    );
+
+    always_ff @(posedge phase_clk[k] or negedge rst_n) begin
+      if (!rst_n) begin
+        phase[k][0] <= 8'd0;
+        phase[k][1] <= 8'd0;
+      end else if (slot_clear[k]) begin
+        for (int n = 0; n < 2; n++) begin
+          phase[k][n] <= start_phase[k][n];
+        end
+      end else if (stepping[k]) begin
+        for (int n = 0; n < 2; n++) begin
+          phase[k][n] <= advanced[k][n];
+        end
+      end
+    end
+
+    always_ff @(posedge hold_clk[k]) begin
       for (int n = 0; n < 2; n++) begin
         if (transfer[n] && upcoming == 1'(k)) begin
           hold_data[k][n] <= source_data[n];
