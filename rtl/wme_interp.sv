@@ -7,6 +7,7 @@ module wme_interp #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
   input  logic                   in_valid,
   input  logic                   in_slot,
   input  logic [TAPS-1:0][15:0]  coef,
@@ -61,6 +62,10 @@ module wme_interp #(
   logic [14:0]             high_bits;
   logic signed [19:0]      scaled;
   logic                    overflow;
+  logic                    operand_clk;
+  logic                    staged_clk;
+  logic                    column_clk;
+  logic                    result_clk;
 
   // tags
   always_ff @(posedge clk or negedge rst_n) begin
@@ -84,6 +89,35 @@ module wme_interp #(
     out_slot <= slot_s6;
   end
 
+  // stage gates, each on the valid of the stage that feeds it
+  wme_clock_gate u_operand_gate (
+    .clk     (clk),
+    .enable  (in_valid),
+    .scan_en (scan_en),
+    .gclk    (operand_clk)
+  );
+
+  wme_clock_gate u_staged_gate (
+    .clk     (clk),
+    .enable  (valid_s4),
+    .scan_en (scan_en),
+    .gclk    (staged_clk)
+  );
+
+  wme_clock_gate u_column_gate (
+    .clk     (clk),
+    .enable  (valid_s5),
+    .scan_en (scan_en),
+    .gclk    (column_clk)
+  );
+
+  wme_clock_gate u_result_gate (
+    .clk     (clk),
+    .enable  (valid_s6),
+    .scan_en (scan_en),
+    .gclk    (result_clk)
+  );
+
   // operands (S+3)
   // Each coefficient bit feeds twelve Booth selects, so the words are registered again
   // here, next to the multipliers, one buffer level from their loads.
@@ -99,7 +133,7 @@ module wme_interp #(
 
     assign bits = {taps[j], 1'b0};
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge operand_clk) begin
       coef_word <= coef[j];
       for (int i = 0; i < DIGITS; i++) begin
         one[i]      <= bits[2*i+1] ^ bits[2*i];
@@ -173,7 +207,7 @@ module wme_interp #(
     if (l == SPLIT) begin : g_stage
       logic [WIDTH-1:0] staged [COUNT];
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge staged_clk) begin
         for (int r = 0; r < COUNT; r++) begin
           staged[r] <= rows[r];
         end
@@ -196,7 +230,7 @@ module wme_interp #(
   assign final_rows[1] = g_level[LEVELS].source[1];
   assign low_sum       = {1'b0, final_rows[0][14:0]} + {1'b0, final_rows[1][14:0]};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge column_clk) begin
     low_bits   <= low_sum[14:10];
     low_carry  <= low_sum[15];
     high_sum   <= final_rows[0][WIDTH-1:15];
@@ -208,7 +242,7 @@ module wme_interp #(
   assign scaled    = {high_bits, low_bits};
   assign overflow  = scaled[19:15] != {5{scaled[19]}};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge result_clk) begin
     if (overflow) begin
       out_data <= {scaled[19], {15{~scaled[19]}}};
     end else begin

@@ -286,6 +286,7 @@ module wme_source
   ) u_interp (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (valid_s3),
     .in_slot   (slot_s3),
     .coef      (coef_words[TAPS-1:0]),
