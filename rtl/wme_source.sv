@@ -13,6 +13,7 @@ module wme_source
   input  src_cfg_t           scfg0,
   input  src_cfg_t           scfg1,
   input  logic [1:0]         slot_clear,
+  input  logic               step_ready,
   input  logic               step_valid,
   input  logic               step_slot,
   input  logic               step_consume,
@@ -37,6 +38,11 @@ module wme_source
   logic                     step_write;
   logic                     bypass;
   logic                     before_fill;
+  logic [1:0]               pointer_load;
+  logic [1:0]               pointer_clk;
+  logic                     stage1_clk;
+  logic                     stage2_clk;
+  logic                     stage3_clk;
 
   logic [7:0]               coef_addr;
   logic                     coef_read;
@@ -47,6 +53,10 @@ module wme_source
   logic [31:0]              coef_wdata;
   logic [63:0]              coef_mask;
   logic                     table_clk;
+  logic                     address_load;
+  logic                     address_clk;
+  logic                     capture_load;
+  logic                     capture_clk;
   logic [63:0]              coef_dout_a;
   logic [63:0]              coef_dout_b;
   logic [63:0]              coef_captured_a;
@@ -103,35 +113,68 @@ module wme_source
   assign before_fill = fill_count[step_slot] < deskew;
 
   // write pointer and fill count per slot
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int k = 0; k < 2; k++) begin
+  // step_ready covers every step of the slot, and the step write below still picks the loads.
+  for (genvar k = 0; k < 2; k++) begin : g_pointer
+    assign pointer_load[k] = slot_clear[k] | (step_ready & (step_slot == 1'(k)));
+
+    wme_clock_gate u_pointer_gate (
+      .clk     (clk),
+      .enable  (pointer_load[k]),
+      .scan_en (scan_en),
+      .gclk    (pointer_clk[k])
+    );
+
+    always_ff @(posedge pointer_clk[k] or negedge rst_n) begin
+      if (!rst_n) begin
         write_pointer[k] <= '0;
         fill_count[k]    <= '0;
-      end
-    end else begin
-      for (int k = 0; k < 2; k++) begin
-        if (slot_clear[k]) begin
-          write_pointer[k] <= '0;
-          fill_count[k]    <= '0;
-        end else if (step_write && step_slot == 1'(k)) begin
-          write_pointer[k] <= write_pointer[k] + 7'd1;
-          if (fill_count[k] != 7'd127) begin
-            fill_count[k] <= fill_count[k] + 7'd1;
-          end
+      end else if (slot_clear[k]) begin
+        write_pointer[k] <= '0;
+        fill_count[k]    <= '0;
+      end else if (step_write && step_slot == 1'(k)) begin
+        write_pointer[k] <= write_pointer[k] + 7'd1;
+        if (fill_count[k] != 7'd127) begin
+          fill_count[k] <= fill_count[k] + 7'd1;
         end
       end
     end
   end
 
+  // stage gates
+  // The first stage opens on step_ready, which is set in every cycle with a step.
+  wme_clock_gate u_stage1_gate (
+    .clk     (clk),
+    .enable  (step_ready),
+    .scan_en (scan_en),
+    .gclk    (stage1_clk)
+  );
+
+  wme_clock_gate u_stage2_gate (
+    .clk     (clk),
+    .enable  (valid_s1),
+    .scan_en (scan_en),
+    .gclk    (stage2_clk)
+  );
+
+  wme_clock_gate u_stage3_gate (
+    .clk     (clk),
+    .enable  (valid_s2),
+    .scan_en (scan_en),
+    .gclk    (stage3_clk)
+  );
+
   // deskew macro pins
   // D = 0 reads the address written at the same edge. The macro does not forward
   // writes, so that read is skipped and the sample takes the bypass registers.
+  // The enables stay ungated so that they fall in the cycle after the last step.
   always_ff @(posedge clk) begin
-    delay_wr_en   <= step_write;
+    delay_wr_en <= step_write;
+    delay_rd_en <= step_write & ~bypass;
+  end
+
+  always_ff @(posedge stage1_clk) begin
     delay_wr_addr <= {step_slot, pointer};
     delay_wr_data <= step_sample;
-    delay_rd_en   <= step_write & ~bypass;
     delay_rd_addr <= {step_slot, pointer - deskew};
   end
 
@@ -146,8 +189,22 @@ module wme_source
   );
 
   // coefficient macro pins
+  // Table accesses run with no slot stepping, so the address also opens on tbl_en. The read,
+  // enable and write flops stay ungated to fall in the cycle after a step or an access.
+  assign address_load = step_ready | tbl_en;
+
+  wme_clock_gate u_address_gate (
+    .clk     (clk),
+    .enable  (address_load),
+    .scan_en (scan_en),
+    .gclk    (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    coef_addr <= tbl_en ? tbl_addr[9:2] : step_phase;
+  end
+
   always_ff @(posedge clk) begin
-    coef_addr     <= tbl_en ? tbl_addr[9:2] : step_phase;
     coef_read     <= step_valid | (tbl_en & ~tbl_we);
     coef_enable_a <= step_valid | (tbl_en & ~(tbl_we & tbl_addr[1]));
     coef_enable_b <= step_valid | (tbl_en & ~(tbl_we & ~tbl_addr[1]));
@@ -204,33 +261,52 @@ module wme_source
   end
 
   always_ff @(posedge clk) begin
-    slot_s1    <= step_slot;
-    slot_s2    <= slot_s1;
-    slot_s3    <= slot_s2;
-    consume_s1 <= step_consume;
-    consume_s2 <= consume_s1;
-    consume_s3 <= consume_s2;
-    bypass_s1  <= bypass;
-    bypass_s2  <= bypass_s1;
-    bypass_s3  <= bypass_s2;
-    zero_s1    <= before_fill;
-    zero_s2    <= zero_s1;
-    zero_s3    <= zero_s2;
+    slot_s1 <= step_slot;
+    slot_s2 <= slot_s1;
+    slot_s3 <= slot_s2;
   end
 
-  // bypass registers, same depth as the macro read
-  always_ff @(posedge clk) begin
+  // step flags and bypass registers, the latter at the depth of the macro read
+  always_ff @(posedge stage1_clk) begin
+    consume_s1 <= step_consume;
+    bypass_s1  <= bypass;
+    zero_s1    <= before_fill;
+  end
+
+  always_ff @(posedge stage2_clk) begin
+    consume_s2       <= consume_s1;
+    bypass_s2        <= bypass_s1;
+    zero_s2          <= zero_s1;
     bypass_sample_s2 <= delay_wr_data;
+  end
+
+  always_ff @(posedge stage3_clk) begin
+    consume_s3       <= consume_s2;
+    bypass_s3        <= bypass_s2;
+    zero_s3          <= zero_s2;
     bypass_sample_s3 <= bypass_sample_s2;
   end
 
   // macro outputs (S+2)
   // The slow-corner clock-to-output leaves no time for logic, so every output bit
   // goes straight into a flop placed next to its pin.
-  always_ff @(posedge clk) begin
+  // The coefficient words also open for a table read, which returns them through table_row.
+  assign capture_load = valid_s2 | table_read_s2;
+
+  wme_clock_gate u_capture_gate (
+    .clk     (clk),
+    .enable  (capture_load),
+    .scan_en (scan_en),
+    .gclk    (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     coef_captured_a <= coef_dout_a;
     coef_captured_b <= coef_dout_b;
-    delay_captured  <= delay_dout[11:0];
+  end
+
+  always_ff @(posedge stage3_clk) begin
+    delay_captured <= delay_dout[11:0];
   end
 
   // delayed sample and tap lines (S+3)
