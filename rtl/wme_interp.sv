@@ -46,9 +46,11 @@ module wme_interp #(
   localparam int SPLIT  = levels_to(STAGED_ROWS);
   localparam int LEVELS = levels_to(2);
 
-  logic                    valid_s4;
-  logic                    valid_s5;
-  logic                    valid_s6;
+  // The valid flops keep their own names only with keep, since they drive gate enables and
+  // synthesis would otherwise name them after the gate wrapper's enable port.
+  (* keep *) logic         valid_s4;
+  (* keep *) logic         valid_s5;
+  (* keep *) logic         valid_s6;
   logic                    slot_s4;
   logic                    slot_s5;
   logic                    slot_s6;

@@ -25,6 +25,8 @@ module wme_slot_ctrl
   input  logic               src1_valid,
   output logic [1:0]         src1_ready,
   output logic [1:0]         slot_running,
+  // keep holds the register's own name, which the top-level net would take otherwise
+  (* keep *)
   output logic               step_ready,
   output logic               step_valid,
   output logic               step_slot,
@@ -73,7 +75,7 @@ module wme_slot_ctrl
   logic        turn;
   logic [1:0]  ready     [2];
   logic [1:0]  requested [2];
-  logic [11:0] hold_data [2][2];
+  logic [1:0][1:0][11:0] hold_data;
   logic [1:0]  hold_full [2];
   logic [1:0]  need      [2];
   logic [7:0]  phase     [2][2];
@@ -117,8 +119,8 @@ module wme_slot_ctrl
   assign step_consume = need[turn] & {2{step_valid}};
   assign step_phase0  = phase[turn][0];
   assign step_phase1  = phase[turn][1];
-  assign step_sample0 = hold_data[turn][0];
-  assign step_sample1 = hold_data[turn][1];
+  assign step_sample0 = turn ? hold_data[1][0] : hold_data[0][0];
+  assign step_sample1 = turn ? hold_data[1][1] : hold_data[0][1];
 
   // Next state of every slot
   logic [1:0] stepping;
@@ -242,7 +244,9 @@ module wme_slot_ctrl
   // The phase gate opens on step_ready in the slot's turn, which covers every step, and the
   // next-state logic below still picks the cycles that load.
   // The held samples open only for an enabled slot, because a disabled slot requests on every turn
-  // and would hold its gate open through a whole table load.
+  // and would hold its gate open through a whole table load. hold_data is a packed array because
+  // Yosys takes an unpacked one written on two clocks for a memory that it cannot map, and it is
+  // read through explicit muxes because Icarus takes no variable index into it.
   logic [1:0] phase_load;
   logic [1:0] hold_load;
   logic [1:0] phase_clk;

@@ -70,8 +70,10 @@ module wme_source
   logic [15:0]              delay_dout;
   logic signed [11:0]       delay_captured;
 
-  logic                     valid_s1;
-  logic                     valid_s2;
+  // The valid flops keep their own names only with keep, since they drive gate enables and
+  // synthesis would otherwise name them after the gate wrapper's enable port.
+  (* keep *) logic          valid_s1;
+  (* keep *) logic          valid_s2;
   logic                     valid_s3;
   logic                     slot_s1;
   logic                     slot_s2;
