@@ -263,6 +263,7 @@ module wme
   wme_arith u_arith (
     .clk          (clk_core),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .cfg0         (cfg0),
     .cfg1         (cfg1),
     .interp_valid (interp0_valid),

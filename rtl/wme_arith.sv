@@ -2,11 +2,13 @@
 // then gain, offset and saturation to 18 bits. Each multiply is a radix-4 Booth array reduced to a
 // carry-save pair in one stage and resolved by a single adder in the next, so every operation takes
 // four stages. The slot's gain digits and offset are registered in stage 2, ahead of their multiply.
+// Each stage's data registers sit below a clock gate opened by the valid bit of the stage before.
 module wme_arith
   import wme_pkg::*;
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   // verilator lint_off UNUSEDSIGNAL
   input  slot_cfg_t          cfg0,
   input  slot_cfg_t          cfg1,
@@ -40,6 +42,40 @@ module wme_arith
       arith_slot  <= slot[3];
     end
   end
+
+  // Stage clocks
+  logic stage1_clk;
+  logic stage2_clk;
+  logic stage3_clk;
+  logic stage4_clk;
+
+  wme_clock_gate u_stage1_gate (
+    .clk     (clk),
+    .enable  (interp_valid),
+    .scan_en (scan_en),
+    .gclk    (stage1_clk)
+  );
+
+  wme_clock_gate u_stage2_gate (
+    .clk     (clk),
+    .enable  (valid[1]),
+    .scan_en (scan_en),
+    .gclk    (stage2_clk)
+  );
+
+  wme_clock_gate u_stage3_gate (
+    .clk     (clk),
+    .enable  (valid[2]),
+    .scan_en (scan_en),
+    .gclk    (stage3_clk)
+  );
+
+  wme_clock_gate u_stage4_gate (
+    .clk     (clk),
+    .enable  (valid[3]),
+    .scan_en (scan_en),
+    .gclk    (stage4_clk)
+  );
 
   // Carry-save helpers, on rows wide enough for both products
   localparam int W = 33;
@@ -139,7 +175,7 @@ module wme_arith
   logic        negate;
   logic        overflow_1;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage1_clk) begin
     if (op == 2'd2) begin
       first_sum   <= product_sum;
       first_carry <= product_carry;
@@ -161,7 +197,7 @@ module wme_arith
   logic signed [16:0] combined_q;
   logic               overflow_2;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage2_clk) begin
     combined_q <= combined;
     overflow_2 <= overflow_1;
   end
@@ -179,7 +215,7 @@ module wme_arith
   assign gain         = slot[1] ? cfg1.gain : cfg0.gain;
   assign gain_windows = {gain, 1'b0};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage2_clk) begin
     for (int i = 0; i < 8; i++) begin
       gain_one[i]      <= gain_windows[2*i+1] ^ gain_windows[2*i];
       gain_two[i]      <= gain_windows[2*i +: 3] == 3'b011 || gain_windows[2*i +: 3] == 3'b100;
@@ -236,7 +272,7 @@ module wme_arith
   logic [32:0] second_carry;
   logic        overflow_3;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage3_clk) begin
     second_sum   <= gain_sum;
     second_carry <= gain_carry;
     overflow_3   <= overflow_2;
@@ -262,7 +298,7 @@ module wme_arith
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage4_clk) begin
     arith_data <= saturated;
     arith_ovf  <= overflow_3 || clipped;
   end
