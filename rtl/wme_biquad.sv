@@ -148,8 +148,54 @@ module wme_biquad
     slot2 <= slot1;
     slot3 <= slot2;
     bq_slot <= slot3;
+  end
+
+  // Stage clocks
+  // A stage's registers hold through a bubble. They feed only the next stage, the slot state and
+  // the s1 bypass, and the last two take stage A's result only on bq_valid.
+  logic stage1_clk;
+  logic stage2_clk;
+  logic stage3_clk;
+  logic stage4_clk;
+
+  wme_clock_gate u_stage1_gate (
+    .clk     (clk),
+    .enable  (arith_valid),
+    .scan_en (scan_en),
+    .gclk    (stage1_clk)
+  );
+
+  wme_clock_gate u_stage2_gate (
+    .clk     (clk),
+    .enable  (valid1),
+    .scan_en (scan_en),
+    .gclk    (stage2_clk)
+  );
+
+  wme_clock_gate u_stage3_gate (
+    .clk     (clk),
+    .enable  (valid2),
+    .scan_en (scan_en),
+    .gclk    (stage3_clk)
+  );
+
+  wme_clock_gate u_stage4_gate (
+    .clk     (clk),
+    .enable  (valid3),
+    .scan_en (scan_en),
+    .gclk    (stage4_clk)
+  );
+
+  // Overflow flags
+  always_ff @(posedge stage1_clk) begin
     ovf1 <= arith_ovf;
+  end
+
+  always_ff @(posedge stage2_clk) begin
     ovf2 <= ovf1;
+  end
+
+  always_ff @(posedge stage3_clk) begin
     ovf3 <= ovf2;
   end
 
@@ -162,19 +208,22 @@ module wme_biquad
   booth_t x3_digits_b1;
   booth_t x3_digits_b2;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage1_clk) begin
     x1 <= arith_data;
-    x2 <= x1;
     x1_digits <= booth_recode(arith_data, 1'b0);
   end
 
+  always_ff @(posedge stage2_clk) begin
+    x2 <= x1;
+  end
+
   (* keep *)
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage3_clk) begin
     x3_digits_b1 <= booth_recode(x2, 1'b0);
   end
 
   (* keep *)
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage3_clk) begin
     x3_digits_b2 <= booth_recode(x2, 1'b0);
   end
 
@@ -189,8 +238,11 @@ module wme_biquad
   assign cfg_at0 = cfg[arith_slot];
   assign cfg_at2 = cfg[slot2];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage1_clk) begin
     b0_at1 <= cfg_at0.filter ? cfg_at0.b0 : 18'h10000;
+  end
+
+  always_ff @(posedge stage3_clk) begin
     b1_at3 <= cfg_at2.filter ? cfg_at2.b1 : 18'h0;
     b2_at3 <= cfg_at2.filter ? cfg_at2.b2 : 18'h0;
   end
@@ -214,9 +266,12 @@ module wme_biquad
     .carry (b0_carry)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage2_clk) begin
     b0_sum2 <= b0_sum[35:0];
     b0_carry2 <= b0_carry[35:0];
+  end
+
+  always_ff @(posedge stage3_clk) begin
     b0x3 <= 36'(prefix_add(WIDTH'(b0_sum2), WIDTH'(b0_carry2)));
   end
 
@@ -253,7 +308,7 @@ module wme_biquad
     .carry (b2_carry)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage4_clk) begin
     b1_sum4 <= b1_sum;
     b1_carry4 <= b1_carry;
     b2_sum4 <= b2_sum;
@@ -317,7 +372,7 @@ module wme_biquad
   logic [WIDTH-1:0] s1_sum_at3;
   logic [WIDTH-1:0] s1_carry_at3;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage3_clk) begin
     s1_sum_at3 <= bq_valid ? s1_next_sum : (slot2 ? g_slot[1].s1_sum : g_slot[0].s1_sum);
     s1_carry_at3 <= bq_valid ? s1_next_carry : (slot2 ? g_slot[1].s1_carry : g_slot[0].s1_carry);
   end
@@ -357,21 +412,21 @@ module wme_biquad
   logic [17:0] y_a2;
 
   (* keep *)
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage4_clk) begin
     bq_data <= y;
   end
 
   (* keep *)
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage4_clk) begin
     y_a1 <= y;
   end
 
   (* keep *)
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage4_clk) begin
     y_a2 <= y;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage4_clk) begin
     bq_ovf <= ovf3 | saturated;
   end
 
@@ -404,7 +459,7 @@ module wme_biquad
   logic [WIDTH-1:0] base_sum_at_y;
   logic [WIDTH-1:0] base_carry_at_y;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage4_clk) begin
     a1_at_y <= a1_ahead;
     a2_at_y <= slot3 ? g_slot[1].a2_digits : g_slot[0].a2_digits;
     base_sum_at_y <= base_sum;
