@@ -305,6 +305,7 @@ module wme
   wme_output u_output (
     .clk           (clk_core),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .bq_valid      (bq_valid),
     .bq_slot       (bq_slot),
     .bq_data       (bq_data),

@@ -2,6 +2,7 @@
 module wme_output (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               bq_valid,
   input  logic               bq_slot,
   input  logic signed [17:0] bq_data,
@@ -39,25 +40,48 @@ module wme_output (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Rounding stage clock
+  logic round_clk;
+
+  wme_clock_gate u_round_gate (
+    .clk     (clk),
+    .enable  (bq_valid),
+    .scan_en (scan_en),
+    .gclk    (round_clk)
+  );
+
+  always_ff @(posedge round_clk) begin
     data_q     <= saturated;
     overflow_q <= bq_ovf || clipped;
   end
 
   // Port registers, holding the last sample between outputs
+  logic port_clk;
+
+  wme_clock_gate u_port_gate (
+    .clk     (clk),
+    .enable  (valid_q),
+    .scan_en (scan_en),
+    .gclk    (port_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      math_valid    <= 1'b0;
+      math_valid <= 1'b0;
+    end else begin
+      math_valid <= valid_q;
+    end
+  end
+
+  always_ff @(posedge port_clk or negedge rst_n) begin
+    if (!rst_n) begin
       math_slot     <= 1'b0;
       math_data     <= '0;
       math_overflow <= 1'b0;
     end else begin
-      math_valid <= valid_q;
-      if (valid_q) begin
-        math_slot     <= slot_q;
-        math_data     <= data_q;
-        math_overflow <= overflow_q;
-      end
+      math_slot     <= slot_q;
+      math_data     <= data_q;
+      math_overflow <= overflow_q;
     end
   end
 
