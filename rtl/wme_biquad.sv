@@ -119,8 +119,13 @@ module wme_biquad
   assign cfg = {cfg1, cfg0};
 
   // Pipeline tags
+  // keep holds the valid registers' names in the flat netlist, where the gates' enable ports
+  // would otherwise name them.
+  (* keep *)
   logic valid1;
+  (* keep *)
   logic valid2;
+  (* keep *)
   logic valid3;
   logic slot1;
   logic slot2;

@@ -25,6 +25,8 @@ module wme_output (
   assign clipped   = !rounded[16] && rounded[15];
   assign saturated = clipped ? 16'h7fff : rounded[15:0];
 
+  // keep holds the register's name, which the port gate's enable would otherwise take
+  (* keep *)
   logic        valid_q;
   logic        slot_q;
   logic [15:0] data_q;
