@@ -63,7 +63,15 @@ module wme_core_ctrl
       .done   (apply_done[k])
     );
 
-    assign copy = stop && !clear && drain_count == '0;
+    // copy is registered, so that the settings gate's enable comes straight from a flop. It is set
+    // in the cycle in which the drain count reaches zero with the slot stopped and not clearing.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        copy <= 1'b0;
+      end else begin
+        copy <= !start && !copy && !clear && stop && drain_count == 5'd1;
+      end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -159,8 +167,17 @@ module wme_core_ctrl
   // table sequence
   // A read captures source 0's data four cycles after its tbl_en cycle and finishes one cycle
   // later. A write finishes in its tbl_en cycle, and a refused access in the cycle after start.
-  assign table_finish  = table_count == 3'd1 || (tbl_en && tbl_we);
-  assign table_capture = table_count == 3'd2;
+  assign table_finish = table_count == 3'd1 || (tbl_en && tbl_we);
+
+  // table_capture marks the cycle with table_count at 2, registered from the count at 3 so that
+  // the read data gate's enable comes straight from a flop
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table_capture <= 1'b0;
+    end else begin
+      table_capture <= !table_start && !table_finish && table_count == 3'd3;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
