@@ -17,7 +17,7 @@ SHELL := /bin/bash
 
 RTL          := $(wildcard rtl/*.sv)
 CONSTRAINTS  := constraints/wme.sdc constraints/grade.tcl
-FLOW         := flow/config.tcl flow/common.tcl
+FLOW         := flow/config.tcl flow/common.tcl flow/layer_rc.tcl
 LOGS         := $(OUT_DIR)/logs
 
 .PHONY: synth floorplan pdn place flow-ci check-floorplan check-floorplan-bad layout-image FORCE

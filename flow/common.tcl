@@ -1,6 +1,7 @@
 # Procedures shared by the stages
 
 source flow/config.tcl
+source flow/layer_rc.tcl
 set_thread_count $num_threads
 file mkdir $out_dir $report_dir
 
@@ -45,12 +46,18 @@ proc set_kit_layer_rc {} {
   set rc {}
   while {[gets $file line] >= 0} {
     if {[regexp {^\s*dict set ::env\(LAYERS_RC\) "\*" (\S+) (res|cap) (\S+)} $line -> layer kind value]} {
-      set option [expr {$kind eq "res" ? "-resistance" : "-capacitance"}]
-      set_layer_rc -layer $layer $option $value
       dict set rc $layer $kind $value
     }
   }
   close $file
+
+  # Resistance and capacitance go in one call, because a call with only a capacitance clears the
+  # resistance. Set line by line, the estimate had no wire resistance at all, only its vias.
+  dict for {layer values} $rc {
+    if {[dict exists $values res] && [dict exists $values cap]} {
+      set_layer_rc -layer $layer -resistance [dict get $values res] -capacitance [dict get $values cap]
+    }
+  }
   foreach {use layers} [list -signal $::signal_rc_layers -clock $::clock_rc_layers] {
     set resistance 0.0
     set capacitance 0.0
@@ -62,6 +69,17 @@ proc set_kit_layer_rc {} {
       set capacitance [expr {$capacitance + [dict get $rc $layer cap] / [llength $layers]}]
     }
     set_wire_rc $use -resistance $resistance -capacitance $capacitance
+  }
+
+  # Global-route estimate
+  # The kit's values read about 0.3 ns slow against the extracted layout of release 1.2, so the
+  # routing layers take the fitted values. The placement estimate above keeps the kit's.
+  dict for {layer values} $::estimate_layer_rc {
+    lassign $values resistance capacitance
+    set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+  }
+  foreach via $::estimate_via_layers {
+    set_layer_rc -via $via -resistance $::estimate_via_resistance
   }
 }
 
