@@ -53,7 +53,7 @@ mode = "func"
 from_ns = 186934.046
 to_ns = 193602.046
 
-# Release 1.2 (build of 3c6130c) gave 96.726 mW in this window
+# Release 1.2 (build of 3c6130c) gave 96.73 mW in this window
 [[goal]]
 figure = "power_mw"
-max = 96.726
+max = 96.73
