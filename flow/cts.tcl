@@ -4,10 +4,11 @@ source flow/common.tcl
 set stage 5_1_cts
 set report $report_dir/$stage.rpt
 
-# Both corners in one session
+# Corners in one session
 # The SDC is read once, with the slow corner's grade derates, so fast-corner hold carries 6% more
 # late derate on the capture clock than sign-off gives it. That errs on the safe side by a few ps.
-define_corners slow fast
+# The typical corner is there for the clock-pin slew that sign-off limits at that corner.
+define_corners slow fast typ
 read_lef $tech_lef
 read_lef $cell_lef
 foreach lef $macro_lefs {
@@ -18,6 +19,9 @@ foreach lib $slow_libs {
 }
 foreach lib $fast_libs {
   read_liberty -corner fast $lib
+}
+foreach lib $slow_libs {
+  read_liberty -corner typ [string map {slow_1p08V_125C typ_1p20V_25C} $lib]
 }
 read_db $out_dir/5_place.odb
 set_kit_layer_rc
@@ -274,12 +278,55 @@ proc pull_registers {items x y} {
   }
 }
 
-# The tree of one clock port. Each clock gate gets its own subtree first, with small buffers close
-# to the gate, which is moved to the centre of its registers. A clock gate with the buffers beside
-# it takes about as long as two levels of the register tree, so its branch joins the port's tree
-# one stage higher than its cells give. The DOUT capture flops of each SRAM get leaves of their
-# own, and its clock pins a buffer of their own, which joins the tree where the lead comes out as
-# planned.
+# A gate drives at most eight leaf buffers of at most eight registers each. A gate with more
+# registers is split into copies on the same CLK, GATE and SCE nets, one for each part of its
+# registers by position, named after the original with a _part suffix. Returns the CLK pins.
+proc split_clock_gate {pin} {
+  set block [ord::get_db_block]
+  set gate [$pin getInst]
+  set output [clock_output_net $gate]
+  set loads [lmap iterm [$output getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    load_item $iterm
+  }]
+  set limit [expr {$::clock_fanout_max * $::clock_fanout_max}]
+  set count [expr {([llength $loads] + $limit - 1) / $limit}]
+  if {$count <= 1} {
+    return [list $pin]
+  }
+  set pins [list $pin]
+  set part 0
+  foreach group [lrange [split_items $loads $count] 1 end] {
+    incr part
+    set clone [odb::dbInst_create $block [$gate getMaster] [$gate getName]_part$part]
+    foreach iterm [$gate getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      }
+    }
+    set net [odb::dbNet_create $block [$output getName]_part$part]
+    $net setSigType CLOCK
+    [$clone findITerm [[[$output getFirstOutput] getMTerm] getName]] connect $net
+    attach $group $net
+    place_centred $clone {*}[centre $group]
+    lappend pins [$clone findITerm [[$pin getMTerm] getName]]
+  }
+  puts "split [$gate getName] into [llength $pins] gates for [llength $loads] registers"
+  return $pins
+}
+
+# Buffers for one level under a single driver: at most eight loads each, and four for the driver
+# where the loads allow it
+proc group_count {loads} {
+  set fewest [expr {($loads + $::clock_fanout_max - 1) / $::clock_fanout_max}]
+  return [expr {max(1, $fewest, min($::clock_fanout_min, $loads / $::clock_fanout_min))}]
+}
+
+# The tree of one clock port. Each clock gate takes the place of a buffer one level above the leaf
+# buffers, so gated and ungated registers sit equally deep. The gate is moved to the centre of its
+# registers and drives its leaf buffers close by. The DOUT capture flops of each SRAM that no gate
+# serves get leaves of their own, and its clock pins a buffer of their own, which joins the tree
+# where the lead comes out as planned.
 proc build_clock_tree {port} {
   global clock_buffer clock_root_buffer clock_gate_buffer
   set block [ord::get_db_block]
@@ -292,7 +339,7 @@ proc build_clock_tree {port} {
     if {[[$inst getMaster] isBlock]} {
       dict lappend macro_pins [$inst getName] $iterm
     } elseif {[is_clock_gate $inst]} {
-      lappend gates $iterm
+      lappend gates {*}[split_clock_gate $iterm]
     } elseif {[[$inst getMaster] isSequential]} {
       dict set registers [$inst getName] $iterm
     } else {
@@ -309,20 +356,24 @@ proc build_clock_tree {port} {
     attach $items $output
     dict lappend joins $::sram_clock_stage $item
     set capture {}
+    set captured {}
     foreach output [[$block findInst $macro] getITerms] {
       if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
         continue
       }
       foreach load [[$output getNet] getITerms] {
-        set name [[$load getInst] getName]
+        set inst [$load getInst]
+        set name [$inst getName]
         if {[dict exists $registers $name]} {
           lappend capture [load_item [dict get $registers $name]]
           dict unset registers $name
+        } elseif {[[$inst getMaster] isSequential] && ![is_clock_gate $inst] && [$inst findITerm CLK] ne "NULL"} {
+          lappend captured [$inst findITerm CLK]
         }
       }
     }
     dict set srams $macro [dict create buffer [[lindex $item 0] getInst] pins $pins \
-      capture [lmap item $capture {lindex $item 0}]]
+      capture [concat [lmap item $capture {lindex $item 0}] $captured]]
     if {$capture eq {}} {
       continue
     }
@@ -338,7 +389,7 @@ proc build_clock_tree {port} {
   }
 
   # Clock gates
-  set gate_joins {}
+  set gate_items {}
   foreach pin $gates {
     set gate [$pin getInst]
     set output [clock_output_net $gate]
@@ -346,23 +397,24 @@ proc build_clock_tree {port} {
       if {[$iterm isOutputSignal]} continue
       load_item $iterm
     }]
-    lassign [plan_tree [llength $loads] {} 1] height counts
-    set masters [lrepeat [llength $counts] $clock_buffer]
-    if {$masters ne {}} {
-      lset masters end $clock_gate_buffer
-    }
+    set count [llength $loads]
     set anchor [concat [place_centred $gate {*}[centre $loads]] [dbu $::clock_gate_reach]]
-    if {$counts eq {}} {
+    if {$count <= $::clock_fanout_max} {
       pull_registers $loads [lindex $anchor 0] [lindex $anchor 1]
+    } else {
+      attach [build_levels $port $loads {} [list [group_count $count]] [list $clock_gate_buffer] $anchor] $output
     }
-    attach [build_levels $port $loads {} $counts $masters $anchor] $output
-    dict lappend gate_joins $height [load_item $pin]
+    lappend gate_items [load_item $pin]
+  }
+
+  # The gates hang on buffers of their own, which the slew targets make strong, so that the gated
+  # registers lose as little as possible to the gate's own delay.
+  if {$gate_items ne {}} {
+    set feeds [group_count [llength $gate_items]]
+    dict lappend joins 4 {*}[build_levels $port $gate_items {} [list $feeds] [list $clock_buffer]]
   }
 
   # Port tree, with one root buffer at the port
-  dict for {height items} $gate_joins {
-    dict lappend joins [expr {$height + 2}] {*}$items
-  }
   set join_counts [dict map {level items} $joins {llength $items}]
   lassign [plan_tree [dict size $registers] $join_counts [tcl::mathfunc::max 2 {*}[dict keys $joins]]] depth counts
   set masters [lrepeat [llength $counts] $clock_buffer]
@@ -385,32 +437,28 @@ detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Buffers that drive long wires
-# Upper levels spread their loads over hundreds of um. Where a buffer's load is above the setting
-# it takes the root's stronger cell. Buffers below a clock gate stay small.
-set scene [sta::find_scene slow]
-set upsized 0
-foreach inst [$block getInsts] {
-  if {![string match clkbuf_* [$inst getName]] || [[$inst getMaster] getName] ne $clock_buffer} {
-    continue
+# Buffer sizes
+# Every tree buffer takes the smallest size whose load pins stay within the slew targets at the
+# typical and slow corners, from the leaves up, so that each buffer is sized on its loads' final
+# input caps. SRAM clock buffers are sized for the lead further down.
+proc worst_load_slew {net scene} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    foreach vertex [[sta_pin $iterm] vertices] {
+      foreach edge {rise fall} {
+        set slew [$vertex slew_scenes_string $edge [list $scene] max 0 6]
+        if {[string is double -strict $slew]} {
+          set worst [expr {max($worst, $slew)}]
+        }
+      }
+    }
   }
-  set load [[sta::find_net [[clock_output_net $inst] getName]] capacitance $scene max]
-  if {$load > $clock_strong_load * 1e-15} {
-    $inst swapMaster [[ord::get_db] findMaster $clock_root_buffer]
-    incr upsized
-  }
+  return $worst
 }
-puts "clock buffers upsized for their load: $upsized"
-detailed_placement
-estimate_parasitics -placement
 
-# SRAM clock lead
-# The SRAM read leaves no room for a macro clock later than its capture flops, so each SRAM clock is
-# planned to arrive 0.3 to 0.5 ns ahead of the mean of its own DOUT capture flops (useful skew).
-# The tree builder of OpenROAD ignores latencies set on pins, so the lead is built into the tree:
-# the SRAM's own buffer joined it three levels above the registers, and here takes the size whose
-# lead comes closest to the middle of the window. Arrivals are taken at the slow corner, midway
-# between the early and the late path, as the port budgets take them.
 proc sta_pin {iterm} {
   return [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }
@@ -429,6 +477,105 @@ proc mean_arrival {iterms} {
   return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
+set typical [sta::find_scene typ]
+set slow [sta::find_scene slow]
+set buffers {}
+foreach net [clock_nets] {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] && [string match clkbuf_* [$inst getName]] && ![string match clkbuf_*_sram_* [$inst getName]]} {
+      lappend buffers $inst
+    }
+  }
+}
+set targets [dict create leaf [dict create typical $clock_slew_typical slow $clock_slew_slow] \
+  trunk [dict create typical $clock_trunk_slew_typical slow $clock_trunk_slew_slow]]
+set sizes {}
+foreach inst [lreverse $buffers] {
+  set net [clock_output_net $inst]
+  set kind leaf
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [is_clock_cell [$iterm getInst]]} {
+      set kind trunk
+    }
+  }
+  foreach master $clock_buffer_sizes {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    est::estimate_parasitic_net [sta::find_net [$net getName]]
+    est::estimate_parasitic_net [sta::find_net [[[$inst findITerm A] getNet] getName]]
+    if {[worst_load_slew $net $typical] <= [dict get $targets $kind typical] && [worst_load_slew $net $slow] <= [dict get $targets $kind slow]} {
+      break
+    }
+  }
+  dict incr sizes $master
+}
+puts "clock buffer sizes: $sizes"
+detailed_placement
+estimate_parasitics -placement
+
+# Gated and ungated arrival
+# A gate is slower than the buffer whose place it takes, so the two means are reported side by side.
+proc tree_registers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_clock_cell $inst] && [clock_output_net $inst] ne "NULL"} {
+      lappend found {*}[tree_registers [clock_output_net $inst]]
+    } elseif {![[$inst getMaster] isBlock]} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+# Registers of a port below clock gates and the others: {gated ungated}
+proc gated_split {port} {
+  set gated {}
+  set ungated {}
+  set pending [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  while {$pending ne {}} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_clock_gate $inst]} {
+        lappend gated {*}[tree_registers [clock_output_net $inst]]
+      } elseif {[is_clock_cell $inst] && [clock_output_net $inst] ne "NULL"} {
+        lappend pending [clock_output_net $inst]
+      } elseif {![[$inst getMaster] isBlock]} {
+        lappend ungated $iterm
+      }
+    }
+  }
+  return [list $gated $ungated]
+}
+
+set file [open $report w]
+puts $file "stage $stage of $design\n\n== gated and ungated registers, mean clock arrival at the slow corner (ns)"
+foreach port $clock_ports {
+  lassign [gated_split $port] gated ungated
+  if {$gated eq {} || $ungated eq {}} {
+    continue
+  }
+  puts $file [format "%-8s gated %d: %.3f, ungated %d: %.3f" $port [llength $gated] [mean_arrival $gated] \
+    [llength $ungated] [mean_arrival $ungated]]
+}
+close $file
+detailed_placement
+estimate_parasitics -placement
+
+# SRAM clock lead
+# The SRAM read leaves no room for a macro clock later than its capture flops, so each SRAM clock is
+# planned to arrive 0.3 to 0.5 ns ahead of the mean of its own DOUT capture flops (useful skew).
+# The tree builder of OpenROAD ignores latencies set on pins, so the lead is built into the tree:
+# the SRAM's own buffer joined it three levels above the registers, and here takes the size whose
+# lead comes closest to the middle of the window. Arrivals are taken at the slow corner, midway
+# between the early and the late path, as the port budgets take them.
 # Lead, capture flops' arrival and SRAM clock arrival (ns)
 proc sram_lead {macro} {
   set capture [mean_arrival [dict get $::sram_macros $macro capture]]
@@ -438,8 +585,8 @@ proc sram_lead {macro} {
 
 lassign $sram_clock_lead lead_low lead_high
 set lead_target [expr {($lead_low + $lead_high) / 2}]
-set file [open $report w]
-puts $file "stage $stage of $design\n\n== SRAM clocks, slow corner (ns): lead over the mean of the DOUT capture flops, planned $lead_low to $lead_high"
+set file [open $report a]
+puts $file "\n== SRAM clocks, slow corner (ns): lead over the mean of the DOUT capture flops, planned $lead_low to $lead_high"
 dict for {macro entry} $sram_macros {
   if {[dict get $entry capture] eq {}} {
     continue
