@@ -10,7 +10,9 @@ operation 3 of SLOTk_CTRL to source 0 alone, raises the cases F1 to F4, and its 
 released layout the case F5. Release 1.2 runs the same design with clk_core at 150 MHz, and a review
 of that grade against the requirements, the records of releases 1.0 and 1.1, the RTL, the
 constraints and the kit's Liberty files found the cases G1 to G3, and its implementation raised the
-cases G4 and G5. The last column names the runs of
+cases G4 and G5. Release 1.3 gates the datapath's clocks, and a review of its plan against the
+requirements, the 1.2 record, the RTL, the tree stage and the constraints found the cases H1 to H5.
+The last column names the runs of
 the top-level testbench (selected by ``+test=``) and the implementation run records.
 
 .. list-table::
@@ -299,3 +301,52 @@ the top-level testbench (selected by ``+test=``) and the implementation run reco
      - A register that a clock gate drives directly is moved beside the gate when it lies more than
        50 um away. Only small banks on slow paths are driven directly, so the move costs no timing.
      - sign-off's clock check in *Release 1.2 trial and closure*
+   * - H1
+     - A table access runs with both slots stopped, so no stage is valid. Gated by their stage's
+       valid alone, the coefficient address register (``tbl_en ? tbl_addr : step_phase``) and the
+       DOUT capture flops would hold the row of the last step. Every word of a table load would be
+       written to that row and a table read would return a stale row. Macro enable flops gated the
+       same way would never raise a write and would leave the read enable high while idle.
+     - serious
+     - The coefficient address opens on ``step_ready | tbl_en``, the capture flops on a valid read
+       stage or a table read in that stage, and the macro enable flops stay on the free clock.
+     - ``workload`` (the table load before the sustained run), ``apb`` (table read-back), the
+       formal comparison of each source with release 1.2 (``make formal``), which must reject the
+       address gate without ``tbl_en``
+   * - H2
+     - Sign-off holds the fanout limit of 8 on clock nets too, so a gate that drives eight leaf
+       buffers serves at most 64 registers. A slot's biquad state (152 flops), a settings bank
+       (about 160) and an interpolator's staged rows (215) each share one enable, and with one gate
+       they need a second buffer level below it.
+     - serious
+     - At most 64 registers a gate. The tree stage splits a larger gate into clones on the same
+       enable, each at the centre of its part of the registers.
+     - the tree stage's report and the clock report (largest gate load), sign-off's fanout check on
+       clock nets, in the run record *Release 1.3: clock gating at the 150 MHz grade*
+   * - H3
+     - A phase accumulator, write pointer or fill count gated on its slot's step alone would miss
+       the clear of an apply, which comes in a cycle with no step, and the slot would restart from
+       its old phase and pointers.
+     - minor
+     - Each per-slot enable is the slot's step or its clear.
+     - ``apply`` and ``switch`` (new settings in mid-record), the formal comparison of the slot
+       control and sources with release 1.2, which must reject an enable without the clear
+   * - H4
+     - The tap lines and the biquad's state are gated in release 1.2 already, and at full load every
+       other gate is open, so gating saves nothing in the sustained window, and the added gates'
+       clock pins cost power there.
+     - minor
+     - Clock buffers are sized for their load (``sg13g2_buf_2`` or ``_4`` at a leaf), which is the
+       saving at full load.
+     - sign-off's power check over the sustained window (``signoff/wme_window.toml``) on the builds
+       of 1.2 and 1.3, in the run record *Release 1.3: clock gating at the 150 MHz grade*
+   * - H5
+     - Equal level counts do not equalise arrival. A gate and its leaf buffer take longer than the
+       two buffers they replace, so gated registers arrive late, by 0.09 ns in release 1.2. Launch
+       and capture of a stage-to-stage path now part above the gates and lose common-path credit.
+     - minor
+     - The tree stage balances gated and ungated registers and reports both means. The placed check
+       after the tree reads the ``src0_slot`` to ``src0_ready`` path, both biquad loop stages and
+       hold at the macro pins.
+     - the tree stage's report, the clock report and sign-off's timing, in the run record
+       *Release 1.3: clock gating at the 150 MHz grade*
