@@ -182,6 +182,13 @@ xreset-synth: $(OUT_DIR)/1_synth.v
 
 flow-ci: place check-floorplan check-floorplan-bad scan-shift scan-shift-bad xreset
 
+# Named paths of the tree stage's database, read before routing: gate enables, source inputs to the
+# ready registers, the biquad loop stages and hold at the macro inputs
+.PHONY: placed-paths
+placed-paths: $(OUT_DIR)/5_1_cts.odb
+	@mkdir -p $(LOGS)
+	$(OPENROAD) -threads $(NUM_THREADS) -no_init -exit scripts/placed_paths.tcl 2>&1 | tee $(LOGS)/placed_paths.log
+
 # Placed layout picture for the run records
 layout-image: $(OUT_DIR)/5_place.odb
 	@mkdir -p $(dir $(IMAGE))
