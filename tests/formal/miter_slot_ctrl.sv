@@ -1,0 +1,163 @@
+// Slot control of one release against another, from reset
+module miter_slot_ctrl
+  import wme_pkg::*;
+(
+  input  logic        clk,
+  input  slot_cfg_t   cfg0,
+  input  slot_cfg_t   cfg1,
+  input  logic [1:0]  slot_stop,
+  input  logic [1:0]  slot_clear,
+  input  logic [11:0] src0_data,
+  input  logic        src0_slot,
+  input  logic        src0_start,
+  input  logic        src0_valid,
+  input  logic [11:0] src1_data,
+  input  logic        src1_slot,
+  input  logic        src1_start,
+  input  logic        src1_valid
+);
+
+  typedef struct packed {
+    logic [1:0]         src0_ready;
+    logic [1:0]         src1_ready;
+    logic [1:0]         slot_running;
+    logic               step_valid;
+    logic               step_slot;
+    logic [1:0]         step_consume;
+    logic [7:0]         step_phase0;
+    logic [7:0]         step_phase1;
+    logic signed [11:0] step_sample0;
+    logic signed [11:0] step_sample1;
+  } ports_t;
+
+  logic   rst_n;
+  ports_t old_ports;
+  ports_t new_ports;
+
+  old_wme_slot_ctrl u_old (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .cfg0         (cfg0),
+    .cfg1         (cfg1),
+    .slot_stop    (slot_stop),
+    .slot_clear   (slot_clear),
+    .src0_data    (src0_data),
+    .src0_slot    (src0_slot),
+    .src0_start   (src0_start),
+    .src0_valid   (src0_valid),
+    .src0_ready   (old_ports.src0_ready),
+    .src1_data    (src1_data),
+    .src1_slot    (src1_slot),
+    .src1_start   (src1_start),
+    .src1_valid   (src1_valid),
+    .src1_ready   (old_ports.src1_ready),
+    .slot_running (old_ports.slot_running),
+    .step_valid   (old_ports.step_valid),
+    .step_slot    (old_ports.step_slot),
+    .step_consume (old_ports.step_consume),
+    .step_phase0  (old_ports.step_phase0),
+    .step_phase1  (old_ports.step_phase1),
+    .step_sample0 (old_ports.step_sample0),
+    .step_sample1 (old_ports.step_sample1)
+  );
+
+  new_wme_slot_ctrl u_new (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .cfg0         (cfg0),
+    .cfg1         (cfg1),
+    .slot_stop    (slot_stop),
+    .slot_clear   (slot_clear),
+    .src0_data    (src0_data),
+    .src0_slot    (src0_slot),
+    .src0_start   (src0_start),
+    .src0_valid   (src0_valid),
+    .src0_ready   (new_ports.src0_ready),
+    .src1_data    (src1_data),
+    .src1_slot    (src1_slot),
+    .src1_start   (src1_start),
+    .src1_valid   (src1_valid),
+    .src1_ready   (new_ports.src1_ready),
+    .slot_running (new_ports.slot_running),
+    .step_valid   (new_ports.step_valid),
+    .step_slot    (new_ports.step_slot),
+    .step_consume (new_ports.step_consume),
+    .step_phase0  (new_ports.step_phase0),
+    .step_phase1  (new_ports.step_phase1),
+    .step_sample0 (new_ports.step_sample0),
+    .step_sample1 (new_ports.step_sample1)
+  );
+
+  // Environment state
+  logic      first = 1'b1;
+
+  // reset in the first cycle
+  assign rst_n = !first;
+  logic      stop_before [2];
+  logic      clear_before [2];
+  slot_cfg_t last_cfg [2];
+
+  always_ff @(posedge clk) begin
+    first    <= 1'b0;
+    last_cfg <= '{cfg0, cfg1};
+    for (int k = 0; k < 2; k++) begin
+      stop_before[k]  <= slot_stop[k];
+      clear_before[k] <= slot_clear[k];
+    end
+  end
+
+  // Stop, clear and settings as the core control drives them
+  always_comb begin
+
+    // settings hold their reset values until the slot's first clear, and change only with a clear
+    if (first) begin
+      assume (cfg0 == SLOT_CFG_RESET && cfg1 == SLOT_CFG_RESET);
+      assume (slot_stop == 2'b00 && slot_clear == 2'b00);
+    end else begin
+      if (cfg0 != last_cfg[0]) begin
+        assume (slot_clear[0]);
+      end
+      if (cfg1 != last_cfg[1]) begin
+        assume (slot_clear[1]);
+      end
+    end
+
+    // An apply raises stop, clears for one cycle with stop still high, and drops stop after the
+    // clear. The slot control does not count the drain, so we let the clear come any number of
+    // cycles after the stop, which covers the real DRAIN_CYCLES and reaches steps at a lower depth.
+    for (int k = 0; k < 2; k++) begin
+      if (slot_clear[k]) begin
+        assume (slot_stop[k] && !first && stop_before[k]);
+      end
+      if (!first && clear_before[k]) begin
+        assume (!slot_stop[k] && !slot_clear[k]);
+      end
+      if (!first && stop_before[k] && !clear_before[k]) begin
+        assume (slot_stop[k]);
+      end
+    end
+  end
+
+  // Ports compared
+  always_comb begin
+    if (!first) begin
+      assert (new_ports.src0_ready == old_ports.src0_ready);
+      assert (new_ports.src1_ready == old_ports.src1_ready);
+      assert (new_ports.slot_running == old_ports.slot_running);
+      assert (new_ports.step_valid == old_ports.step_valid);
+      assert (new_ports.step_slot == old_ports.step_slot);
+      assert (new_ports.step_consume == old_ports.step_consume);
+      if (old_ports.step_valid) begin
+        assert (new_ports.step_phase0 == old_ports.step_phase0);
+        assert (new_ports.step_phase1 == old_ports.step_phase1);
+      end
+      if (old_ports.step_consume[0]) begin
+        assert (new_ports.step_sample0 == old_ports.step_sample0);
+      end
+      if (old_ports.step_consume[1]) begin
+        assert (new_ports.step_sample1 == old_ports.step_sample1);
+      end
+    end
+  end
+
+endmodule
