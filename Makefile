@@ -364,3 +364,12 @@ release-1.0 release-1.1 release-1.2: release-%:
 
 # Hand-off views, after sign-off has extracted and timed the final database
 include flow/handoff.mk
+
+# Formal checks of the clk_core units: release 1.2 against the working tree, the slot control
+# before and after its 1.2 rework, the biquad's early selects, and each planted fault caught
+.PHONY: formal
+FORMAL_DIR  ?= build/formal
+FORMAL_JOBS ?= 3
+
+formal:
+	FORMAL_DIR=$(FORMAL_DIR) JOBS=$(FORMAL_JOBS) tests/formal/formal.sh
