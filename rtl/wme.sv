@@ -153,6 +153,7 @@ module wme
   );
 
   // Slot turns, requests and steps
+  logic                step_ready;
   logic                step_valid;
   logic                step_slot;
   logic [1:0]          step_consume;
@@ -164,6 +165,7 @@ module wme
   wme_slot_ctrl u_slot_ctrl (
     .clk          (clk_core),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .cfg0         (cfg0),
     .cfg1         (cfg1),
     .slot_stop    (slot_stop),
@@ -179,6 +181,7 @@ module wme
     .src1_valid   (src1_valid),
     .src1_ready   (src1_ready),
     .slot_running (slot_running),
+    .step_ready   (step_ready),
     .step_valid   (step_valid),
     .step_slot    (step_slot),
     .step_consume (step_consume),
@@ -211,6 +214,7 @@ module wme
     .scfg0        (cfg0.src0),
     .scfg1        (cfg1.src0),
     .slot_clear   (slot_clear),
+    .step_ready   (step_ready),
     .step_valid   (step_valid),
     .step_slot    (step_slot),
     .step_consume (step_consume[0]),
@@ -237,6 +241,7 @@ module wme
     .scfg0        (cfg0.src1),
     .scfg1        (cfg1.src1),
     .slot_clear   (slot_clear),
+    .step_ready   (step_ready),
     .step_valid   (step_valid),
     .step_slot    (step_slot),
     .step_consume (step_consume[1]),
@@ -263,6 +268,7 @@ module wme
   wme_arith u_arith (
     .clk          (clk_core),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .cfg0         (cfg0),
     .cfg1         (cfg1),
     .interp_valid (interp0_valid),
@@ -304,6 +310,7 @@ module wme
   wme_output u_output (
     .clk           (clk_core),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .bq_valid      (bq_valid),
     .bq_slot       (bq_slot),
     .bq_data       (bq_data),
