@@ -19,6 +19,7 @@ module miter_arith
   localparam int STEP_TO_INPUT = 7;
 
   logic               rst_n;
+  logic               scan_en;
   logic               interp_valid;
   logic               old_valid;
   logic               old_slot;
@@ -49,6 +50,7 @@ module miter_arith
   new_wme_arith u_new (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .cfg0         (cfg0),
     .cfg1         (cfg1),
     .interp_valid (interp_valid),
@@ -66,8 +68,9 @@ module miter_arith
   // Environment state
   logic       first = 1'b1;
 
-  // reset in the first cycle
-  assign rst_n = !first;
+  // reset in the first cycle, functional mode
+  assign rst_n   = !first;
+  assign scan_en = 1'b0;
   logic       parity = 1'b0;
   logic [4:0] quiet [2] = '{5'(DRAIN_CYCLES), 5'(DRAIN_CYCLES)};
   slot_cfg_t  last_cfg [2];

@@ -8,6 +8,7 @@ module miter_output (
 );
 
   logic        rst_n;
+  logic        scan_en;
   logic        bq_valid;
   logic [15:0] old_data;
   logic        old_slot;
@@ -34,6 +35,7 @@ module miter_output (
   new_wme_output u_new (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .bq_valid      (bq_valid),
     .bq_slot       (bq_slot),
     .bq_data       (bq_data),
@@ -46,8 +48,9 @@ module miter_output (
 
   logic first = 1'b1;
 
-  // reset in the first cycle
-  assign rst_n = !first;
+  // reset in the first cycle, functional mode
+  assign rst_n   = !first;
+  assign scan_en = 1'b0;
 
   always_ff @(posedge clk) begin
     first <= 1'b0;

@@ -31,25 +31,14 @@ module miter_slot_ctrl
   } ports_t;
 
   logic   rst_n;
+  logic   scan_en;
+  logic   step_ready;
   ports_t old_ports;
   ports_t new_ports;
 
   old_wme_slot_ctrl u_old (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .cfg0         (cfg0),
-    .cfg1         (cfg1),
-    .slot_stop    (slot_stop),
-    .slot_clear   (slot_clear),
-    .src0_data    (src0_data),
-    .src0_slot    (src0_slot),
-    .src0_start   (src0_start),
-    .src0_valid   (src0_valid),
+    .*,
     .src0_ready   (old_ports.src0_ready),
-    .src1_data    (src1_data),
-    .src1_slot    (src1_slot),
-    .src1_start   (src1_start),
-    .src1_valid   (src1_valid),
     .src1_ready   (old_ports.src1_ready),
     .slot_running (old_ports.slot_running),
     .step_valid   (old_ports.step_valid),
@@ -62,21 +51,8 @@ module miter_slot_ctrl
   );
 
   new_wme_slot_ctrl u_new (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .cfg0         (cfg0),
-    .cfg1         (cfg1),
-    .slot_stop    (slot_stop),
-    .slot_clear   (slot_clear),
-    .src0_data    (src0_data),
-    .src0_slot    (src0_slot),
-    .src0_start   (src0_start),
-    .src0_valid   (src0_valid),
+    .*,
     .src0_ready   (new_ports.src0_ready),
-    .src1_data    (src1_data),
-    .src1_slot    (src1_slot),
-    .src1_start   (src1_start),
-    .src1_valid   (src1_valid),
     .src1_ready   (new_ports.src1_ready),
     .slot_running (new_ports.slot_running),
     .step_valid   (new_ports.step_valid),
@@ -91,8 +67,9 @@ module miter_slot_ctrl
   // Environment state
   logic      first = 1'b1;
 
-  // reset in the first cycle
-  assign rst_n = !first;
+  // reset in the first cycle, functional mode
+  assign rst_n   = !first;
+  assign scan_en = 1'b0;
   logic      stop_before [2];
   logic      clear_before [2];
   slot_cfg_t last_cfg [2];

@@ -9,6 +9,7 @@ module miter_source
   input  src_cfg_t           scfg1,
   input  logic [1:0]         clear_request,
   input  logic               valid_request,
+  input  logic               step_ready,
   input  logic               step_consume,
   input  logic [7:0]         step_phase,
   input  logic signed [11:0] step_sample,
@@ -66,6 +67,7 @@ module miter_source
     .scfg0        (scfg0),
     .scfg1        (scfg1),
     .slot_clear   (slot_clear),
+    .step_ready   (step_ready),
     .step_valid   (step_valid),
     .step_slot    (step_slot),
     .step_consume (step_consume),
@@ -141,6 +143,12 @@ module miter_source
   always_comb begin
     if (!step_valid) begin
       assume (!step_consume);
+    end
+
+    // The slot control raises step_ready in every cycle with a step, and also in a turn whose slot
+    // is stopped in that cycle, so it is left free otherwise.
+    if (step_valid) begin
+      assume (step_ready);
     end
 
     if (first_after_reset) begin

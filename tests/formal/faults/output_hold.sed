@@ -1,4 +1,4 @@
-# Math port registers loaded in every cycle rather than with each sample
+# Math port gate held open, so the port registers load in every cycle rather than with each sample
 # check: output
 # file: rtl/wme_output.sv
-s/^      if (valid_q) begin/      if (1'b1) begin/
+s/^    \.enable  (valid_q),/    .enable  (1'b1),/
