@@ -20,10 +20,10 @@ SLOT_CTRL_REWORK=55d17fa
 CHECKS="
 slot_ctrl           wme_slot_ctrl  release_1_2    working_tree  bmc        24  all
 source              wme_source     release_1_2    working_tree  bmc        20  control
-source_data         wme_source     release_1_2    working_tree  bmc        20  all
-arith               wme_arith      release_1_2    working_tree  bmc        12  all
+source_data         wme_source     release_1_2    working_tree  induction  8   all
+arith               wme_arith      release_1_2    working_tree  induction  2   all
 biquad              wme_biquad     release_1_2    working_tree  bmc        16  control
-biquad_data         wme_biquad     release_1_2    working_tree  bmc        16  all
+biquad_data         wme_biquad     release_1_2    working_tree  induction  4   all
 output              wme_output     release_1_2    working_tree  bmc        10  all
 slot_ctrl_rework    wme_slot_ctrl  before_rework  release_1_2   pdr        -   all
 biquad_selects_1_2  wme_biquad     -              release_1_2   induction  8   all
@@ -143,6 +143,47 @@ $HERE/macros.sv
 $HERE/biquad_environment.sv
 $HERE/biquad_selects.sv
 EOF
+  elif [ "$mode" = induction ]; then
+    prepare_design "$old_tree" "$unit" old "$work"
+    prepare_design "$new_tree" "$unit" new "$work"
+    local top=miter_${unit#wme_}
+    local links
+    links=$(macro_links "$unit" "$work")
+    (
+      cd "$work"
+      yosys -q -l combined.log -p "
+        read_slang --top $top $parameters $new_tree/rtl/wme_pkg.sv old_${unit}_stub.v new_${unit}_stub.v \
+          $HERE/biquad_environment.sv $HERE/$top.sv
+        read_rtlil old_$unit.il
+        read_rtlil new_$unit.il
+        hierarchy -top $top
+        proc
+        flatten
+        $links
+        hierarchy -top $top
+        opt_clean
+        opt_dff
+        opt_clean
+        write_rtlil combined.il
+      " > /dev/null
+    )
+    python3 "$HERE/lemmas.py" "$work/combined.il" "$HERE/registers/${unit#wme_}.txt" "$work/lemmas.il" \
+      > "$work/lemmas.log"
+    cat > "$work/check.sby" <<EOF
+[options]
+$(options_for "$mode" "$depth")
+timeout $TIMEOUT
+
+[engines]
+$(engine_for "$mode")
+
+[script]
+read_rtlil lemmas.il
+opt_merge
+
+[files]
+$work/lemmas.il
+EOF
   else
     prepare_design "$old_tree" "$unit" old "$work"
     prepare_design "$new_tree" "$unit" new "$work"
@@ -184,6 +225,11 @@ EOF
   else
     status=$(sed -n 's/.*DONE (\([A-Z]*\), rc=.*/\1/p' "$work/sby.log" | tail -1)
     status=${status:-ERROR}
+  fi
+
+  # A port left open would be a free input, which can open a clock gate at random
+  if grep -q 'has no connection' "$work/sby.log"; then
+    status=OPEN_PORT
   fi
   local frames
   frames=$(sed -n 's/.*engine_0: *\([0-9]*\) + :.*/\1/p' "$work/sby.log" | tail -1)
