@@ -369,7 +369,7 @@ include flow/handoff.mk
 # before and after its 1.2 rework, the biquad's early selects, and each planted fault caught
 .PHONY: formal
 FORMAL_DIR  ?= build/formal
-FORMAL_JOBS ?= 3
+FORMAL_JOBS ?= 4
 
 formal:
 	FORMAL_DIR=$(FORMAL_DIR) JOBS=$(FORMAL_JOBS) tests/formal/formal.sh

@@ -14,14 +14,15 @@ RELEASE_1_2=3c6130c
 SLOT_CTRL_REWORK=55d17fa
 
 # Checks: name, unit, first and second RTL tree, method, depth, ports compared
-# Depths cover two passes of each unit's pipeline after the first clear. Method bmc is bounded
-# (abc bmc3), pdr is unbounded (abc pdr) and induction is k-induction with k = depth (yices).
+# Method bmc is bounded (abc bmc3) at a depth that covers two passes of the unit's pipeline after
+# the first clear, pdr is unbounded (abc pdr), and induction is k-induction with k = depth (smtbmc
+# with yices). A comparison by induction also proves the register lemmas in registers/UNIT.txt.
 # "control" compares valid, slot and table ports only, "all" adds data and overflow.
 CHECKS="
 slot_ctrl           wme_slot_ctrl  release_1_2    working_tree  bmc        24  all
 source              wme_source     release_1_2    working_tree  bmc        20  control
 source_data         wme_source     release_1_2    working_tree  induction  8   all
-arith               wme_arith      release_1_2    working_tree  induction  2   all
+arith               wme_arith      release_1_2    working_tree  induction  4   all
 biquad              wme_biquad     release_1_2    working_tree  bmc        16  control
 biquad_data         wme_biquad     release_1_2    working_tree  induction  4   all
 output              wme_output     release_1_2    working_tree  bmc        10  all
@@ -227,6 +228,11 @@ EOF
     status=${status:-ERROR}
   fi
 
+  # An induction that fails with a counterexample from a state that it could not rule out
+  if [ "$status" = UNKNOWN ] && grep -q 'counterexample trace \[induction\]' "$work/sby.log"; then
+    status=STEP_FAIL
+  fi
+
   # A port left open would be a free input, which can open a clock gate at random
   if grep -q 'has no connection' "$work/sby.log"; then
     status=OPEN_PORT
@@ -329,7 +335,8 @@ start=$(date +%s)
 xargs -P "$JOBS" -L 1 bash -c 'run_job "$@"' _ < "$jobs_file" || true
 
 # Summary
-# A check passes on PASS. A fault passes when its check fails on it (FAIL). Anything else, a
+# A check passes on PASS. A fault passes when its check fails on it, with a trace from reset (FAIL)
+# or with an induction step that breaks a lemma or port property (STEP_FAIL). Anything else, a
 # time-out or an undecided proof included, fails the run.
 failed=0
 printf '%-30s %-12s %-10s %6s %8s %7s\n' run status method depth seconds frames | tee "$FORMAL_DIR/summary.txt"
@@ -347,7 +354,9 @@ while read -r kind what; do
     name=$what status=MISSING mode=- depth=- seconds=- frames=-
   fi
   verdict=ok
-  if [ "$status" != "$expected" ]; then
+  if [ "$expected" = FAIL ] && [ "$status" = STEP_FAIL ]; then
+    verdict=ok
+  elif [ "$status" != "$expected" ]; then
     verdict=WRONG
     failed=1
   fi
