@@ -31,6 +31,12 @@ def wires_in(signal):
     return set(re.findall(r"(\\\S+|\$\S+)", signal))
 
 
+# Table lines, first match wins:
+#   PATTERN from N                     equal from cycle N on (reset is cycle 0)
+#   PATTERN loaded                     equal in the cycle after each load of the gated register
+#   PATTERN loaded from N              the same, for loads from cycle N - 1 on
+#   PATTERN loaded with [!]REGISTER..  the same, for loads while these registers are set (or clear)
+#   PATTERN never                      no lemma
 def read_table(path):
     rules = []
     with open(path) as table:
@@ -259,7 +265,8 @@ def main():
 
         # A register that is equal from a given cycle on is read through a mux on that cycle. A loaded
         # register is replaced outright, and every reader must use it only in a cycle when the lemma
-        # holds, which is checked below.
+        # holds, which is checked below. The first cycle in which a lemma breaks still shows, since
+        # its check compares the register's own output.
         if isinstance(kind, int):
             y = fresh("lemma_net")
             wires.append(f"  wire width {width} {y}\n")
