@@ -17,3 +17,6 @@ run,commit,stage,taps,wns_ns,tns_ns,hold_ns,overflow,drc,std_cell_area_um2,utili
 10_release_1_2,9d9c2e9,place,5,0.360,0,,0,,610867,54.83,frozen RTL of the grade; capture +0.312; +0.221 ns after the global-route estimate
 10_release_1_2,454da67,final,5,0.133,0,0.041,0,0,656871,57.12,first build with the new tree; SIGNOFF FAIL on clock-pin slew at typical (175 ps at 8 APB control pins) and on record
 10_release_1_2,3c6130c,final,5,0.281,0,0.055,0,0,656971,57.13,clean checkout; SIGNOFF PASS 29 checks (--release PASS 30); trunk check pass 210 nets nearest 0.430 um; LEF equal to 1.1; 29.9 mW; no ECO
+11_release_1_3,6db4b1a,place,5,0.360,0,,0,,612215,54.90,gated RTL on the tree stage of 1.2 (trial); +0.197 ns after the global-route estimate with the kit's RC
+11_release_1_3,6db4b1a,final,5,0.255,0,0.048,0,0,658300,,trial to the end on the tree stage of 1.2; SIGNOFF FAIL on typical clock-pin slew (154.78 ps at 11 pins) and on record; 7.65 mW whole run and 94.68 mW in the sustained window
+11_release_1_3,cd0988e,final,5,0.140,0,0.077,0,0,654190,56.99,first build with the gating tree and the calibrated estimate; SIGNOFF FAIL only on the closed power row still pending and on record; 7.73 mW whole run and 92.65 mW in the window; trunk check pass 140 nets nearest 0.420 um; LEF equal to 1.1
