@@ -138,7 +138,7 @@ set clock_gate_register_reach 50.0
 set sram_clock_lead {0.3 0.5}
 set sram_clock_stage 4
 set sram_clock_buffer sg13g2_buf_4
-set sram_clock_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set sram_clock_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 
 # Clock nets from the root to the last buffer before the flops keep to Metal4 and Metal5, at
 # double width and spacing.

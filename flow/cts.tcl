@@ -265,7 +265,8 @@ proc plan_tree {loads joins least} {
 
 # A clock gate that drives its registers directly reaches sign-off's 150 ps clock-pin slew at the
 # typical corner when one of them sits far off, so such registers are moved beside the gate and left
-# to the legaliser. Only small banks on slow paths drive registers directly.
+# to the legaliser. Only gates of four registers or fewer drive them directly, because a gate with
+# eight (the coefficient address) read 0.154 ns.
 proc pull_registers {items x y} {
   set reach [dbu $::clock_gate_register_reach]
   foreach item $items {
@@ -372,7 +373,7 @@ proc build_clock_tree {port} {
         }
       }
     }
-    dict set srams $macro [dict create buffer [[lindex $item 0] getInst] pins $pins \
+    dict set srams $macro [dict create buffer [[lindex $item 0] getInst] port $port pins $pins \
       capture [concat [lmap item $capture {lindex $item 0}] $captured]]
     if {$capture eq {}} {
       continue
@@ -399,12 +400,27 @@ proc build_clock_tree {port} {
     }]
     set count [llength $loads]
     set anchor [concat [place_centred $gate {*}[centre $loads]] [dbu $::clock_gate_reach]]
-    if {$count <= $::clock_fanout_max} {
+    if {$count <= $::clock_fanout_min} {
       pull_registers $loads [lindex $anchor 0] [lindex $anchor 1]
     } else {
       attach [build_levels $port $loads {} [list [group_count $count]] [list $clock_gate_buffer] $anchor] $output
     }
     lappend gate_items [load_item $pin]
+  }
+
+  # Registers without a gate
+  # A gate and its leaf buffers take longer than two buffer levels, so where a clock has gates its
+  # free registers get three buffer levels of their own and hang beside the gates. That puts them
+  # one buffer deeper than the gated registers, and the sizing below trims the difference.
+  # The free registers are scattered over the die, so a leaf takes only four of them. With eight,
+  # the leaf over the biquad's slot flops reached 0.152 ns at the typical corner even as buf_16.
+  if {$gate_items ne {} && [dict size $registers] > 0} {
+    set items [lmap iterm [dict values $registers] {load_item $iterm}]
+    set leaves [expr {([llength $items] + $::clock_fanout_min - 1) / $::clock_fanout_min}]
+    set top [build_levels $port $items {} [list $leaves [group_count $leaves] 1] [lrepeat 3 $clock_buffer]]
+    dict set ::free_branches $port [[lindex $top 0 0] getInst]
+    lappend gate_items {*}$top
+    set registers {}
   }
 
   # The gates hang on buffers of their own, which the slew targets make strong, so that the gated
@@ -429,6 +445,7 @@ proc build_clock_tree {port} {
 }
 
 set clock_buffer_count 0
+set free_branches {}
 set sram_macros {}
 foreach port $clock_ports {
   set sram_macros [dict merge $sram_macros [build_clock_tree $port]]
@@ -461,6 +478,18 @@ proc worst_load_slew {net scene} {
 
 proc sta_pin {iterm} {
   return [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+# A swap drops the estimated parasitics of the cell's nets, and the timer would then see them
+# without wire, so both nets are estimated again at once.
+proc swap_master {inst master} {
+  $inst swapMaster [[ord::get_db] findMaster $master]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      est::estimate_parasitic_net [sta::find_net [$net getName]]
+    }
+  }
 }
 
 proc clock_arrival {pin} {
@@ -500,9 +529,7 @@ foreach inst [lreverse $buffers] {
     }
   }
   foreach master $clock_buffer_sizes {
-    $inst swapMaster [[ord::get_db] findMaster $master]
-    est::estimate_parasitic_net [sta::find_net [$net getName]]
-    est::estimate_parasitic_net [sta::find_net [[[$inst findITerm A] getNet] getName]]
+    swap_master $inst $master
     if {[worst_load_slew $net $typical] <= [dict get $targets $kind typical] && [worst_load_slew $net $slow] <= [dict get $targets $kind slow]} {
       break
     }
@@ -514,7 +541,6 @@ detailed_placement
 estimate_parasitics -placement
 
 # Gated and ungated arrival
-# A gate is slower than the buffer whose place it takes, so the two means are reported side by side.
 proc tree_registers {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -555,6 +581,58 @@ proc gated_split {port} {
   return [list $gated $ungated]
 }
 
+# Free branch sizes
+# The top and middle buffers of each free branch take the pair of sizes that brings the free
+# registers' mean arrival nearest the gated mean, among those that keep every net of the branch
+# within the leaf slew targets.
+proc load_buffers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [is_clock_cell [$iterm getInst]]} {
+      lappend found [$iterm getInst]
+    }
+  }
+  return $found
+}
+
+dict for {port top} $free_branches {
+  set middle [load_buffers [clock_output_net $top]]
+  set nets [list [clock_output_net $top]]
+  foreach inst $middle {
+    lappend nets [clock_output_net $inst] {*}[lmap leaf [load_buffers [clock_output_net $inst]] {clock_output_net $leaf}]
+  }
+  lassign [gated_split $port] gated free
+  set gated_mean [mean_arrival $gated]
+  set best {}
+  foreach top_master $clock_buffer_sizes {
+    swap_master $top $top_master
+    foreach middle_master $clock_buffer_sizes {
+      foreach inst $middle {
+        swap_master $inst $middle_master
+      }
+      set off [expr {abs([mean_arrival $free] - $gated_mean)}]
+      set sharp 1
+      foreach net $nets {
+        if {[worst_load_slew $net $typical] > $clock_slew_typical || [worst_load_slew $net $slow] > $clock_slew_slow} {
+          set sharp 0
+        }
+      }
+      if {$sharp && ($best eq {} || $off < [lindex $best 0])} {
+        set best [list $off $top_master $middle_master]
+      }
+    }
+  }
+  if {$best eq {}} {
+    set best [list {} [lindex $clock_buffer_sizes end] [lindex $clock_buffer_sizes end]]
+  }
+  lassign $best off top_master middle_master
+  swap_master $top $top_master
+  foreach inst $middle {
+    swap_master $inst $middle_master
+  }
+  puts "free branch of $port: top $top_master, [llength $middle] $middle_master below, [llength $free] registers"
+}
+
 set file [open $report w]
 puts $file "stage $stage of $design\n\n== gated and ungated registers, mean clock arrival at the slow corner (ns)"
 foreach port $clock_ports {
@@ -576,6 +654,10 @@ estimate_parasitics -placement
 # the SRAM's own buffer joined it three levels above the registers, and here takes the size whose
 # lead comes closest to the middle of the window. Arrivals are taken at the slow corner, midway
 # between the early and the late path, as the port budgets take them.
+# The size moves the SRAM clock by 0.03 ns at most, because the buffer sits at the macro's pins.
+# Where the lead stays above the window, a buffer is put in front of the SRAM's own, and sized in
+# the same way, up to two of them. Capture flops below a clock gate arrive late, so most macros
+# take one or two.
 # Lead, capture flops' arrival and SRAM clock arrival (ns)
 proc sram_lead {macro} {
   set capture [mean_arrival [dict get $::sram_macros $macro capture]]
@@ -585,22 +667,42 @@ proc sram_lead {macro} {
 
 lassign $sram_clock_lead lead_low lead_high
 set lead_target [expr {($lead_low + $lead_high) / 2}]
+
+proc size_sram_buffer {macro buffer} {
+  set best {}
+  foreach master $::sram_clock_sizes {
+    swap_master $buffer $master
+    set off [expr {abs([lindex [sram_lead $macro] 0] - $::lead_target)}]
+    if {$best eq {} || $off < [lindex $best 0]} {
+      set best [list $off $master]
+    }
+  }
+  swap_master $buffer [lindex $best 1]
+}
+
 set file [open $report a]
 puts $file "\n== SRAM clocks, slow corner (ns): lead over the mean of the DOUT capture flops, planned $lead_low to $lead_high"
 dict for {macro entry} $sram_macros {
   if {[dict get $entry capture] eq {}} {
     continue
   }
-  set buffer [dict get $entry buffer]
-  set best {}
-  foreach master $sram_clock_sizes {
-    $buffer swapMaster [[ord::get_db] findMaster $master]
-    set off [expr {abs([lindex [sram_lead $macro] 0] - $lead_target)}]
-    if {$best eq {} || $off < [lindex $best 0]} {
-      set best [list $off $master]
+  set front [dict get $entry buffer]
+  size_sram_buffer $macro $front
+  for {set chain 0} {$chain < 2 && [lindex [sram_lead $macro] 0] > $lead_high} {incr chain} {
+    set input [$front findITerm A]
+    set feed [$input getNet]
+    lassign [$input getAvgXY] found x y
+    lassign [add_clock_buffer $sram_clock_buffer [dict get $entry port] sram $x $y] item net
+    [lindex $item 0] connect $feed
+    $input disconnect
+    $input connect $net
+    foreach changed [list $feed $net] {
+      est::estimate_parasitic_net [sta::find_net [$changed getName]]
     }
+    set front [[lindex $item 0] getInst]
+    size_sram_buffer $macro $front
   }
-  $buffer swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+  dict set sram_macros $macro chain $chain
 }
 detailed_placement
 estimate_parasitics -placement
@@ -609,8 +711,9 @@ dict for {macro entry} $sram_macros {
     continue
   }
   lassign [sram_lead $macro] lead capture arrival
-  puts $file [format "%-26s clock %.3f, capture flops %.3f (%d), lead %.3f, %s" $macro $arrival $capture \
-    [llength [dict get $entry capture]] $lead [[[dict get $entry buffer] getMaster] getName]]
+  puts $file [format "%-26s clock %.3f, capture flops %.3f (%d), lead %.3f, %s, %d buffers in front" $macro \
+    $arrival $capture [llength [dict get $entry capture]] $lead [[[dict get $entry buffer] getMaster] getName] \
+    [dict get $sram_macros $macro chain]]
 }
 close $file
 
