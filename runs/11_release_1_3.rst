@@ -248,6 +248,244 @@ register that the input budget is referenced to arrives at 1.457 ns against 1.32
 the capture flop at 1.072 against 1.012 ns. The trunks carry about a quarter more capacitance in
 the estimate than they extract with, which most likely accounts for it.
 
+Clock gating in the RTL
+-----------------------
+
+The gating went in unit by unit, as the specification's section Clock gating lists it, on two
+branches that were merged at 6db4b1a. After each unit the locked testbench, coverage and mutants
+were run (``signoff run signoff/wme.toml --only design,bench,coverage,mutants``), and each passed
+with throughput 100% and latency 18. On the merged RTL the bench passed all twelve runs, coverage
+was 100% of lines and branches, and mutants were 29 of 30 and 18 of 20. The survivors are 31 (the
+decode of ``table_capture``, new, since a read data register loaded in more cycles still holds the
+row just read), 91 (as in 1.2) and 111 (a bit of the apply channel's quiet counter, an unchanged
+file that the new draw reached). The testbench is locked, so none of them got a better test.
+
+.. list-table:: Gating changes, with sign-off's power of the whole workload run by unit (mW)
+   :header-rows: 1
+
+   * - Change (commit)
+     - Flops gated
+     - Gates in the RTL
+     - Expected saving
+     - Release 1.2 (3c6130c)
+     - First build of 1.3 (cd0988e)
+   * - slot control: held samples and phase accumulators (bd22c34)
+     - 80
+     - 4
+     - 0.5
+     - 0.65
+     - 0.17
+   * - sources: macro pins, captures, pointers and fill counts (ff39811), and interpolators:
+       operands, staged rows, sums and result (b3323ec), both sources
+     - 1,300
+     - 22
+     - 8.2
+     - 8.77
+     - 1.07
+   * - arithmetic unit (4fa9766)
+     - 198
+     - 4
+     - 1.2
+     - 1.25
+     - 0.15
+   * - biquad feed-forward and loop pipeline (ac86135)
+     - 652
+     - 4
+     - 4.1
+     - 4.35
+     - 0.47
+   * - output stage (226552b)
+     - 35
+     - 2
+     - 0.2
+     - 0.13
+     - 0.03
+   * - core control, gate enables from registers (484edd5)
+     - none (3 flops added)
+     - none
+     - none
+     - 0.25
+     - 0.26
+   * - stage and port registers named at the top level (with the units above)
+     -
+     -
+     -
+     - 0.91
+     - 0.36
+   * - clk_core tree buffers
+     -
+     -
+     -
+     - 9.99
+     - 1.62
+   * - clock gates (clk_core and pclk, after splitting)
+     -
+     -
+     -
+     - 0.06 (39 gates)
+     - 0.23 (111 gates)
+   * - total of the run, every other cell included
+     -
+     -
+     -
+     - 29.87
+     - 7.73
+
+The flop counts are those of the synthesized netlist, and the expected saving takes 6.3 uW for
+each flop that the run no longer clocks. The measured figures are sign-off's instance powers of the
+1.2 release run and of the first full build of 1.3 (cd0988e), grouped by the unit in each register's
+name, so the interpolators' registers count with their source. The largest saving is the tree
+itself. Below a closed gate the leaf buffers stop as well, and the clk_core tree fell from 9.99 to
+1.62 mW. Release 1.2's own gates (tap lines, biquad state, settings) kept their enables, apart
+from the core control's settings and read data gates, whose enables now come from registers
+loaded a cycle ahead (seven and three cells deep before).
+
+Two changes came from synthesis rather than the plan. Yosys made the held samples, an unpacked
+array written on two gated clocks, into a memory it could not map, so ``hold_data`` became a packed
+array (89429f2). Valid registers that drive a gate's enable took the name of the gate's enable port
+in the flat netlist, so they are marked keep (89429f2, e3a07bb). The arithmetic unit's vector
+``valid`` cannot take the attribute, and its bits 1 to 3 appear as
+``u_arith.u_stage2_gate.enable`` to ``u_stage4_gate.enable``. No flow, scan or sign-off setting
+names them.
+
+Trial at 6.667 ns
+-----------------
+
+The trial took the gated RTL through the release 1.2 tree stage, in a build of the same tree as
+6db4b1a. ``make placed-paths`` (``scripts/placed_paths.tcl``) reads the paths that clock gating
+puts at risk on the tree stage's database, with placement parasitics.
+
+.. code-block:: text
+
+   clock gates: 75
+   gate enable setup, slow: +1.509  bq_valid$_DFF_PN0_/Q -> u_biquad.g_slot[1].u_state_gate.u_cell/GATE
+   gate enable hold, fast: +0.406  u_src0.u_interp.valid_s5$_DFF_PN0_/Q -> u_src1.u_interp.u_column_gate.u_cell/GATE
+   src0_ready registers setup, slow: +0.265  src0_slot -> src0_ready[1]$_DFF_PN0_/D
+   src1_ready registers setup, slow: +0.373  src0_slot -> src1_ready[0]$_DFF_PN0_/D
+   biquad stage B (y) setup, slow: +0.895  u_biquad.s1_carry_at3[16]$_DFF_P_/Q -> u_biquad.y_a2[6]$_DFF_P_/D
+   biquad stage A (s1) setup, slow: +0.706  u_biquad.a1_at_y[25]$_DFF_P_/Q -> u_biquad.s1_sum_at3[17]$_DFF_P_/D
+   biquad a2 term (s2) setup, slow: +0.661  u_biquad.a2_at_y[18]$_DFF_P_/Q -> u_biquad.g_slot[0].s2_sum[13]$_SDFF_PP0_/D
+   macro input hold, fast: +0.037  u_src1.coef_mask[48]$_DFF_P_/Q -> u_src1.u_coef_a.u_macro/A_BM[48]
+
+Placement met +0.360 ns at 54.90% utilisation, and +0.197 ns after the global-route estimate. The
+gate enables had more than 1.5 ns, and the loop stages kept their margin, because gating adds no
+logic to their data paths. The power could not be judged before routing, since sign-off's power
+check extracts the layout and stops on an unrouted one ("extraction found no routed net"). We took
+the trial to the end instead (route 1,317 s) and signed it off:
+
+.. code-block:: text
+
+   FAIL  clocks       21 of 24 items passed, 861 s
+   slew/func/typ_1p20V_25C: 154.78 ps (at most 150), u_src0.coef_addr[1]$_DFF_P_/CLK; 11 of 4508 pins over
+   figures: ... power_mw=7.6491 period_ns=6.667 setup_slack_ns=0.25474 hold_slack_ns=0.047546 ...
+
+The whole-run power fell from 29.87 to 7.65 mW, and the sustained window from 96.73 to 94.68 mW.
+The tree stage of 1.2 drove the new small gates' registers directly and left 11 clock pins over the
+150 ps typical slew, and its 51 clk_core gates served up to 314 registers through a second buffer
+level. Both called for the tree below.
+
+Clock tree
+----------
+
+The tree stage now splits a gate of more than 64 registers into clones on the same enable, named
+``GATE_part1``, ``GATE_part2`` and so on, each at the centre of its part, and puts every gate one
+level above four to eight leaf buffers within 20 um. Every buffer then takes the smallest of
+``sg13g2_buf_2``, ``_4``, ``_8`` and ``_16`` that keeps its loads' slew within 0.12 ns typical and
+0.35 ns slow at a leaf, and 0.08 and 0.2 ns where it drives further tree cells. The registers that
+no gate serves hang on a branch of their own, one buffer deeper and sized to the gated registers'
+mean arrival. On the 1.2 placement alone, before the gating RTL, the sizing took the clock
+capacitance from 33,937 to 29,638 fF, with 351 ``buf_2`` and 132 ``buf_4`` in place of 606
+``buf_8``.
+
+.. table:: Tree stage on the gated placement, slow corner, placement parasitics
+
+   =====================================  ===================  ==================  ==================
+   Figure                                 Tree stage of 1.2    Gating tree         Balanced tree
+                                          (trial)              (cd0988e)           (c63adf3)
+   =====================================  ===================  ==================  ==================
+   clk_core gates                         51                   82                  see the release
+   Levels, port to register               5 gated, 6 free      5                   5 gated, 6 free
+   Mean arrival, free / gated (ns)        1.568 / 1.366        1.146 / 1.339       1.342 / 1.335
+   Setup after the stage's repair (ns)    +0.225               -0.079              +0.084
+   Hold after repair, slow / fast (ns)    +0.082 / +0.038      +0.154 / +0.039
+   Hold buffers (at SRAM inputs)          469 (116)            233 (58)
+   =====================================  ===================  ==================  ==================
+
+The first gating tree left the free registers 0.19 ns ahead of the gated ones. The src ready
+registers are free and the port budget counts from the mean arrival of the port registers, most of
+which are gated, so the ready path lost what the free clock gained and the stage closed on
+``src1_ready[1]`` at -0.079 ns (-0.051 ns in ``make placed-paths``). A first attempt at the balance
+resized the buffers that feed free leaves toward the gated mean. It closed the gap only to 0.13 ns,
+moved the insertion to about 1.35 ns and took the stage to 9 minutes, so it was dropped. The free
+branch one buffer deeper, sized to the gated mean, brought both means within 0.01 ns.
+
+First full build
+----------------
+
+``make signoff NUM_THREADS=4 SIGNOFF_JOBS=4`` on the build of cd0988e (gating tree, calibrated
+estimate) ran in 2,636 s. Sign-off failed on two items only: the goals check, because the pending
+row of the power goal had nothing left under it ("nothing fails under the pending row
+wme:goals:power_mw: remove the row"), and the record, whose figures were still those of 1.2. The
+row was removed (d9ba15c). Every script of the project passed, the trunk check on 140 trunk nets
+with the nearest other net at 0.420 um, and the abstract equal to that of 1.1.
+
+.. code-block:: text
+
+   figures: ... power_mw=7.7331 period_ns=6.667 setup_slack_ns=0.14035 hold_slack_ns=0.077068 ...
+   clock_trunks: PASS, 140 trunk nets comply (655 leaf nets free)
+   lef_compare: PASS, build/wme/handoff/wme.lef matches tests/cases/abstract_release_1_1.txt: die 1752.48 x 1179.36 um, 159 pins, 215 pin shapes
+
+The route stage's estimate read +0.029 ns at the final global route, against +0.140 ns extracted,
+so the calibrated estimate now reads 0.11 ns low, where 1.2's read 0.31 ns low. In the sustained
+window the build took 92.65 mW against 96.73 mW of 1.2. The clk_core tree took 6.33 mW there
+against 10.65, the 111 gates 0.78 mW against 0.11, and everything else was within 0.2 mW of 1.2.
+
+Formal checks
+-------------
+
+``make formal`` (``tests/formal/formal.sh``) compares the RTL of the working tree with that of the
+build commit of 1.2, which it takes from git and fails without. Each unit is flattened by Yosys, its
+clock gates turned into register enables, and both designs get the same inputs and reset. Valid,
+ready, step and table outputs are compared in every cycle, and slot, data and overflow wherever
+valid. The macros are a proof model whose rows both designs share, with every write of the second
+held equal to the first's.
+
+A bounded check through the multipliers stopped at depth 8 or 9 with every engine tried (bmc3,
+smtbmc with Yices, ABC's sweeping), so the data checks are proved by k-induction instead. Each
+register that both designs have gets a lemma, either equal from a given cycle on, or equal in the
+cycle after the gated register loads (tests/formal/registers/). The readers of the gated design's
+registers are then given release 1.2's registers, each read asserted to happen only when its lemma
+holds, so Yosys folds the identical logic of both and no multiplier is proved twice.
+
+.. table:: Formal checks on the 1.3 RTL (212 s with four jobs)
+
+   ===================  ================================================  ============  ======  ========
+   Check                What is proved                                    Method        Depth   Time (s)
+   ===================  ================================================  ============  ======  ========
+   slot_ctrl            slot control at its ports                         bounded       24      1
+   source               source: valid, table reads, macro writes          bounded       20      141
+   source_data          source: all ports, 103 register lemmas            k-induction   k = 8   104
+   arith                arithmetic unit: all ports, 21 lemmas             k-induction   k = 4   1
+   biquad               biquad: valid and slot                            bounded       16      3
+   biquad_data          biquad: all ports, 71 lemmas                      k-induction   k = 4   5
+   output               output stage, every port in every cycle           bounded       10      0
+   slot_ctrl_rework     slot control before 55d17fa against 1.2's         PDR           none    2
+   biquad_selects       nine early-select properties, 1.2 and 1.3         k-induction   k = 8   4 and 3
+   ===================  ================================================  ============  ======  ========
+
+The bounded depths cover two passes of each unit's pipeline after the first clear. The old and new
+slot control of 1.2 are equal without bound. The biquad has nine early-selected registers
+(``b0_at1``, ``b1_at3``, ``b2_at3``, ``s1_sum_at3``, ``s1_carry_at3``, ``a1_at_y``, ``a2_at_y``,
+``base_sum_at_y``, ``base_carry_at_y``), not the eleven that the 1.2 record counted, and each has
+one property. Twelve planted faults must each fail their check, among them the coefficient address
+gate without ``tbl_en`` (caught at frame 2), the phase accumulator, tap line and biquad state gates
+without the clear, and the write pointer gate without the clear. That last one shows only after a
+step, a 20-cycle drain and a clear, beyond the base case, and is caught by an induction step that
+breaks the pointer's lemma, which is the weaker form. A wrong build commit stops the run with status
+2. The assumptions, each beside its reason in the comparison tops, are those of the specification,
+and two go beyond it to bound the search: both slots are cleared in the first cycle after reset,
+and nothing steps in the reset cycle and the one after it. A reset in mid-traffic is not covered.
+
 Not done or not checked
 -----------------------
 
