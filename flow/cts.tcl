@@ -492,8 +492,9 @@ proc swap_master {inst master} {
   }
 }
 
+# Arrivals are read after one timing update for the whole list. After a swap, an update for
+# every pin took 15 ms each, two minutes for the gated registers alone.
 proc clock_arrival {pin} {
-  sta::worst_slack_cmd max
   set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
   if {[dict size $arrival] == 0} {
     return ""
@@ -502,6 +503,7 @@ proc clock_arrival {pin} {
 }
 
 proc mean_arrival {iterms} {
+  sta::worst_slack_cmd max
   set times [lmap iterm $iterms {clock_arrival [sta_pin $iterm]}]
   return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
@@ -656,7 +658,9 @@ estimate_parasitics -placement
 # between the early and the late path, as the port budgets take them.
 # The size moves the SRAM clock by 0.03 ns at most, because the buffer sits at the macro's pins.
 # Where the lead stays above the window, a buffer is put in front of the SRAM's own, and sized in
-# the same way, up to two of them. Capture flops below a clock gate arrive late, so most macros
+# the same way, up to two of them. Each stands halfway to its driver, because beside the macro's
+# clock pin the capture flops' gate and leaves already crowd the trunk router, which left four
+# nets there unrouted when the new buffers stood by the SRAM's own. Capture flops below a clock gate arrive late, so most macros
 # take one or two.
 # Lead, capture flops' arrival and SRAM clock arrival (ns)
 proc sram_lead {macro} {
@@ -692,6 +696,9 @@ dict for {macro entry} $sram_macros {
     set input [$front findITerm A]
     set feed [$input getNet]
     lassign [$input getAvgXY] found x y
+    lassign [[$feed getFirstOutput] getAvgXY] found driver_x driver_y
+    set x [expr {($x + $driver_x) / 2}]
+    set y [expr {($y + $driver_y) / 2}]
     lassign [add_clock_buffer $sram_clock_buffer [dict get $entry port] sram $x $y] item net
     [lindex $item 0] connect $feed
     $input disconnect
@@ -896,6 +903,7 @@ puts $file "planned: clk_core insertion near 1.1 ns at the slow corner"
 
 # Tree figures: cells from the port to each register and SRAM clock pin, fanout of each level,
 # clock gates, drivers of a single load and cells by type
+sta::worst_slack_cmd max
 foreach port $clock_ports {
   set depths {registers {} macros {}}
   set fanouts {}
