@@ -1,4 +1,4 @@
-# Insertion delay and skew of each clock at each corner, and utilisation: openroad -no_init -exit scripts/clock_report.tcl
+# Clock insertion, skew, gating and SRAM clock lead at each corner, and utilisation: openroad -no_init -exit scripts/clock_report.tcl
 
 source flow/common.tcl
 
@@ -97,6 +97,106 @@ if {$corner ne ""} {
     }
   }
 
+  # SRAM clock lead
+  # The capture flops of a macro are the registers on its DOUT nets, reached through buffers,
+  # inverters and delay cells only, since the hold repair may have put some between them.
+  set pin_times {}
+  dict for {clock pins} $arrivals {
+    dict for {pin by_corner} $pins {
+      dict lappend pin_times [[sta::sta_to_db_inst [$pin instance]] getName] $clock [lindex [dict values $by_corner] 0]
+    }
+  }
+  set register_arrival [dict map {name values} $pin_times {
+    set times [lmap {clock time} $values {set time}]
+    list [lindex $values 0] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  }]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || ![dict exists $register_arrival [$inst getName]]} {
+      continue
+    }
+    lassign [dict get $register_arrival [$inst getName]] clock clock_time
+    set pending {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend pending [$iterm getNet]
+      }
+    }
+    set capture {}
+    while {$pending ne {}} {
+      set pending [lassign $pending net]
+      foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {[$iterm isOutputSignal] || $load eq $inst} {
+          continue
+        }
+        if {[regexp {^sg13g2_(buf|inv|dlygate)} [[$load getMaster] getName]]} {
+          foreach output [$load getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend pending [$output getNet]
+            }
+          }
+        } elseif {[dict exists $register_arrival [$load getName]] && [lindex [dict get $register_arrival [$load getName]] 0] eq $clock} {
+          dict set capture [$load getName] [lindex [dict get $register_arrival [$load getName]] 1]
+        }
+      }
+    }
+    if {[dict size $capture] > 0} {
+      set mean [expr {[tcl::mathop::+ {*}[dict values $capture]] / [dict size $capture]}]
+      puts $file [format "lead %s %s %.3f %.3f %d %.3f" [$inst getName] $corner [expr {$clock_time * 1e9}] \
+        [expr {$mean * 1e9}] [dict size $capture] [expr {($mean - $clock_time) * 1e9}]]
+    }
+  }
+
+  # Gating and depth
+  # Levels count the buffers, inverters and clock gates from the port to a register.
+  foreach port $clock_ports {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set gate_flops {}
+    set levels {}
+    set times {0 {} 1 {}}
+    set pending [list [list [$bterm getNet] 0 {}]]
+    while {$pending ne {}} {
+      set pending [lassign $pending entry]
+      lassign $entry net level gate
+      foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        set master [[$load getMaster] getName]
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        if {[regexp {^sg13g2_(buf|inv|slgcp|lgcp)_} $master]} {
+          set below $gate
+          if {[string match *gcp* $master]} {
+            set below [$load getName]
+            dict set gate_flops $below 0
+          }
+          foreach output [$load getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend pending [list [$output getNet] [expr {$level + 1}] $below]
+            }
+          }
+        } elseif {[dict exists $register_arrival [$load getName]] && ![[$load getMaster] isBlock]} {
+          dict incr levels $level
+          if {$gate ne ""} {
+            dict incr gate_flops $gate
+          }
+          dict lappend times [expr {$gate ne ""}] [lindex [dict get $register_arrival [$load getName]] 1]
+        }
+      }
+    }
+    set means [lmap gated {1 0} {
+      set values [dict get $times $gated]
+      expr {$values eq {} ? "-" : [format %.3f [expr {[tcl::mathop::+ {*}$values] / [llength $values] * 1e9}]]}
+    }]
+    puts $file [format "gating %s %s %d %d %d %d %s %s {%s}" $port $corner [llength [dict get $times 1]] \
+      [llength [dict get $times 0]] [dict size $gate_flops] \
+      [expr {[dict size $gate_flops] ? [tcl::mathfunc::max {*}[dict values $gate_flops]] : 0}] {*}$means \
+      [join [lmap level [lsort -integer [dict keys $levels]] {string cat $level: [dict get $levels $level]}] {, }]]
+  }
+
   # Register clock pins that no clock reaches; clock gates are no sinks
   set unclocked {}
   foreach pin [sta::all_registers -clock_pins] {
@@ -154,39 +254,91 @@ proc untreed_ports {file} {
   return $found
 }
 
-# Self-test: a copy with one register's clock pin cut must fail
+proc macro_names {file} {
+  set db [odb::dbDatabase_create]
+  odb::read_db $db $file
+  set names {}
+  foreach inst [[[$db getChip] getBlock] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend names [$inst getName]
+    }
+  }
+  odb::dbDatabase_destroy $db
+  return $names
+}
+
+# Self-test
+# Two broken copies must each fail for their own fault. In one, a register's clock pin is cut. In
+# the other, the buffer at one SRAM's clock pins becomes a delay cell, which takes about 0.5 ns out
+# of its lead at the slow corner. Both keep the final stage's parasitics.
+proc run_broken {scratch name fault expected} {
+  set status [catch {exec env SELF_TEST=0 LAYOUT_DB=$scratch/$name.odb FLOORPLAN_DB=$::floorplan_database \
+    CLOCK_REPORT=$scratch/$name.rpt openroad -threads $::num_threads -no_init -exit scripts/clock_report.tcl 2>@1} output]
+  if {!$status} {
+    puts "FAIL self-test: the report passed a copy with $fault"
+    exit 1
+  }
+  if {![string match $expected $output]} {
+    puts $output
+    puts "FAIL self-test: the report failed on the copy with $fault, but not for it"
+    exit 1
+  }
+  puts "the report rejected a copy with $fault"
+}
+
 if {$self_test} {
   set scratch [expr {[info exists ::env(SCRATCH)] ? $::env(SCRATCH) : "$out_dir/clock-report-bad"}]
   file delete -force $scratch
   file mkdir $scratch
   read_db $database
-  set cut ""
-  foreach inst [[ord::get_db_block] getInsts] {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
     set pin [$inst findITerm CLK]
     if {$pin ne "NULL" && [[$inst getMaster] isSequential] && ![string match *gcp* [[$inst getMaster] getName]]} {
+      set net [$pin getNet]
       $pin disconnect
+      write_db $scratch/cut.odb
+      $pin connect $net
       set cut [$inst getName]/CLK
       break
     }
   }
-  write_db $scratch/broken.odb
-  foreach corner $corners {
-    if {[file readable [file rootname $database].$corner.spef]} {
-      file link -symbolic $scratch/broken.$corner.spef [file normalize [file rootname $database].$corner.spef]
+  set slowed ""
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL" || [$iterm isOutputSignal] || [[$iterm getNet] getSigType] ne "CLOCK"} {
+        continue
+      }
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        set buffer [$driver getInst]
+        set slowed [$inst getName]
+        break
+      }
+    }
+    if {$slowed ne ""} {
+      break
     }
   }
-  set status [catch {exec env SELF_TEST=0 LAYOUT_DB=$scratch/broken.odb FLOORPLAN_DB=$floorplan_database \
-    CLOCK_REPORT=$scratch/clock_report.rpt openroad -threads $num_threads -no_init -exit scripts/clock_report.tcl 2>@1} output]
-  if {!$status} {
-    puts "FAIL self-test: the report passed a copy with $cut cut from its clock"
+  if {$slowed eq ""} {
+    puts "FAIL self-test: no SRAM clock pin is driven by a buffer"
     exit 1
   }
-  if {![string match "*ERROR 1 register clock pins have no clock*" $output]} {
-    puts $output
-    puts "FAIL self-test: the report failed on the copy, but not for $cut"
-    exit 1
+  $buffer swapMaster [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+  write_db $scratch/lead.odb
+  foreach name {cut lead} {
+    foreach corner $corners {
+      if {[file readable [file rootname $database].$corner.spef]} {
+        file link -symbolic $scratch/$name.$corner.spef [file normalize [file rootname $database].$corner.spef]
+      }
+    }
   }
-  puts "PASS self-test: the report rejected a copy with $cut cut from its clock"
+  run_broken $scratch cut "$cut cut from its clock" "*ERROR 1 register clock pins have no clock*"
+  run_broken $scratch lead "a delay cell for [$buffer getName] at the clock of $slowed" "*ERROR SRAM $slowed clock lead*"
+  puts "PASS self-test: the report rejected both broken copies"
   exit 0
 }
 
@@ -204,6 +356,8 @@ foreach corner $corners {
 }
 
 set rows {}
+set leads {}
+set gating {}
 set notes {}
 set problems {}
 foreach corner $corners {
@@ -215,6 +369,12 @@ foreach corner $corners {
       }
       parasitics {
         lappend notes "[lindex $line 1] corner: [lrange $line 2 end]"
+      }
+      lead {
+        lappend leads [lrange $line 1 end]
+      }
+      gating {
+        lappend gating [lrange $line 1 end]
       }
       unclocked {
         if {[lindex $line 2] > 0} {
@@ -234,6 +394,18 @@ foreach clock $clock_ports {
     lappend problems "$clock reaches no register"
   }
 }
+lassign $sram_clock_lead lead_low lead_high
+set slow_leads [lsearch -all -inline -index 1 $leads slow]
+set macros [macro_names $database]
+if {[llength $slow_leads] != [llength $macros]} {
+  lappend problems "[llength $slow_leads] of [llength $macros] SRAM macros have capture flops with a clock lead at the slow corner"
+}
+foreach lead $slow_leads {
+  lassign $lead macro corner clock capture count value
+  if {$value < $lead_low || $value > $lead_high} {
+    lappend problems [format "SRAM %s clock lead %.3f ns at the slow corner, outside %s to %s ns" $macro $value $lead_low $lead_high]
+  }
+}
 
 set file [open $report w]
 puts $file "Clocks and utilisation of $design in $database"
@@ -246,6 +418,23 @@ puts $file [format "\nutilisation floorplan %.2f %% final %.2f %% (standard cell
 puts $file [format "\n%-10s %-6s %-10s %6s %8s %8s %8s %8s" clock corner sinks pins "min ns" "mean ns" "max ns" "skew ns"]
 foreach row [lsort -index 0 $rows] {
   puts $file [format "%-10s %-6s %-10s %6d %8.3f %8.3f %8.3f %8.3f" {*}$row]
+}
+
+puts $file "\nSRAM clock lead: the mean arrival of the DOUT capture flops less the macro's clock arrival (ns),"
+puts $file "checked against $lead_low to $lead_high ns at the slow corner"
+puts $file [format "%-26s %-6s %8s %8s %6s %8s" macro corner clock capture flops lead]
+foreach lead [lsort -index 0 $leads] {
+  puts $file [format "%-26s %-6s %8.3f %8.3f %6d %8.3f" {*}$lead]
+}
+
+puts $file "\nClock gating: registers below a clock gate, gates and the most registers on one gate, mean arrival"
+puts $file "of gated and free registers (ns), and levels (cells from the port: registers)"
+puts $file [format "%-10s %-6s %6s %6s %7s %6s %8s %8s %8s  %s" clock corner gated free share gates largest \
+  "gated ns" "free ns" levels]
+foreach row [lsort -index 0 $gating] {
+  lassign $row clock corner gated free gates largest gated_mean free_mean levels
+  puts $file [format "%-10s %-6s %6d %6d %6.1f%% %6d %8d %8s %8s  %s" $clock $corner $gated $free \
+    [expr {100.0 * $gated / max(1, $gated + $free)}] $gates $largest $gated_mean $free_mean $levels]
 }
 foreach problem $problems {
   puts $file "ERROR $problem"
