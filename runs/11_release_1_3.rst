@@ -401,23 +401,46 @@ capacitance from 33,937 to 29,638 fF, with 351 ``buf_2`` and 132 ``buf_4`` in pl
 
    =====================================  ===================  ==================  ==================
    Figure                                 Tree stage of 1.2    Gating tree         Balanced tree
-                                          (trial)              (cd0988e)           (c63adf3)
+                                          (trial)              (cd0988e)           (7be54e3)
    =====================================  ===================  ==================  ==================
-   clk_core gates                         51                   82                  see the release
+   clk_core gates                         51                   82                  82
    Levels, port to register               5 gated, 6 free      5                   5 gated, 6 free
-   Mean arrival, free / gated (ns)        1.568 / 1.366        1.146 / 1.339       1.342 / 1.335
-   Setup after the stage's repair (ns)    +0.225               -0.079              +0.084
-   Hold after repair, slow / fast (ns)    +0.082 / +0.038      +0.154 / +0.039
-   Hold buffers (at SRAM inputs)          469 (116)            233 (58)
+   Mean arrival, free / gated (ns)        1.568 / 1.366        1.146 / 1.339       1.334 / 1.327
+   Worst clock-pin slew, typical (ns)     over 0.150           0.154               0.126
+   SRAM clock leads (ns)                  not reported         0.445 to 0.667      0.377 to 0.449
+   Setup after the stage's repair (ns)    +0.225               -0.079              +0.091
+   Hold after repair, slow / fast (ns)    +0.082 / +0.038      +0.154 / +0.039     +0.047 / +0.037
+   Hold buffers (at SRAM inputs)          469 (116)            233 (58)            326 (80)
    =====================================  ===================  ==================  ==================
 
 The first gating tree left the free registers 0.19 ns ahead of the gated ones. The src ready
-registers are free and the port budget counts from the mean arrival of the port registers, most of
-which are gated, so the ready path lost what the free clock gained and the stage closed on
+registers are free, and the port budget counts from the mean arrival of the port registers, most
+of which are gated, so the ready path lost what the free clock gained and the stage closed on
 ``src1_ready[1]`` at -0.079 ns (-0.051 ns in ``make placed-paths``). A first attempt at the balance
 resized the buffers that feed free leaves toward the gated mean. It closed the gap only to 0.13 ns,
 moved the insertion to about 1.35 ns and took the stage to 9 minutes, so it was dropped. The free
-branch one buffer deeper, sized to the gated mean, brought both means within 0.01 ns.
+registers now have a branch of their own, one buffer deeper, whose upper buffers take the sizes
+that bring its mean nearest the gated one. The coefficient address gate had driven its eight flops
+directly (0.154 ns typical slew), so a gate with more than four registers now drives them through
+leaf buffers.
+
+Three more faults showed on the way. A swap of a buffer's cell drops the estimate of its nets, so
+the stage had sized the SRAM clock buffers with no wire on them, and every swap now estimates its
+nets again. The SRAM buffer's size then moves the macro clock by 0.03 ns at most, so where the lead
+stays above 0.5 ns the stage puts up to two buffers in front of it. Placed beside the SRAM's own
+buffer, these left four trunk nets unrouted beside the coefficient macro of source 0, where the
+capture flops' gate and leaves crowd the trunk router, and the second full build stopped in the
+route stage after 2,494 s:
+
+.. code-block:: text
+
+   Error: route.tcl, 366 design has unrouted nets
+
+They now stand halfway to their driver (7be54e3). Finally, every pin's arrival had been read after
+its own timing update, 15 ms a pin after a swap, which took the stage to 501 s. One update for each
+list brings it back to 146 s. On a routed and extracted layout of that tree, built in a scratch
+folder, the clock report read SRAM leads of 0.418 to 0.480 ns and gated and free means of 1.317 and
+1.303 ns, with the trunk check passing on 147 nets.
 
 First full build
 ----------------
