@@ -674,27 +674,33 @@ fanout limit.
 
 The tree stage builds both trees itself, level by level from the sinks up. At each level the loads
 are grouped by position and each group gets one buffer at its centre, with the number of groups
-chosen so that every driver has four to eight loads in the fewest levels. The root is an
-``sg13g2_buf_16`` at the port, and a buffer with more than 100 fF of load is an ``sg13g2_buf_16``
-too. With some 3,700 clk_core sinks that gives six levels from the port to a register, where the 1.0
-tree stood ten buffers deep, and an insertion delay near 1.2 ns at the slow corner. Launch and
-capture share all but the last levels, so OCV takes back less.
+chosen so that every driver has four to eight loads in the fewest levels. Once the tree stands,
+every buffer takes the smallest of ``sg13g2_buf_2``, ``_4``, ``_8`` and ``_16`` that keeps the slew
+at its loads within 0.12 ns at the typical corner and 0.35 ns at the slow one, or within 0.08 and
+0.2 ns where it drives further tree cells. A leaf buffer with eight flops and 50 um of wire is
+therefore a ``buf_2`` or ``buf_4``, and only the buffers near the root are ``buf_16``. With some
+3,700 clk_core sinks that gives five levels from the port to a gated register and six to a free
+one, and an insertion delay near 1.3 ns at the slow corner.
 
-Every register, clock gate and macro hangs on the same tree. A clock gate sits at the centre of its
-registers and drives four to eight ``sg13g2_buf_4`` within 20 um of it, since the gate cell reaches
-the 0.5 ns transition limit near 70 fF. A gate and its buffers take about as long as two buffer
-levels, so a gated branch joins the tree one level higher than the ungated registers. The largest
-gates serve 143 to 162 registers and cannot join any higher without a root fanout over 8, so gated
-registers arrive about 0.1 ns after ungated ones.
+Every register, clock gate and macro hangs on the same tree. A gate of more than 64 registers is
+first split into clones on the same enable (``GATE_part1``, ``GATE_part2`` and so on), each at the
+centre of its part of the registers, so that no gate serves more than 64. A gate sits at the centre
+of its registers and drives four to eight leaf buffers within 20 um of it, since the gate cell
+reaches the 0.5 ns transition limit near 70 fF. Only a gate of four registers or fewer drives them
+directly, and those registers are moved beside it when they lie more than 50 um away. A gate and its
+leaf buffer take longer than the two buffer levels that they replace, so the few registers that no
+gate serves hang on a branch of their own, one buffer deeper, whose upper buffers take the sizes
+that bring their mean arrival nearest the gated registers' mean. The stage reports both means.
 
-Each SRAM macro's clock pins get a buffer beside the macro, which joins the tree three levels above
-the registers. The stage times the tree, computes the mean arrival at that macro's DOUT capture
-flops, and keeps the buffer size (``sg13g2_buf_2``, ``_4`` or ``_8``) whose clock arrives nearest
-0.4 ns ahead of them, within the planned 0.3 to 0.5 ns. This lead is useful skew on purpose. The
-read paths gain it, and the macro input paths, which start at flops on the later register clock,
-lose it against several ns of slack. The stage report lists the levels, fanout per level,
-insertion, skew and each macro's lead, and the run record *Release 1.2 trial and closure* compares
-them with the 1.0 tree.
+Each SRAM macro's clock pins get a buffer beside the macro. The stage times the tree, computes the
+mean arrival at that macro's DOUT capture flops, and keeps the buffer size whose clock arrives
+nearest 0.4 ns ahead of them, within the planned 0.3 to 0.5 ns. The size moves the macro clock by
+0.03 ns at most, so where the lead stays above 0.5 ns the stage puts up to two more buffers in front
+of it, each halfway to its driver. This lead is useful skew on purpose. The read paths gain it, and
+the macro input paths, which start at flops on the later register clock, lose it against several
+ns of slack. The stage report lists the levels, fanout per level, insertion, skew and each macro's
+lead at placement, and the clock report (``make clock-report``) gives each macro's lead on the
+extracted final database and fails outside 0.3 to 0.5 ns.
 
 Every clock net from the root to the last buffer before the flops is a trunk net. In the netlist
 that is every net from a clock port, or from the output of a clock buffer, inverter or clock gate,
@@ -721,10 +727,9 @@ overlapping another net counts as zero. The check lists every place where a trun
 than the rule allows, and its report gives the smallest distance found even when there is none.
 
 Clock gates are ``sg13g2_slgcp_1`` cells behind a wrapper, with the test enable on scan_en. They
-serve register banks that load rarely, such as the staging, transfer and active settings, the
-table path, the tap lines of each slot and the biquad's feedback digits. The biquad's state of each
-slot is gated too, and loads only on that slot's steps and clear. The netlist at TAPS = 5 holds 39
-of them.
+serve the settings and table registers of both clocks and, from release 1.3, every register group
+of the datapath (section Clock gating). The netlist at TAPS = 5 holds 75 of them, 51 on clk_core
+and 24 on pclk, and the tree stage splits them into 111.
 
 The constraints set a maximum transition of 0.5 ns on clock nets and 1.0 ns on data nets, at the
 derated slow corner. The long-life grade adds the 6% end-of-life derate to late cell delays at the
@@ -960,13 +965,13 @@ the netlist, which is the only flop the synthesis uses, by its scan twin ``sg13g
 global placement it stitches eight chains between scan_in and scan_out by location. No chain mixes
 clk_core and pclk flops, so the chains are shared out by the flop count of each domain. Each domain
 gets one chain, and each further chain goes to the domain whose chains are longest at that point. At
-TAPS = 5 and with the retiming of release 1.2, pclk holds 827 of the 4,503 flops and clk_core 3,676,
-which gives six clk_core chains of 612 or 613 flops and two pclk chains of 413 and 414. Eight chains
-of equal length, about 563 flops each, are not possible without a chain that mixes the two domains,
+TAPS = 5 and with the registers of release 1.3, pclk holds 827 of the 4,508 flops and clk_core 3,681,
+which gives six clk_core chains of 613 or 614 flops and two pclk chains of 413 and 414. Eight chains
+of equal length, about 564 flops each, are not possible without a chain that mixes the two domains,
 which this specification does not allow. The chains are assigned to the scan ports west to east, in
 the order of their mean positions and of the ports along the north edge, so the port of each domain
 follows from the placement. The flow log lists every chain with its port, domain and length, and in
-the placement of release 1.2 the pclk chains are on scan_in[3] and scan_in[4].
+the placement of release 1.3 the pclk chains are on scan_in[2] and scan_in[4].
 
 No chain ends on the first stage of a synchroniser, because that flop captures from the other domain
 and its value cannot be predicted. Where a chain would end on one, the flow moves the last flop of
