@@ -5,15 +5,15 @@ The waveform math engine is delivered as one hard block that sits between the ac
 reader and the display and measurement pipeline. These notes collect what the chip must provide
 around it and what it gets with it. Ports, registers and their behaviour are specified in *Waveform
 math engine interface*, and the outline, pin placement and power grid follow from *Waveform math
-engine specification*. The block is delivered as release 1.2, which runs clk_core at 150 MHz and
-takes the place of release 1.1 in the chip (section Release 1.2 below). Implementation figures come
-from the release run in the run record *Release 1.2 trial and closure* unless they name another
-run.
+engine specification*. The block is delivered as release 1.3, which runs clk_core at 150 MHz with
+the datapath's clocks gated and takes the place of release 1.2 in the chip (section Release 1.3
+below). Implementation figures come from the release run in the run record *Release 1.3: clock
+gating at the 150 MHz grade* unless they name another run.
 
 Hand-off views
 --------------
 
-``make handoff`` writes every view of release 1.2 from the final database into
+``make handoff`` writes every view of release 1.3 from the final database into
 ``build/wme/handoff`` and reads each one back with the tool that consumes it, so a view that
 cannot be read stops the build.
 ``make signoff`` runs it after sign-off, and ``make handoff-bad`` checks that each read-back rejects
@@ -111,20 +111,22 @@ change scan_en between shift and capture only while both clocks are stopped.
    ========  ======  ============  =======
    Clock     Corner  Insertion ns  Skew ns
    ========  ======  ============  =======
-   clk_core  slow    1.217         0.291
-   clk_core  fast    0.511         0.112
-   pclk      slow    0.985         0.264
-   pclk      fast    0.409         0.104
+   clk_core  slow    1.316         0.428
+   clk_core  fast    0.565         0.186
+   pclk      slow    1.003         0.450
+   pclk      fast    0.404         0.180
    ========  ======  ============  =======
 
-The clock pins of the six SRAM macros arrive earlier on purpose, at a mean of 0.828 ns at the slow
-corner and 0.356 ns at the fast one, so that each macro's clock leads its own DOUT capture flops by
+The clock pins of the six SRAM macros arrive earlier on purpose, at a mean of 0.846 ns at the slow
+corner and 0.375 ns at the fast one, so that each macro's clock leads its own DOUT capture flops by
 0.3 to 0.5 ns.
 
 The chip balances its clock tree to these insertion delays, which the Liberty models also give as
 clock tree arcs.
 
-The registers at the ports lie within 0.165 ns of the mean arrival of their clock.
+The registers at the ports lie within 0.161 ns of the mean arrival of clk_core and within 0.338 ns
+of that of pclk. The pclk figure comes from the APB control registers, which small clock gates
+drive directly.
 
 Resets
 ------
@@ -216,6 +218,46 @@ ordinary valid/ready handshake, so the reader must follow the duties below.
 The display and measurement pipeline must accept a math sample in every cycle, because the stream
 has no backpressure.
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with the datapath's clocks gated for power. Function, register map, ID
+(version 0x02), the 18-cycle latency, the long-life grade, clocks, modes, port budgets, die, macros
+and pins are those of release 1.2, so release 1.3 drops into the chip in place of 1.2 with the same
+LEF abstract. Its Liberty models, SDC and power figures are new. ``make lef-compare`` compares the
+abstract with that of release 1.1, which 1.2 also matched, and ``make signoff`` runs it.
+
+About 96% of the clk_core flops now sit below a clock gate that opens only when the stage before
+holds a valid step (*Waveform math engine specification*, section Clock gating). Nothing changes at
+the ports. The data, slot and overflow outputs carry the same values whenever math_valid is high,
+and math_data holds its last value while math_valid is low, as in release 1.2. In shift mode scan_en
+opens every gate, and in capture mode the gates act on their enables.
+
+Each power figure below is sign-off's power check on the final layout at the typical corner in the
+functional mode, on the workload run of the testbench:
+
+.. table:: Power of releases 1.2 and 1.3 (mW)
+
+   ====================================================  ===========  ===========
+   Figure                                                Release 1.2  Release 1.3
+   ====================================================  ===========  ===========
+   Whole workload run, from its start (specification's   29.9         7.76
+   limit for 1.3: at most 15)
+   Sustained window, both slots at full rate (1.3 no     96.7         92.7
+   higher than 1.2)
+   ====================================================  ===========  ===========
+
+The whole run lasts 194.7 us, and 95.7% of it loads the coefficient table with both slots
+stopped, as a scope does while a math channel is off or being set up. The sustained window is the
+testbench's throughput window, 1,000 clk_core cycles from 186,934 ns, measured with
+``signoff/wme_window.toml``. At full load every gate is open, and the saving there comes from clock
+buffers sized for their load. The chip's power budget should take the window's figure for a block
+that runs both slots, and the whole-run figure for one that is mostly idle.
+
+The clock insertion of release 1.3 is about 0.1 ns longer than that of 1.2 (table above), because a
+gate and its leaf buffer take longer than the two buffers they replace. The chip's tree balances to
+the figures of the new Liberty models.
+
 Release 1.2
 -----------
 
@@ -246,13 +288,15 @@ the core reset and drop a request. At 6.667 ns the 13 cycles last 86.7 ns, which
 of at most 28.9 ns, so pclk must run faster than about 34.6 MHz in the functional mode. At 135 MHz
 they lasted 96 ns, which allowed about 31 MHz. The 50 MHz of the specification meets both.
 
-Power at the sustained workload rises with the clock. The plan expected about 27 mW from the 24.5 mW
-of release 1.1, and sign-off measured 29.9 mW, of which the clock network takes 10.2 mW. The
+Power rises with the clock. Over the whole workload run, which is mostly the table load with both
+slots stopped, sign-off measured 29.9 mW, of which the clock network takes 10.2 mW, where the plan
+had expected about 27 mW. In the workload's sustained window, with both slots at full rate, the
+same build takes 96.7 mW (run record *Release 1.3: clock gating at the 150 MHz grade*). The
 retiming added 384 flops to the 4,119 of release 1.1.
 
-``make signoff`` builds and signs off release 1.2 alone. Releases 1.0 and 1.1 are rebuilt each
-from its own records commit, the commit that directly follows its build commit and carries the
-recorded figures:
+``make signoff`` builds and signs off the current release alone. Releases 1.0, 1.1 and 1.2 are
+rebuilt each from its own records commit, the commit that directly follows its build commit and
+carries the recorded figures:
 
 .. table:: Rebuilding earlier releases
 
@@ -261,6 +305,7 @@ recorded figures:
    =======  ============  ==============  ====================  ==========================================
    1.0      ee9a9b7       256a1bf         ``make release-1.0``  its ``make signoff``
    1.1      cf425b7       0a6a34e         ``make release-1.1``  its ``make signoff``, 1.0 and then the ECO
+   1.2      3c6130c       fc3c591         ``make release-1.2``  its ``make signoff``
    =======  ============  ==============  ====================  ==========================================
 
 Each target checks out its records commit as a git worktree under ``build/release/`` and runs that
@@ -318,8 +363,10 @@ at 1.2 V) is shared between the levels. The block's grid takes at most 1% from i
 its cells, and the chip's network must deliver the supply to the straps within the other 1%, on
 VDD and on VSS alike.
 
-Sign-off measured 0.074% (0.88 mV) at the workload's power, but with each net fed over the whole length of
-all its straps. That figure holds only with the connection below, which *Waveform math engine
+Sign-off measured 0.081% (0.97 mV) at the power of the whole workload run (7.76 mW), but with each
+net fed over the whole length of all its straps. The largest drop lies at the clock root buffers in
+the north gap, which run in every cycle. A drop at the sustained window's power (92.7 mW) was not
+computed. That figure holds only with the connection below, which *Waveform math engine
 specification*, section Power grid, derives from the grid and the current.
 
 * The chip's TopMetal2 straps of each net cross the block and land a TopVia2 array of at least two
@@ -329,8 +376,8 @@ specification*, section Power grid, derives from the grid and the current.
   core edge, meet this.
 * Each such TopMetal2 strap is at least 3.86 um wide where it crosses, so that two cuts fit.
 
-With that connection the path from the arrays adds at most 0.81 mV at the measured power, and the
-block's part of the drop stays near 0.14%.
+With that connection the path from the arrays added at most 0.81 mV at the 29.9 mW that release
+1.2 drew over the workload run, and the block's part of the drop stayed near 0.14%.
 
 The block carries no metal fill. The chip's fill, drawn over the whole die after the block is
 placed, covers the block's area on every layer, so the density rules are not run on the block
