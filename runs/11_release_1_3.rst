@@ -509,19 +509,102 @@ breaks the pointer's lemma, which is the weaker form. A wrong build commit stops
 and two go beyond it to bound the search: both slots are cleared in the first cycle after reset,
 and nothing steps in the reset cycle and the one after it. A reset in mid-traffic is not covered.
 
+Release run
+-----------
+
+``make signoff NUM_THREADS=4 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record`` on a fresh clone of 70aea3b with
+an empty build folder rebuilt the block from synthesis and ended with exit 0 after 3,258 s. The
+tree stage took 184 s and the route stage 1,472 s. The ECO stage found no miss. The clone lay
+outside the project's folder, so the lock check did not apply there, and the record check was
+writing the figures below into ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  slack        57 of 57 items passed, 135 s
+   PASS  clocks       24 of 24 items passed, 197 s
+   PASS  power        4 of 4 items passed, 211 s
+   PASS  drc          3 of 3 items passed, 1062 s
+   PASS  goals        4 of 4 items passed, 0 s
+   figures: ... power_mw=7.7604 period_ns=6.667 setup_slack_ns=0.09893 hold_slack_ns=0.089378 ...
+   SIGNOFF PASS wme: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   scan_shift: PASS (8 chains, 4508 flops)
+   xreset: PASS (3045 checks)
+   clock_trunks: PASS, 147 trunk nets comply (675 leaf nets free)
+   PASS self-test: the report rejected both broken copies
+   handoff: every view was written and read back
+   lef_compare: PASS, build/wme/handoff/wme.lef matches tests/cases/abstract_release_1_1.txt: die 1752.48 x 1179.36 um, 159 pins, 215 pin shapes
+
+``signoff run signoff/wme.toml --release -D build=...`` from the project's folder, on the same build,
+with the release bars, the lock check and the record check against the figures just written:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS wme: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+.. table:: Release 1.2 against release 1.3, sign-off's figures and the clock report
+
+   =============================================  ===============  ===============
+   Figure                                         1.2 (3c6130c)    1.3 (70aea3b)
+   =============================================  ===============  ===============
+   Power, whole workload run (mW)                 29.87            7.76
+   Power, sustained window (mW)                   96.73            92.73
+   Setup, func and capture, slow (ns)             +0.281           +0.099
+   Hold, fast (ns)                                +0.055           +0.089
+   clk_core flops below a gate                    1,291 of 3,676   3,556 of 3,681
+   clk_core gates (largest load)                  15 (162)         82 (64)
+   clk_core insertion, skew, slow (ns)            1.217, 0.291     1.316, 0.428
+   Mean arrival, free / gated, slow (ns)          (0.09 apart)     1.303 / 1.317
+   SRAM clock leads, slow (ns)                    0.324 to 0.422   0.418 to 0.480
+   Port registers from the mean, clk_core (ns)    0.127            0.152
+   Port registers from the mean, pclk (ns)        0.151            0.338
+   Typical clock-pin slew (ps)                    under 150        125
+   Trunk nets, nearest other net (um)             210, 0.430       147, 0.430
+   Static IR drop, VDD                            0.074%           0.081%
+   Logic cells, synthesized cells                 32,831, 37,247   32,911, 37,334
+   Utilisation, floorplan and final               53.32%, 57.13%   53.39%, 57.06%
+   =============================================  ===============  ===============
+
+The worst setup path is the one that the tree work watched, ``src0_slot`` to ``src1_ready[0]``, at
++0.099 ns. The data path crosses from source 0's pins to source 1's ready registers on the west edge,
+and its capture clock is a free register's while the port budget counts from the mean of the port
+registers. The SRAM leads came out as the clock report checks them, at the extracted final
+database, and the sustained-window power of this build is 92.73 mW
+(``signoff run signoff/wme_window.toml --only power,goals -D build=...``, goal passing).
+
+Release 1.2 rebuilt
+~~~~~~~~~~~~~~~~~~~
+
+``make release-1.2 NUM_THREADS=4 SIGNOFF_JOBS=4`` ran once, on a fresh clone of 4e28f53. It checks out
+the records commit fc3c591 as a worktree under ``build/release/1.2`` and runs its own ``make
+signoff``, which ended with exit 0 after 2,817 s:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS wme: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The record check compared all 17 figures with release 1.2's ``runs/signoff.csv`` within its bands,
+and every script of that commit passed, its abstract comparison with 1.1 included.
+
 Not done or not checked
 -----------------------
 
-* The route stage has not been run again with the new values, so their effect on the repair's
-  cell count and on the routed result is not measured. The figures above time the 1.2 global route
-  as it stands.
-* Nets over 50 um read about 0.8 of their extracted capacitance, and trunk nets about 1.25, so a
-  path of long wires reads optimistic. Of the 375 worst endpoints, the estimate read 0.39 ns
-  optimistic at most (a staged row of ``u_src1.u_interp``, +0.84 ns extracted). Every endpoint
-  read more than 0.05 ns optimistic has at least 0.80 ns of extracted slack.
-* The fast corner keeps the slow corner's values. Scaled by 0.88/1.12 as the extraction is, the
-  fast-corner hold read -0.005 ns against +0.035 ns extracted, and unscaled +0.036 ns.
-* The fit rests on one database. A 1.3 build should be compared the same way once it is routed.
+* The power could not be judged before routing, because sign-off's power check extracts the layout.
+  The trial was taken to the end instead.
+* The trunk capacitance still reads about a quarter high in the calibrated estimate, and the fast
+  corner keeps the slow corner's values. The fit rests on the 1.2 database, and 1.3 was compared
+  with it only through the worst slack (+0.029 ns estimated, +0.140 ns extracted).
 * The window's start assumes that the bench's monitor counts an output before ``wait_outputs``
   checks the count at the same edge, which Verilator does in a scratch test of the same structure.
   In the other order the window would start and end one cycle (6.668 ns) later.
+* The split of 1.2's power between gated and free registers came from a script of our own that is
+  not part of the project. The split by unit of both releases came from a short script outside the
+  project, on sign-off's ``power/instances.tsv``.
+* A static IR drop at the sustained window's power was not computed.
+* One planted fault of the formal checks (a write pointer gate without the clear) is caught only by
+  an induction step, and a reset in mid-traffic is not covered by the formal checks.
+* Three mutants survive (31, 91 and 111). The testbench is locked, so none got a better test.
+* The clk_core insertion is 1.316 ns against about 1.1 ns in the plan. Splitting gates at 32
+  registers might gain 0.03 to 0.04 ns and was not tried.

@@ -21,3 +21,4 @@ run,commit,stage,taps,wns_ns,tns_ns,hold_ns,overflow,drc,std_cell_area_um2,utili
 11_release_1_3,6db4b1a,final,5,0.255,0,0.048,0,0,658300,,trial to the end on the tree stage of 1.2; SIGNOFF FAIL on typical clock-pin slew (154.78 ps at 11 pins) and on record; 7.65 mW whole run and 94.68 mW in the sustained window
 11_release_1_3,cd0988e,final,5,0.140,0,0.077,0,0,654190,56.99,first build with the gating tree and the calibrated estimate; SIGNOFF FAIL only on the closed power row still pending and on record; 7.73 mW whole run and 92.65 mW in the window; trunk check pass 140 nets nearest 0.420 um; LEF equal to 1.1
 11_release_1_3,c63adf3,route,5,,,,0,,,,balanced tree with the SRAM clock buffers in front beside the SRAM buffer; route stage stopped on four unrouted trunk nets beside the coefficient macro of source 0 (fixed in 7be54e3)
+11_release_1_3,70aea3b,final,5,0.099,0,0.089,0,0,655510,57.06,clean checkout; SIGNOFF PASS 28 checks (lock not applicable outside the project folder); 7.76 mW whole run and 92.73 mW in the sustained window; trunk check pass 147 nets nearest 0.430 um; SRAM leads 0.418 to 0.480 ns; LEF equal to 1.1; no ECO
