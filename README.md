@@ -31,8 +31,10 @@ and `runs/wme_1_2_route.png`.
 `SIGNOFF PASS wme: 28 passed` and ran every script of the project's own, all passing, in 54
 minutes. That clone lay outside the project's folder, where the lock check does not apply.
 `signoff run signoff/wme.toml --release` from the project's folder, on the same build and with the
-lock and the release bars, gave `SIGNOFF PASS wme: 30 passed`, the lock and the record check included. Release 1.3 is named by the build commit 70aea3b and the
-records commit directly on it, which changes only records and documents.
+release bars, gave `SIGNOFF PASS wme: 30 passed`, the lock and the record check included. Release
+1.3 is named by the build commit 70aea3b. The commits after it up to the records commit ecb0de6
+change only records and documents, so a checkout of any of them rebuilds the same views and
+figures.
 
 What changed from 1.2, each with its figures in the run record `runs/11_release_1_3.rst`:
 
