@@ -608,3 +608,7 @@ Not done or not checked
 * Three mutants survive (31, 91 and 111). The testbench is locked, so none got a better test.
 * The clk_core insertion is 1.316 ns against about 1.1 ns in the plan. Splitting gates at 32
   registers might gain 0.03 to 0.04 ns and was not tried.
+* The accept gates were not moved beside their ready flops, as the review of release 1.2 asked. The
+  worst path of the release still carries four buffers (``place5606``, ``wire13884``, ``wire13883``,
+  ``place5605``, about 1.05 ns) between the accept gate after ``src0_slot`` and the case selects
+  before ``src1_ready[0]``, and closes at +0.099 ns.

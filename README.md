@@ -130,8 +130,10 @@ for it, the clk_core insertion is 1.316 ns (about 1.1 ns planned).
 Weaknesses, listed rather than counted as misses:
 
 * Setup closes with +0.099 ns, on the path from `src0_slot` to `src1_ready[0]`, against +0.281 ns in
-  1.2. The ready registers are free of any gate while most port registers are gated, and the path
-  crosses between the two sources' pins on the west edge.
+  1.2. The path crosses from source 0's pins to source 1's ready registers on the west edge and
+  still carries four buffers (about 1.05 ns) between the accept gate after the port and the case
+  selects before the flop. The accept gates were not moved beside their ready flops in this
+  release.
 * The insertion is 0.1 ns longer than in 1.2. A gate and its leaf buffer take about 0.6 ns where two
   buffers take 0.5, and under the fanout limit no level can be dropped.
 * The pclk port registers lie 0.338 ns from their clock's mean, within sign-off's bound of 0.6 ns but
