@@ -186,7 +186,8 @@ The test command:
 `bash .ci/run` runs it with the model's self-test, the formal checks (`make formal`), then the flow
 through placement with its checks (`make flow-ci`: floorplan and scan targets, scan shift
 simulation, four-state reset simulation, each with a self-test on a broken input) and
-`signoff run --early` on the placed database.
+`signoff run --early` on the placed database. A clean clone of commit ecb0de6 passed it in 677 s
+with HOME unset, 298 s of it in the formal checks.
 
 `make signoff` rebuilds the block to GDS, runs the whole sign-off and the project's own scripts
 (scan shift and four-state simulations on the final netlist, clock-trunk compliance, clock figures
