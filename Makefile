@@ -349,17 +349,18 @@ signoff: gds $(OUT_DIR)/6_final.v
 	$(MAKE) lef-compare lef-compare-bad || status=1; \
 	exit $$status
 
-# Releases 1.0, 1.1 and 1.2, each rebuilt from its own commit in a worktree under build/ by its own
+# Releases 1.0 to 1.3, each rebuilt from its own commit in a worktree under build/ by its own
 # 'make signoff'. The 1.1 run rebuilds 1.0 first and then the ECO on it. Each commit named here is
 # the records commit that directly follows the build commit and carries the recorded figures that
 # the record check compares.
 RELEASE_COMMIT_1.0 := 256a1bf
 RELEASE_COMMIT_1.1 := 0a6a34e
 RELEASE_COMMIT_1.2 := fc3c591
+RELEASE_COMMIT_1.3 := ecb0de6
 RELEASE_ROOT       ?= build/release
 
-.PHONY: release-1.0 release-1.1 release-1.2
-release-1.0 release-1.1 release-1.2: release-%:
+.PHONY: release-1.0 release-1.1 release-1.2 release-1.3
+release-1.0 release-1.1 release-1.2 release-1.3: release-%:
 	@mkdir -p $(RELEASE_ROOT)
 	@if [ ! -e $(RELEASE_ROOT)/$*/.git ]; then \
 	  git worktree add --detach $(RELEASE_ROOT)/$* $(RELEASE_COMMIT_$*); fi
