@@ -1,10 +1,15 @@
-# Power in the workload's sustained window, run with --only power on a release's build. It cannot
-# include signoff/wme.limits.toml, whose power window starts at 0, so it repeats the kit, clocks and
-# port loads that the power check reads.
+# Power and static drop in the workload's sustained window, run with --only power,ir on a release's
+# build. It cannot include signoff/wme.limits.toml, whose power window starts at 0, so it repeats the
+# kit, clocks and port loads that the power check reads.
 include = ["signoff/wme.common.toml"]
 design = "design.json"
 kind = "block"
 kit = "ihp-sg13g2"
+
+# The block grid's share of the 2% drop limit. The chip's network down to the TopMetal1 straps takes
+# the other 1%, since the drops of the two levels add.
+[limits]
+ir_drop_pct = 1
 
 [vars]
 stage = "6_final"
