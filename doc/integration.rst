@@ -363,11 +363,24 @@ at 1.2 V) is shared between the levels. The block's grid takes at most 1% from i
 its cells, and the chip's network must deliver the supply to the straps within the other 1%, on
 VDD and on VSS alike.
 
-Sign-off measured 0.081% (0.97 mV) at the power of the whole workload run (7.76 mW), but with each
-net fed over the whole length of all its straps. The largest drop lies at the clock root buffers in
-the north gap, which run in every cycle. A drop at the sustained window's power (92.7 mW) was not
-computed. That figure holds only with the connection below, which *Waveform math engine
-specification*, section Power grid, derives from the grid and the current.
+Sign-off measures the drop with each net fed over the whole length of all its straps, at two powers
+(section Release 1.3): that of the whole workload run, which is mostly the table load with both
+slots stopped, and that of the sustained window, with both slots at full rate. On release 1.3 it
+gave:
+
+.. table:: Static drop of release 1.3, each net fed over all its straps
+
+   ==================  =======  ================  ================  ===================================
+   Power               mW       VDD               VSS               Largest drop
+   ==================  =======  ================  ================  ===================================
+   Whole workload run  7.76     0.081% (0.97 mV)  0.080% (0.96 mV)  clock root buffers in the north gap
+   Sustained window    92.73    0.097% (1.16 mV)  0.102% (1.23 mV)  south of source 0's delay macro
+   ==================  =======  ================  ================  ===================================
+
+The window draws twelve times the current of the whole run, but the drop on this model is local to
+the rails between two straps, where clock buffers, which switch in every cycle of both, draw the
+densest current. The figures hold only with the connection below, which *Waveform math engine
+specification*, section Power grid, derives from the grid and the window's current.
 
 * The chip's TopMetal2 straps of each net cross the block and land a TopVia2 array of at least two
   cuts on every TopMetal1 strap of that net.
@@ -376,8 +389,8 @@ specification*, section Power grid, derives from the grid and the current.
   core edge, meet this.
 * Each such TopMetal2 strap is at least 3.86 um wide where it crosses, so that two cuts fit.
 
-With that connection the path from the arrays added at most 0.81 mV at the 29.9 mW that release
-1.2 drew over the workload run, and the block's part of the drop stayed near 0.14%.
+With that connection and the window's current, the path from the arrays adds at most 2.9 mV to the
+measured drop, and the block's part stays below 4.2 mV (0.35%), within its 1%.
 
 The block carries no metal fill. The chip's fill, drawn over the whole die after the block is
 placed, covers the block's area on every layer, so the density rules are not run on the block

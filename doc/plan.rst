@@ -627,42 +627,62 @@ VDDARRAY!, VSS!) and connect up to the TopMetal1 straps. Metal5 is otherwise lef
 TopMetal2 belongs to the chip, which feeds the straps from it.
 
 The static drop on VDD and on VSS may be at most 2% of the supply (24 mV at the nominal 1.2 V).
-Sign-off measures it on the block alone, with the grid fed at its TopMetal1 pins, at the power of
-the sustained workload. In the chip the drop of the chip's network down to those pins adds to the
-block's own, so the limit is shared out between the levels. The block's grid is designed for at
-most 1% (12 mV), and the other 1% is left to the chip's network, as the integration notes state.
+In the chip the drop of the chip's network down to the block's pins adds to the block's own, so the
+limit is shared out between the levels. The block's grid is designed for at most 1% (12 mV), and
+the other 1% is left to the chip's network, as the integration notes state.
 
-Sign-off feeds each net over the whole length of all 29 of its straps at once. On that model the
-run record *Whole sign-off from a clean checkout* (commit 8fea379) measured 0.075% (0.9 mV) at the
-workload's 24.6 mW. The chip reaches the straps only through TopVia2 arrays where its own TopMetal2
-straps cross them, so each strap carries its current along TopMetal1 to the nearest array, and
-through the array. We ask that this path add no more than the measured drop once again, which
-leaves the block's part near 0.15% and far inside its 1%. With the current spread evenly along the
-straps, a strap between two arrays P apart drops i r P²/8 at its middle, and each array passes i P.
+Sign-off measures the drop on the block alone, with the grid fed at its TopMetal1 pins, at two
+powers. The main configuration takes the power of the whole workload run, which is mostly the table
+load with both slots stopped (7.76 mW in release 1.3), and judges it against the specification's 2%.
+The window's configuration takes the power of the sustained window, with both slots at full rate
+(92.73 mW in release 1.3), and judges it against the block's 1%. The window sets the current that
+the grid and the chip's connection to it must carry.
+
+Sign-off feeds each net over the whole length of all 29 of its straps at once. On that model release
+1.3 drops at most 1.23 mV (0.102%, on VSS) in the sustained window, at the west end just south of
+source 0's delay macro. The chip reaches the straps only through TopVia2 arrays where its own
+TopMetal2 straps cross them, so each strap carries its current along TopMetal1 to the nearest array,
+and through the array. We hold the block's part, the measured drop and this path together, to half
+of its 1% (6 mV). The other half is kept for current that is not spread as assumed here and for
+later changes to the block. The current is the window's 92.73 mW and the 0.3 mW budget of the spare
+cells. With the current spread evenly along the straps, a strap between two arrays P apart drops
+i r P²/8 at its middle, and each array passes i P.
 
 .. table:: Spacing of the chip's TopVia2 arrays on the block's straps
 
    =============================================  ================
    Quantity                                       Value
    =============================================  ================
-   Current of each net, 24.6 mW at 1.2 V          20.5 mA
+   Current of each net, 93.0 mW at 1.2 V          77.5 mA
    Straps of each net, length                     29, 1,157 um
-   Current per um of strap, i                     0.61 uA/um
+   Current per um of strap, i                     2.31 uA/um
    Strap resistance, 0.021 ohm/sq over 2.2 um, r  9.5 mohm/um
    TopVia2 array of two cuts at 2.2 ohm each, R   1.1 ohm
-   Added drop, i r P²/8 + i P R, at most          0.9 mV
-   Largest array pitch P                          742 um
-   Array pitch required of the chip               600 um (0.67 mV)
-   Current through one array at 600 um            0.37 mA
+   Added drop, i r P²/8 + i P R, at most          4.77 mV (6 less 1.23)
+   Largest array pitch P                          933 um
+   Array pitch required of the chip               600 um (2.52 mV)
+   Current through one array at 600 um            1.39 mA
    =============================================  ================
 
-The 600 um leaves room for current that is not spread evenly, such as along the clock trunks and
-beside the macros. A strap end may lie at most half the pitch (300 um) beyond its last array. On the
+The 600 um leaves room for current that is not spread evenly. In the window of release 1.3 the
+straps between x = 320 and 780 um carry 3.1 to 3.6 mA each against a mean of 2.7 mA, more of it in
+their south half. A strap end may lie at most half the pitch (300 um) beyond its last array. On the
 1,157 um straps of this block, two TopMetal2 straps of each net that cross the block about 290 um
-and 870 um above the south core edge meet both rules. A 2.2 um strap takes one column of cuts
-(0.9 um cut and 0.5 um enclosure on each side), so two cuts 1.06 um apart along the strap need a
-TopMetal2 strap at least 3.86 um wide. At 0.37 mA an array is far below the kit's current limit for
-its cuts.
+and 870 um above the south core edge meet both rules. Sign-off's drop check with its sources at
+those 58 crossings of each net, taken as ideal (run record *Static drop in the sustained window*),
+gave 2.01 mV on VDD and 2.23 mV on VSS in the window on the 1.3 build, and no crossing passed more
+than 1.72 mA, which adds 1.9 mV across its array. The block's part therefore stays below 4.2 mV
+(0.35%) at full load.
+
+Release 1.0 derived the same pitch from its whole workload run (24.6 mW, run record *Whole sign-off
+from a clean checkout*), with the rule that the path add no more than the measured drop once again
+(0.9 mV, at most 742 um). Applied to the window's current, that rule would ask for an array every
+350 um, four TopMetal2 straps of each net, while the block's part stays under 0.4% with two. The
+half share is therefore the rule now.
+
+A 2.2 um strap takes one column of cuts (0.9 um cut and 0.5 um enclosure on each side), so two cuts
+1.06 um apart along the strap need a TopMetal2 strap at least 3.86 um wide. At 1.72 mA, under 1 mA a
+cut, an array is far below the kit's current limit for its cuts.
 
 Clock
 -----
