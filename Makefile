@@ -349,6 +349,16 @@ signoff: gds $(OUT_DIR)/6_final.v
 	$(MAKE) lef-compare lef-compare-bad || status=1; \
 	exit $$status
 
+# Power and static drop in the workload's sustained window, on the final database of WINDOW_BUILD.
+# It builds nothing, so run it after make signoff or point WINDOW_BUILD at another build.
+.PHONY: signoff-window
+WINDOW_BUILD ?= $(OUT_DIR)
+WINDOW_OUT   ?= $(SIGNOFF_OUT)_window
+
+signoff-window:
+	signoff run signoff/wme_window.toml -j $(SIGNOFF_JOBS) --only power,ir,goals -D build=$(WINDOW_BUILD) \
+	  --out $(WINDOW_OUT)
+
 # Releases 1.0 to 1.3, each rebuilt from its own commit in a worktree under build/ by its own
 # 'make signoff'. The 1.1 run rebuilds 1.0 first and then the ECO on it. Each commit named here is
 # the records commit that directly follows the build commit and carries the recorded figures that

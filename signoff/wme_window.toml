@@ -1,6 +1,6 @@
-# Power and static drop in the workload's sustained window, run with --only power,ir on a release's
-# build. It cannot include signoff/wme.limits.toml, whose power window starts at 0, so it repeats the
-# kit, clocks and port loads that the power check reads.
+# Power and static drop in the workload's sustained window, run by make signoff-window (--only
+# power,ir,goals) on a release's build. It cannot include signoff/wme.limits.toml, whose power window
+# starts at 0, so it repeats the kit, clocks and port loads that the power check reads.
 include = ["signoff/wme.common.toml"]
 design = "design.json"
 kind = "block"

@@ -97,7 +97,7 @@ derated timing and trunk compliance is `doc/summary.rst`.
 | Routing, router's rules | no marker | none | met |
 | DRC, KLayout deck of the kit | no marker | none | met |
 | LVS, antenna | clean | clean | met |
-| Static IR drop, VDD and VSS | 2% | 0.081% (0.97 mV) at the whole-run power (grid fed over all its TopMetal1 straps) | met, with the assumption below |
+| Static IR drop, VDD and VSS | 2%, of which 1% for the block's grid | 0.081% (0.97 mV) at the whole-run power, 0.102% (1.23 mV) at the sustained window's (grid fed over all its TopMetal1 straps) | met, with the assumption below |
 | Clock trunks on Metal4/Metal5, double width and spacing, 0.42 um to other nets | every trunk net | 147 trunk nets, nearest other net 0.430 um (rule 0.42 um) | met |
 | Die, macros and pins equal to releases 1.1 and 1.2 | abstract comparison | same die, 159 pins, 215 pin shapes (`make lef-compare`) | met |
 | Die area | at most 2,066,805 um2 | 2,066,805 um2 (1,752.48 x 1,179.36 um) | met |
@@ -143,8 +143,6 @@ Weaknesses, listed rather than counted as misses:
   from reset. A reset in mid-traffic is not covered by them.
 * The outline is the one frozen at the RTL freeze of 1.0, so the 1.3 netlist starts at 53.39% on it
   (design review case G4).
-* The static IR drop is sign-off's at the whole-run power. A drop at the sustained window's 92.7 mW
-  was not computed.
 * The ECO stage's setup repair on a routed database is limited to sizing and pin swaps (rebuffering
   stops with RSZ-0074), and its held route cannot add antenna diodes. It did not run in this release.
 * The testbench simulates clk_core at 6.668 ns, since its half period is rounded to whole
@@ -195,7 +193,8 @@ with each SRAM's lead, each with its self-test), writes the one-page summary and
 with `make handoff`, each read back by the tool that consumes it, and compares the abstract with
 release 1.1's. Single stages: `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `eco`,
 `final`, `gds`. `make placed-paths` reads the paths that gating puts at risk on the tree stage's
-database. `signoff run signoff/wme_window.toml --only power,goals` measures the sustained window's
-power on a build. `make eco-test` runs the ECO stage with test margins on a copy of the routed
-database, and `make clock-images` draws the layout pictures. `make release-1.0`, `make release-1.1`
-and `make release-1.2` rebuild the earlier releases from their commits.
+database. `make signoff-window` measures the sustained window's power and static drop on the final
+database (`WINDOW_BUILD=FOLDER` for another build). `make eco-test` runs the ECO stage with test
+margins on a copy of the routed database, and `make clock-images` draws the layout pictures.
+`make release-1.0`, `make release-1.1` and `make release-1.2` rebuild the earlier releases from
+their commits.
