@@ -236,16 +236,18 @@ opens every gate, and in capture mode the gates act on their enables.
 Each power figure below is sign-off's power check on the final layout at the typical corner in the
 functional mode, on the workload run of the testbench:
 
-.. table:: Power of releases 1.2 and 1.3 (mW)
+.. list-table:: Power of releases 1.2 and 1.3 (mW)
+   :header-rows: 1
 
-   ====================================================  ===========  ===========
-   Figure                                                Release 1.2  Release 1.3
-   ====================================================  ===========  ===========
-   Whole workload run, from its start (specification's   29.9         7.76
-   limit for 1.3: at most 15)
-   Sustained window, both slots at full rate (1.3 no     96.7         92.7
-   higher than 1.2)
-   ====================================================  ===========  ===========
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - Whole workload run, from its start (specification's limit for 1.3: at most 15)
+     - 29.9
+     - 7.76
+   * - Sustained window, both slots at full rate (1.3 no higher than 1.2)
+     - 96.7
+     - 92.7
 
 The whole run lasts 194.7 us, and 95.7% of it loads the coefficient table with both slots
 stopped, as a scope does while a math channel is off or being set up. The sustained window is the
