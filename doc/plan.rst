@@ -991,3 +991,101 @@ so that the tester controls the resets directly.
 
 The source, math and APB port budgets hold in all three modes, and the scan ports carry their 9 ns
 budgets in shift mode.
+
+Spare cells
+-----------
+
+From release 1.4 the block carries spare cells in its base layers, so that a fault found after the
+chip's masks are made can be mended with new metal masks alone. The flow creates them at the
+floorplan, in clusters spread over the standard-cell area, and fixes them there before global
+placement. Every spare instance and net is named with the prefix ``spare_``, then the cluster
+number and the cell, for example ``spare_07_nand2_0`` and its tie net ``spare_07_tie_low_0``.
+
+Cluster
+~~~~~~~
+
+.. table:: Cells of one cluster
+
+   ====================  =====  ========  ==============================================
+   Cell                  Count  Width um  Connections
+   ====================  =====  ========  ==============================================
+   ``sg13g2_sdfrbpq_1``  2      16.80     D tied low, SCE on scan_en, RESET_B on the
+                                          domain's synchronised reset, CLK from the gate,
+                                          SCD and Q in a scan chain
+   ``sg13g2_slgcp_1``    1      8.16      GATE tied low, SCE on scan_en, CLK on the
+                                          domain's clock, GCLK to both flops
+   ``sg13g2_mux2_1``     1      4.80      inputs tied low, output open
+   ``sg13g2_nand2_1``    2      1.92      inputs tied high, output open
+   ``sg13g2_nor2_1``     2      1.92      inputs tied low, output open
+   ``sg13g2_inv_2``      2      1.92      input tied low, output open
+   ``sg13g2_a21oi_1``    1      2.40      inputs tied low, output open
+   ``sg13g2_o21ai_1``    1      2.40      inputs tied low, output open
+   ``sg13g2_xor2_1``     1      3.84      inputs tied low, output open
+   ``sg13g2_buf_4``      1      3.84      input tied low, output open
+   ``sg13g2_antennanp``  2      1.44      open, for antenna repair by a change
+   ``sg13g2_tielo``      3      1.92      21 inputs, at most eight each
+   ``sg13g2_tiehi``      1      1.92      the four NAND inputs
+   ====================  =====  ========  ==============================================
+
+A cluster holds 20 cells in 81.12 um of row, or 306.6 um2, packed into three neighbouring rows
+of about 28 um each. The NAND inputs are tied high and every other input low, so that each cluster
+offers both levels to a change. Opening the spare gate, for instance, needs a high level at its
+GATE pin. A tie cell drives at most eight inputs, which keeps its net within the fanout limit and
+short.
+
+Placement
+~~~~~~~~~
+
+The clusters are placed by query from the core and the macro boxes, never at typed coordinates, so
+a moved macro takes its clusters along. The script first places clusters at these points:
+
+* one in front of each of the six macros' DOUT pins, centred on them. The three rows next to the
+  pin edge stay free, because the capture flops go there after global placement and must stay
+  within about 50 um of their pins.
+* one at the east output column, at the mean height of the math pins.
+* one under the north gap, beside the APB registers. Its flops and gate belong to pclk, so that a
+  change to the register map finds spare registers of the right clock. Every other cluster is on
+  clk_core.
+
+It then lays a grid of 200 um pitch over the core and adds a cluster at each grid point that lies
+in a row, outside every keep-out and more than half a pitch from a cluster placed already. On the
+frozen outline that covers both source bands beside the delay macros, the middle band east of them
+and the south and north gaps between the coefficient macros. Every cluster cell is put on a row
+site with the row's orientation and marked FIXED. Because the rows are already cut at the macro
+halos and the pin channel, no spare cell can land in a keep-out. The capture rows in front of each
+macro's outputs are held free for every cluster, not only for those of the macros.
+
+Scan, reset and clock
+~~~~~~~~~~~~~~~~~~~~~
+
+The spare flops and gates are scan cells like all others. A spare flop's SCE and the spare gate's
+SCE are on scan_en, and the flop's RESET_B is on the synchronised reset of its domain, found as the
+net on the RESET_B pins of that domain's flops. That net (core_rst_n or apb_rst_n) comes from the
+test_mode bypass after the reset synchroniser, so in test mode the reset pin drives the spare flops
+as it drives the others. In shift mode the open test enable passes the clock to the flops, and
+stitching after global placement puts them into the chains of their domain like any other flop.
+A later change therefore adds no load to scan_en or to a reset net, both of which are buffered to
+the fanout limit, and only D and GATE need new connections.
+
+The tree stage hangs each spare gate's clock pin where the design's gates hang, one level above the
+leaf buffers, and leaves the gate where it was placed. The gate drives its two flops directly. Tie
+cells, tie nets and combinational spares are dont_touch from their creation, so that tie repair
+does not split a tie net into one tie cell a pin and no repair step sizes or removes a cell with an
+open output. The spare flops and gates stay free until the tree stage has built the tree, because
+the tree builder stops at a dont_touch flop, and the tree stage sets dont_touch on them afterwards.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A change is a script on the final database that reconnects spare cells and tie nets by a list,
+routes only the changed nets again with the trunk nets and their keep-out held, and leaves the base
+layers as they are. The final route keeps Metal2 off each spare output pin column, so that a new
+connection there meets no other net's wire. A spare gate's clock net is a trunk net and is never
+rerouted by a change.
+
+Budget
+~~~~~~
+
+About forty clusters give some 800 cells and 12,300 um2, 0.6 points of utilisation on the frozen
+core and 2.4% of the logic cells. A closed gate still takes about 3 uW at its clock pin at 150 MHz,
+so the spares cost 0.15 to 0.3 mW with their share of the trunk wire.
