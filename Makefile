@@ -58,7 +58,7 @@ $(OUT_DIR)/1_synth.v: $(OUT_DIR)/1_synth.sha256
 	@test -s $@
 
 $(OUT_DIR)/2_floorplan.sha256: STAMP_INPUTS = $(OUT_DIR)/1_synth.v $(FLOW) flow/floorplan.tcl \
-  flow/scan.tcl flow/macros.tcl flow/pins.tcl $(CONSTRAINTS)
+  flow/scan.tcl flow/macros.tcl flow/pins.tcl flow/spares.tcl $(CONSTRAINTS)
 $(OUT_DIR)/2_floorplan.sha256: STAMP_SETTINGS = NUM_THREADS=$(NUM_THREADS)
 $(OUT_DIR)/2_floorplan.sha256: $(OUT_DIR)/1_synth.v FORCE
 	$(stamp)
@@ -88,8 +88,8 @@ check-floorplan: $(OUT_DIR)/5_place.odb
 	@mkdir -p $(LOGS)
 	$(OPENROAD) -no_init -exit scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 
-# The check must reject a database with a macro turned, a cell in the pin channel and one chain
-# cut short. This target passes only when it does.
+# The check must reject a database with a macro turned, a cell in the pin channel, one chain cut
+# short and a spare cell missing from its cluster. This target passes only when it does.
 define break_database
 source flow/config.tcl
 read_db $$::env(CHECK_PLACED)
@@ -137,6 +137,19 @@ foreach step {port buffer} {
     }
   }
 }
+foreach inst [$$block getInsts] {
+  if {[string match $${spare_prefix}*_xor2_* [$$inst getName]]} {
+    foreach iterm [$$inst getITerms] {
+      if {[$$iterm getNet] ne "NULL"} {
+        [$$iterm getNet] setDoNotTouch 0
+      }
+    }
+    $$inst setDoNotTouch 0
+    puts "removed spare cell [$$inst getName]"
+    odb::dbInst_destroy $$inst
+    break
+  }
+}
 write_db $$::env(CHECK_BROKEN)
 endef
 export break_database
@@ -146,11 +159,11 @@ check-floorplan-bad: $(OUT_DIR)/5_place.odb
 	cp $(OUT_DIR)/2_floorplan.odb $(SCRATCH)/
 	printf '%s\n' "$$break_database" | CHECK_PLACED=$(OUT_DIR)/5_place.odb CHECK_BROKEN=$(SCRATCH)/5_place.odb \
 	  $(OPENROAD) -no_init -exit /dev/stdin > $(SCRATCH)/break.log 2>&1
-	@grep -E '^(turned|moved|cut)' $(SCRATCH)/break.log
+	@grep -E '^(turned|moved|cut|removed)' $(SCRATCH)/break.log
 	@if OUT_DIR=$(SCRATCH) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(SCRATCH)/check.log 2>&1; then \
 	  cat $(SCRATCH)/check.log; echo "check_floorplan passed a broken database"; exit 1; fi
 	@grep -E '^(FAIL|ERROR)' $(SCRATCH)/check.log
-	@for item in orientation keep-out chains; do \
+	@for item in orientation keep-out chains spares; do \
 	  grep -q "^FAIL $$item" $(SCRATCH)/check.log || { echo "check_floorplan missed the broken $$item"; exit 1; }; \
 	done
 	@echo "check_floorplan rejected the broken database"

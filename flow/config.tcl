@@ -80,6 +80,41 @@ set scan_out_port scan_out
 set clock_ports {clk_core pclk}
 set synchroniser_patterns {*.meta* *.chain\[*}
 set test_ports {scan_en test_mode}
+set test_mode_port test_mode
+
+# Spare cells
+set spare_prefix spare_
+set spare_pitch 200.0
+set spare_cells {
+  sg13g2_sdfrbpq_1 2
+  sg13g2_slgcp_1   1
+  sg13g2_mux2_1    1
+  sg13g2_nand2_1   2
+  sg13g2_nor2_1    2
+  sg13g2_inv_2     2
+  sg13g2_a21oi_1   1
+  sg13g2_o21ai_1   1
+  sg13g2_xor2_1    1
+  sg13g2_buf_4     1
+  sg13g2_antennanp 2
+}
+set spare_tie_low sg13g2_tielo/L_LO
+set spare_tie_high sg13g2_tiehi/L_HI
+set spare_tie_high_masters {sg13g2_nand2_1}
+set spare_tie_fanout 8
+set spare_rows 3
+
+# Clusters by place, each with the clock of its flops and gate; the grid fills in last
+set spare_places {
+  macro_outputs clk_core
+  east_column   clk_core
+  north_gap     pclk
+  grid          clk_core
+}
+
+# Rows kept free in front of each macro's output pins, where the capture flops go after global
+# placement
+set spare_capture_rows 3
 
 # Power grid
 set power_net VDD

@@ -1,4 +1,4 @@
-# Floorplan: scan flops, the frozen outline, macros, pins, tracks
+# Floorplan: scan flops, the frozen outline, macros, pins, tracks, spare cells
 
 source flow/common.tcl
 source flow/scan.tcl
@@ -55,5 +55,6 @@ make_tracks $strap_layer
 
 source flow/macros.tcl
 source flow/pins.tcl
+source flow/spares.tcl
 
 finish_stage 2_floorplan

@@ -4,12 +4,26 @@ source flow/common.tcl
 load_stage $out_dir/2_floorplan.odb
 
 # Supply pins of cells and macros
+# Global connection skips dont_touch cells (ODB-0383), which would leave the spare tie and logic
+# cells without supplies, so they are freed for it.
+set held {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend held $inst
+  }
+}
 add_global_connection -net $power_net -pin_pattern {^VDD$} -power
 add_global_connection -net $power_net -pin_pattern {^VDD!$}
 add_global_connection -net $power_net -pin_pattern {^VDDARRAY!$}
 add_global_connection -net $ground_net -pin_pattern {^VSS$} -ground
 add_global_connection -net $ground_net -pin_pattern {^VSS!$}
 global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
+puts "supplies: [llength $held] dont_touch cells connected"
+
 set_voltage_domain -name Core -power $power_net -ground $ground_net
 
 # Core grid

@@ -518,6 +518,224 @@ if {$chain_problems == 0} {
   pass chains "[llength $lengths] chains ([join $summary {, }] flops), one clock domain each, none ending on a synchroniser, $scan_total flops in all"
 }
 
+# Spare cells
+proc root_net {net} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
+}
+proc driven_by {net masters} {
+  set driver [$net getFirstOutput]
+  return [expr {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] in $masters}]
+}
+
+set tie_masters [lmap setting [list $spare_tie_low $spare_tie_high] {lindex [split $setting /] 0}]
+set spares {}
+set spare_area 0.0
+set spare_types {}
+foreach inst [$block getInsts] {
+  if {[regexp "^${spare_prefix}(\\d+)_" [$inst getName] -> cluster]} {
+    dict lappend spares $cluster $inst
+    set master [$inst getMaster]
+    dict incr spare_types [$master getName]
+    set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / $unit / $unit}]
+  }
+}
+
+# Synchronised reset of each domain: the root of most RESET_B pins that no tie cell holds
+set reset_counts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $scan_masters || [string match $spare_prefix* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm RESET_B] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set net [root_net $net]
+  if {[$net getBTermCount] == 0 && [$net getFirstOutput] ne "NULL" && ![driven_by $net $tie_masters]
+      && ![string match *tie* [[[[$net getFirstOutput] getInst] getMaster] getName]]} {
+    dict incr reset_counts [list [clock_of $inst] [$net getName]]
+  }
+}
+set domain_reset {}
+dict for {key count} $reset_counts {
+  lassign $key domain name
+  if {![dict exists $domain_reset $domain] || $count > [lindex [dict get $domain_reset $domain] 1]} {
+    dict set domain_reset $domain [list $name $count]
+  }
+}
+
+set expected {}
+dict for {name count} $spare_cells {
+  dict set expected $name $count
+}
+foreach name $tie_masters {
+  dict set expected $name 1
+}
+set spare_problems 0
+proc spare_fail {text} {
+  incr ::spare_problems
+  if {$::spare_problems <= 10} {
+    puts "  $text"
+  }
+}
+set centres {}
+dict for {cluster insts} $spares {
+  set counts {}
+  set x1 {}
+  set y1 {}
+  set x2 {}
+  set y2 {}
+  foreach inst $insts {
+    dict incr counts [[$inst getMaster] getName]
+    set box [$inst getBBox]
+    lappend x1 [$box xMin]
+    lappend y1 [$box yMin]
+    lappend x2 [$box xMax]
+    lappend y2 [$box yMax]
+  }
+  dict for {name count} $expected {
+    set found [expr {[dict exists $counts $name] ? [dict get $counts $name] : 0}]
+    if {$found < $count} {
+      spare_fail "cluster $cluster holds $found $name, $count wanted"
+    }
+  }
+  lappend centres [list $cluster [expr {([tcl::mathfunc::min {*}$x1] + [tcl::mathfunc::max {*}$x2]) / 2}] \
+    [expr {([tcl::mathfunc::min {*}$y1] + [tcl::mathfunc::max {*}$y2]) / 2}]]
+
+  foreach inst $insts {
+    set name [$inst getName]
+    set master [$inst getMaster]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      spare_fail "$name is not fixed"
+    }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        spare_fail "$name has no net on its supply pin [[$iterm getMTerm] getName]"
+      }
+    }
+    if {[$master getName] in $tie_masters} {
+      if {![$inst isDoNotTouch]} {
+        spare_fail "$name is a tie cell without dont_touch"
+      }
+      continue
+    }
+    if {[$master getType] eq "CORE_ANTENNACELL"} {
+      continue
+    }
+    if {[$inst findITerm CLK] eq "NULL" && ![$inst isDoNotTouch]} {
+      spare_fail "$name is a spare logic cell without dont_touch"
+    }
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {![$iterm isInputSignal] || $pin in {CLK SCE SCD RESET_B}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![driven_by $net $tie_masters]
+          || ![string match "$spare_prefix${cluster}_*" [[[$net getFirstOutput] getInst] getName]]} {
+        spare_fail "$name/$pin is not tied within its cluster"
+      }
+    }
+    if {[$inst findITerm SCE] ne "NULL"} {
+      set enable [root_net [[$inst findITerm SCE] getNet]]
+      if {[$enable getBTermCount] == 0 || [[lindex [$enable getBTerms] 0] getName] ne $scan_enable_port} {
+        spare_fail "$name/SCE is not on $scan_enable_port"
+      }
+      set domain [clock_of $inst]
+      if {$domain ni $clock_ports} {
+        spare_fail "$name has no clock from a clock port"
+      }
+    }
+    if {[$inst findITerm RESET_B] ne "NULL"} {
+      set reset [root_net [[$inst findITerm RESET_B] getNet]]
+      if {![dict exists $domain_reset $domain] || [$reset getName] ne [lindex [dict get $domain_reset $domain] 0]} {
+        spare_fail "$name/RESET_B is on [$reset getName], not on the synchronised reset of $domain"
+      }
+      if {![$inst getUserFlag1]} {
+        spare_fail "$name is in no scan chain"
+      }
+    }
+  }
+}
+if {[dict size $spares] == 0} {
+  fail spares "no instance named $spare_prefix*"
+} elseif {$spare_problems} {
+  fail spares "$spare_problems problems in [dict size $spares] clusters"
+} else {
+  set types {}
+  foreach name [lsort [dict keys $spare_types]] {
+    lappend types "[dict get $spare_types $name] [string map {sg13g2_ {}} $name]"
+  }
+  pass spares [format "%d clusters, %d cells, %.0f um2 (%s), every cluster complete, fixed and on its supplies, every data input tied in its cluster, every flop on %s, its domain's synchronised reset and a chain" \
+    [dict size $spares] [tcl::mathop::+ {*}[dict values $spare_types]] $spare_area [join $types {, }] $scan_enable_port]
+}
+
+# Reach of the clusters: the register farthest from its nearest cluster, Manhattan
+set farthest 0
+set farthest_name ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $scan_masters || [string match $spare_prefix* [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest ""
+  foreach centre $centres {
+    lassign $centre cluster cx cy
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+      set nearest_cluster $cluster
+    }
+  }
+  if {$nearest ne "" && $nearest > $farthest} {
+    set farthest $nearest
+    set farthest_name "[$inst getName], cluster $nearest_cluster"
+  }
+}
+if {$centres ne {}} {
+  puts "  farthest register from its nearest spare cluster: [um $farthest] um ($farthest_name)"
+}
+
+# Capture flops at the macro pins
+set capture_reach 50.0
+set worst_capture 0
+set worst_macro ""
+foreach group [dict keys $macros] {
+  foreach inst [dict get $macros $group] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getITermCount] != 2} {
+        continue
+      }
+      foreach load [$net getITerms] {
+        if {$load ne $iterm && [[$load getMTerm] getName] eq "D" && [[[$load getInst] getMaster] getName] in $scan_masters} {
+          lassign [$iterm getAvgXY] -> px py
+          lassign [$load getAvgXY] -> fx fy
+          set distance [expr {abs($px - $fx) + abs($py - $fy)}]
+          if {$distance > $worst_capture} {
+            set worst_capture $distance
+            set worst_macro [$inst getName]
+          }
+        }
+      }
+    }
+  }
+}
+if {$worst_capture > $capture_reach * $unit} {
+  fail capture "a DOUT capture flop of $worst_macro lies [um $worst_capture] um from its pin, more than $capture_reach um"
+} else {
+  pass capture "every DOUT capture flop within [um $worst_capture] um of its macro pin (at most $capture_reach um)"
+}
+
 # Routing layers
 proc routing_level {name} {
   set layer [$::tech findLayer $name]
