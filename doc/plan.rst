@@ -1011,9 +1011,10 @@ Cluster
    ====================  =====  ========  ==============================================
    ``sg13g2_sdfrbpq_1``  2      16.80     D tied low, SCE on scan_en, RESET_B on the
                                           domain's synchronised reset, CLK from the gate,
-                                          SCD and Q in a scan chain
-   ``sg13g2_slgcp_1``    1      8.16      GATE tied low, SCE on scan_en, CLK on the
-                                          domain's clock, GCLK to both flops
+                                          SCD and Q in a scan chain, the first one's Q
+                                          also on the gate's GATE
+   ``sg13g2_slgcp_1``    1      8.16      GATE from the first flop, SCE on scan_en, CLK
+                                          on the domain's clock, GCLK to both flops
    ``sg13g2_mux2_1``     1      4.80      inputs tied low, output open
    ``sg13g2_nand2_1``    2      1.92      inputs tied high, output open
    ``sg13g2_nor2_1``     2      1.92      inputs tied low, output open
@@ -1023,7 +1024,7 @@ Cluster
    ``sg13g2_xor2_1``     1      3.84      inputs tied low, output open
    ``sg13g2_buf_4``      1      3.84      input tied low, output open
    ``sg13g2_antennanp``  2      1.44      open, for antenna repair by a change
-   ``sg13g2_tielo``      3      1.92      21 inputs, at most eight each
+   ``sg13g2_tielo``      3      1.92      20 inputs, at most eight each
    ``sg13g2_tiehi``      1      1.92      the four NAND inputs
    ====================  =====  ========  ==============================================
 
@@ -1032,6 +1033,14 @@ of about 28 um each. The NAND inputs are tied high and every other input low, so
 offers both levels to a change. Opening the spare gate, for instance, needs a high level at its
 GATE pin. A tie cell drives at most eight inputs, which keeps its net within the fanout limit and
 short.
+
+The spare gate is held closed by the cluster's first spare flop rather than by a tie cell. That
+flop is cleared by the reset and its D is tied low, so after the first reset the gate stays closed
+and neither flop is clocked. With GATE tied low the timer takes the gate's output for a constant in
+every mode. It ignores the test enable there, so even in shift mode the flops behind the gate count
+as unclocked, and the chain path from each of them to the next flop is left unconstrained (43
+endpoints on the placed database, which sign-off's constrained check rejects). Before the first
+reset the gate may pass a few clock edges, which only load the tied-low D.
 
 Placement
 ~~~~~~~~~
@@ -1065,7 +1074,8 @@ test_mode bypass after the reset synchroniser, so in test mode the reset pin dri
 as it drives the others. In shift mode the open test enable passes the clock to the flops, and
 stitching after global placement puts them into the chains of their domain like any other flop.
 A later change therefore adds no load to scan_en or to a reset net, both of which are buffered to
-the fanout limit, and only D and GATE need new connections.
+the fanout limit, and only D and GATE need new connections. A change that opens the gate or gives
+it an enable first cuts GATE from the first flop's output.
 
 The tree stage hangs each spare gate's clock pin where the design's gates hang, one level above the
 leaf buffers, and leaves the gate where it was placed. The gate drives its two flops directly. Tie
@@ -1086,6 +1096,8 @@ rerouted by a change.
 Budget
 ~~~~~~
 
-About forty clusters give some 800 cells and 12,300 um2, 0.6 points of utilisation on the frozen
-core and 2.4% of the logic cells. A closed gate still takes about 3 uW at its clock pin at 150 MHz,
+On the frozen outline the script places 41 clusters, 820 cells and 12,572 um2. That is 2.5% of the
+32,911 logic cells and 0.63 points of utilisation, which puts the 1.3 netlist at 54.02% at the
+floorplan and 55.54% after placement. The 82 spare flops lengthen the chains to 626 or 627 flops on
+clk_core and 414 or 415 on pclk. A closed gate still takes about 3 uW at its clock pin at 150 MHz,
 so the spares cost 0.15 to 0.3 mW with their share of the trunk wire.

@@ -21,8 +21,9 @@ proc reserve {y x1 x2} {
 }
 
 # Cells of one cluster and the tie cells for their data inputs
-# Clock, scan and reset pins join the design's nets, and an antenna diode stays open.
-set connected_pins {CLK SCE SCD RESET_B}
+# Clock, scan and reset pins join the design's nets, the gate's enable comes from a spare flop, and
+# an antenna diode stays open.
+set connected_pins {CLK SCE SCD RESET_B GATE}
 set members {}
 set tied {low 0 high 0}
 dict for {name count} $spare_cells {
@@ -337,18 +338,28 @@ dict for {place domain} $spare_places {
     }
 
     # Clock, scan and reset
+    # The gate is held closed by the first spare flop, whose D is tied low and which the reset
+    # clears. Tied low directly, the enable makes the timer take the gate's output for a constant
+    # in every mode, shift mode included, and the chain paths out of its flops go unconstrained.
     lassign [dict get $domain_nets $domain] clock reset
     set gate_clock [create_net ${prefix}gclk]
+    set gate_enable [create_net ${prefix}gate_enable]
+    set holder ""
     foreach entry $made {
       lassign $entry kind inst
       if {[$inst findITerm GCLK] ne "NULL"} {
         [$inst findITerm CLK] connect $clock
         [$inst findITerm SCE] connect $scan_enable
+        [$inst findITerm GATE] connect $gate_enable
         [$inst findITerm GCLK] connect $gate_clock
       } elseif {[$inst findITerm RESET_B] ne "NULL"} {
         [$inst findITerm CLK] connect $gate_clock
         [$inst findITerm SCE] connect $scan_enable
         [$inst findITerm RESET_B] connect $reset
+        if {$holder eq ""} {
+          set holder $inst
+          [$inst findITerm Q] connect $gate_enable
+        }
       }
     }
 

@@ -634,13 +634,20 @@ dict for {cluster insts} $spares {
     }
     foreach iterm [$inst getITerms] {
       set pin [[$iterm getMTerm] getName]
-      if {![$iterm isInputSignal] || $pin in {CLK SCE SCD RESET_B}} {
+      if {![$iterm isInputSignal] || $pin in {CLK SCE SCD RESET_B GATE}} {
         continue
       }
       set net [$iterm getNet]
       if {$net eq "NULL" || ![driven_by $net $tie_masters]
           || ![string match "$spare_prefix${cluster}_*" [[[$net getFirstOutput] getInst] getName]]} {
         spare_fail "$name/$pin is not tied within its cluster"
+      }
+    }
+    if {[$inst findITerm GATE] ne "NULL"} {
+      set enable [[$inst findITerm GATE] getNet]
+      if {$enable eq "NULL" || ![driven_by $enable $scan_masters]
+          || ![string match "$spare_prefix${cluster}_*" [[[$enable getFirstOutput] getInst] getName]]} {
+        spare_fail "$name/GATE is not held by a spare flop of its cluster"
       }
     }
     if {[$inst findITerm SCE] ne "NULL"} {
@@ -673,7 +680,7 @@ if {[dict size $spares] == 0} {
   foreach name [lsort [dict keys $spare_types]] {
     lappend types "[dict get $spare_types $name] [string map {sg13g2_ {}} $name]"
   }
-  pass spares [format "%d clusters, %d cells, %.0f um2 (%s), every cluster complete, fixed and on its supplies, every data input tied in its cluster, every flop on %s, its domain's synchronised reset and a chain" \
+  pass spares [format "%d clusters, %d cells, %.0f um2 (%s), every cluster complete, fixed and on its supplies, every data input tied and every gate held by a flop in its cluster, every flop on %s, its domain's synchronised reset and a chain" \
     [dict size $spares] [tcl::mathop::+ {*}[dict values $spare_types]] $spare_area [join $types {, }] $scan_enable_port]
 }
 
