@@ -22,3 +22,5 @@ run,commit,stage,taps,wns_ns,tns_ns,hold_ns,overflow,drc,std_cell_area_um2,utili
 11_release_1_3,cd0988e,final,5,0.140,0,0.077,0,0,654190,56.99,first build with the gating tree and the calibrated estimate; SIGNOFF FAIL only on the closed power row still pending and on record; 7.73 mW whole run and 92.65 mW in the window; trunk check pass 140 nets nearest 0.420 um; LEF equal to 1.1
 11_release_1_3,c63adf3,route,5,,,,0,,,,balanced tree with the SRAM clock buffers in front beside the SRAM buffer; route stage stopped on four unrouted trunk nets beside the coefficient macro of source 0 (fixed in 7be54e3)
 11_release_1_3,70aea3b,final,5,0.099,0,0.089,0,0,655510,57.06,clean checkout; SIGNOFF PASS 28 checks (lock not applicable outside the project folder); 7.76 mW whole run and 92.73 mW in the sustained window; trunk check pass 147 nets nearest 0.430 um; SRAM leads 0.418 to 0.480 ns; LEF equal to 1.1; no ECO
+12_spare_cells,55aa6b4,place,5,0.362,0,,0,,625224,55.55,41 spare clusters with each gate's enable tied low; capture -0.164 on presetn to RESET_B; +0.360 ns after the global-route estimate; early constrained FAIL on 43 chain endpoints behind the spare flops
+12_spare_cells,9b52919,place,5,0.327,0,,0,,625101,55.54,spare gates held by their first spare flop; capture +0.327 (presetn to RESET_B +0.517); +0.364 ns after the global-route estimate; early run and flow-ci pass
