@@ -686,11 +686,13 @@ Every register, clock gate and macro hangs on the same tree. A gate of more than
 first split into clones on the same enable (``GATE_part1``, ``GATE_part2`` and so on), each at the
 centre of its part of the registers, so that no gate serves more than 64. A gate sits at the centre
 of its registers and drives four to eight leaf buffers within 20 um of it, since the gate cell
-reaches the 0.5 ns transition limit near 70 fF. Only a gate of four registers or fewer drives them
-directly, and those registers are moved beside it when they lie more than 50 um away. A gate and its
-leaf buffer take longer than the two buffer levels that they replace, so the few registers that no
-gate serves hang on a branch of their own, one buffer deeper, whose upper buffers take the sizes
-that bring their mean arrival nearest the gated registers' mean. The stage reports both means.
+reaches the 0.5 ns transition limit near 70 fF. A gate of seven registers or fewer drives a single
+leaf buffer. With that light load it is about as fast as a buffer, so it hangs one buffer deeper, on
+a buffer shared by up to four such gates and sized to bring their registers' mean arrival nearest
+the gated mean. A gate and its leaf buffer take longer than the two buffer levels that they replace,
+so the few registers that no gate serves hang on a branch of their own, one buffer deeper, whose
+upper buffers take the sizes that bring their mean arrival nearest the gated registers' mean. The
+stage reports both means.
 
 Each SRAM macro's clock pins get a buffer beside the macro. The stage times the tree, computes the
 mean arrival at that macro's DOUT capture flops, and keeps the buffer size whose clock arrives

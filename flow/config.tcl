@@ -129,9 +129,6 @@ set clock_trunk_slew_slow 0.2
 set clock_gate_buffer sg13g2_buf_4
 set clock_gate_reach 20.0
 
-# A clock gate that drives registers directly keeps them within this distance (um, Manhattan)
-set clock_gate_register_reach 50.0
-
 # Useful skew: each SRAM clock arrives this far ahead of the mean of its DOUT capture flops (ns).
 # The SRAM's own clock buffer joins the tree beside the buffers three levels above the registers,
 # and takes the size that gives the lead nearest the middle.

@@ -263,22 +263,6 @@ proc plan_tree {loads joins least} {
   return [lrange $best 1 2]
 }
 
-# A clock gate that drives its registers directly reaches sign-off's 150 ps clock-pin slew at the
-# typical corner when one of them sits far off, so such registers are moved beside the gate and left
-# to the legaliser. Only gates of four registers or fewer drive them directly, because a gate with
-# eight (the coefficient address) read 0.154 ns.
-proc pull_registers {items x y} {
-  set reach [dbu $::clock_gate_register_reach]
-  foreach item $items {
-    lassign $item iterm item_x item_y
-    if {abs($item_x - $x) + abs($item_y - $y) <= $reach} {
-      continue
-    }
-    place_centred [$iterm getInst] $x $y
-    puts "moved [[$iterm getInst] getName] beside its clock gate"
-  }
-}
-
 # A gate drives at most eight leaf buffers of at most eight registers each. A gate with more
 # registers is split into copies on the same CLK, GATE and SCE nets, one for each part of its
 # registers by position, named after the original with a _part suffix. Returns the CLK pins.
@@ -390,7 +374,11 @@ proc build_clock_tree {port} {
   }
 
   # Clock gates
+  # A gate of seven registers or fewer drives a single leaf buffer. With that light load the gate
+  # is about as fast as a buffer, and its registers arrived 0.2 ns ahead of the others, so such a
+  # gate hangs one buffer deeper. Driving its registers directly put them 0.32 ns ahead.
   set gate_items {}
+  set small_gates {}
   foreach pin $gates {
     set gate [$pin getInst]
     set output [clock_output_net $gate]
@@ -398,14 +386,22 @@ proc build_clock_tree {port} {
       if {[$iterm isOutputSignal]} continue
       load_item $iterm
     }]
-    set count [llength $loads]
     set anchor [concat [place_centred $gate {*}[centre $loads]] [dbu $::clock_gate_reach]]
-    if {$count <= $::clock_fanout_min} {
-      pull_registers $loads [lindex $anchor 0] [lindex $anchor 1]
+    set leaves [group_count [llength $loads]]
+    attach [build_levels $port $loads {} [list $leaves] [list $clock_gate_buffer] $anchor] $output
+    if {$leaves == 1} {
+      lappend small_gates [load_item $pin]
     } else {
-      attach [build_levels $port $loads {} [list [group_count $count]] [list $clock_gate_buffer] $anchor] $output
+      lappend gate_items [load_item $pin]
     }
-    lappend gate_items [load_item $pin]
+  }
+
+  # Small gates, on buffers of their own for up to four gates each, sized further down
+  if {$small_gates ne {}} {
+    set count [expr {([llength $small_gates] + $::clock_fanout_min - 1) / $::clock_fanout_min}]
+    set top [build_levels $port $small_gates {} [list $count] [list $clock_buffer]]
+    dict lappend ::deeper_buffers $port {*}[lmap item $top {[lindex $item 0] getInst}]
+    lappend gate_items {*}$top
   }
 
   # Registers without a gate
@@ -446,6 +442,7 @@ proc build_clock_tree {port} {
 
 set clock_buffer_count 0
 set free_branches {}
+set deeper_buffers {}
 set sram_macros {}
 foreach port $clock_ports {
   set sram_macros [dict merge $sram_macros [build_clock_tree $port]]
@@ -633,6 +630,30 @@ dict for {port top} $free_branches {
     swap_master $inst $middle_master
   }
   puts "free branch of $port: top $top_master, [llength $middle] $middle_master below, [llength $free] registers"
+}
+
+# Buffers over small gates
+# Each takes the size that brings the mean arrival of the registers below it nearest the gated
+# mean, among those that keep its loads within the leaf slew targets.
+dict for {port buffers} $deeper_buffers {
+  set gated_mean [mean_arrival [lindex [gated_split $port] 0]]
+  foreach inst $buffers {
+    set net [clock_output_net $inst]
+    set below [tree_registers $net]
+    set best {}
+    foreach master $clock_buffer_sizes {
+      swap_master $inst $master
+      set off [expr {abs([mean_arrival $below] - $gated_mean)}]
+      if {[worst_load_slew $net $typical] <= $clock_slew_typical && [worst_load_slew $net $slow] <= $clock_slew_slow
+          && ($best eq {} || $off < [lindex $best 0])} {
+        set best [list $off $master]
+      }
+    }
+    set master [expr {$best eq {} ? [lindex $clock_buffer_sizes end] : [lindex $best 1]}]
+    swap_master $inst $master
+    puts [format "%s over %d registers: %s, %.3f ns from the gated mean" [$inst getName] [llength $below] $master \
+      [expr {[mean_arrival $below] - $gated_mean}]]
+  }
 }
 
 set file [open $report w]
@@ -899,7 +920,62 @@ dict for {clock pins} [::clock_arrival::latencies] {
     }
   }
 }
-puts $file "planned: clk_core insertion near 1.1 ns at the slow corner"
+puts $file "planned: clk_core insertion near 1.3 ns at the slow corner"
+
+# Register clock pins' slew at the typical corner, where sign-off limits it
+set worst {0.0 {}}
+foreach pin [sta::all_registers -clock_pins] {
+  foreach vertex [$pin vertices] {
+    foreach edge {rise fall} {
+      set slew [$vertex slew_scenes_string $edge [list $typical] max 0 6]
+      if {[string is double -strict $slew] && $slew > [lindex $worst 0]} {
+        set worst [list $slew [get_full_name $pin]]
+      }
+    }
+  }
+}
+puts $file [format "register clock pins, worst slew at the typical corner: %.3f ns (%s)" {*}$worst]
+
+# Port registers
+# The port budgets count from each clock's mean arrival, so the registers on a path from an input
+# or to an output are listed by their distance from it. The test ports take their functional
+# values again for this, since through the reset bypass test_mode alone reaches every register.
+foreach port $test_ports {
+  set_case_analysis 0 [get_ports $port]
+}
+set port_registers {}
+set inputs [lmap port [all_inputs] {
+  set pin [sta::get_port_pin $port]
+  if {[sta::is_clock_src $pin]} continue
+  set pin
+}]
+foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  if {![[$path pin] is_top_level_port]} {
+    dict set port_registers [get_full_name [[$path pin] instance]] 1
+  }
+}
+foreach pin [get_fanin -to [all_outputs] -flat -startpoints_only] {
+  if {![$pin is_top_level_port]} {
+    dict set port_registers [get_full_name [$pin instance]] 1
+  }
+}
+puts $file "\n== port registers, clock arrival against the mean of the clock's registers at the slow corner (ns)"
+dict for {clock pins} [::clock_arrival::latencies $macro_masters] {
+  set times [dict map {pin corners} $pins {expr {[dict get $corners slow] * 1e9}}]
+  set mean [expr {[tcl::mathop::+ {*}[dict values $times]] / [dict size $times]}]
+  set offsets {}
+  dict for {pin time} $times {
+    if {[dict exists $port_registers [get_full_name [$pin instance]]]} {
+      lappend offsets [list [expr {abs($time - $mean)}] $time [get_full_name $pin]]
+    }
+  }
+  if {$offsets eq {}} {
+    continue
+  }
+  lassign [lindex [lsort -real -decreasing -index 0 $offsets] 0] offset time name
+  puts $file [format "%-8s %4d port registers, farthest %.3f from the mean %.3f (%s at %.3f)" $clock \
+    [llength $offsets] $offset $mean $name $time]
+}
 
 # Tree figures: cells from the port to each register and SRAM clock pin, fanout of each level,
 # clock gates, drivers of a single load and cells by type
@@ -972,7 +1048,7 @@ foreach port $clock_ports {
         [tcl::mathfunc::max {*}[dict keys $counts]] $clock_tree_max_levels]
     }
   }
-  puts $file "planned: fanout $clock_fanout_min to $clock_fanout_max on every level, a single load only at an SRAM clock"
+  puts $file "planned: fanout $clock_fanout_min to $clock_fanout_max on every level, a single load only at an SRAM clock or a gate of seven registers or fewer"
   foreach {kind table} [list buffers $fanouts "clock gates" $gates "SRAM clock" $sram_buffers] {
     foreach level [lsort -integer [dict keys $table]] {
       set values [dict get $table $level]
