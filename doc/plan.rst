@@ -1069,12 +1069,23 @@ stitching after global placement puts them into the chains of their domain like 
 A later change therefore adds no load to scan_en or to a reset net, both of which are buffered to
 the fanout limit, and only D and GATE need new connections.
 
-The tree stage hangs each spare gate's clock pin where the design's gates hang, one level above the
-leaf buffers, and leaves the gate where it was placed. The gate drives its two flops directly. Tie
-cells, tie nets and combinational spares are dont_touch from their creation, so that tie repair
+The tree stage leaves each spare gate where it was placed, and the gate drives its two flops
+directly. With so light a load a spare gate is about as fast as a leaf buffer. The spare gates of a
+clock therefore hang on a branch of their own beside the design's gates, as the free registers do:
+one buffer for every four spare gates, below one or two top buffers, with the sizes that bring the
+spare flops' mean arrival nearest the gated mean. Where the spare flops still arrive more than 0.05
+ns early, as on the short branch of a clock with a single cluster, a buffer goes in front of each
+top buffer. The stage report and the clock report give the spare flops' mean beside the gated and
+free means. Because a spare gate's GATE is tied low, the timer passes no clock to its flops in any
+mode, shift included, so both hold GATE high while they time the tree, as a change that uses the
+gate would.
+
+Tie cells, tie nets and combinational spares are dont_touch from their creation, so that tie repair
 does not split a tie net into one tie cell a pin and no repair step sizes or removes a cell with an
-open output. The spare flops and gates stay free until the tree stage has built the tree, because
-the tree builder stops at a dont_touch flop, and the tree stage sets dont_touch on them afterwards.
+open output. The spare flops and gates stay free until the tree stage has built the tree and
+finished its own repairs, because the tree builder stops at a dont_touch flop and the resizer stops
+with an error (RSZ-3006) where it buffers a scan_en or reset net with a dont_touch load. The tree
+stage then sets dont_touch on every spare cell and on the nets that join only spare cells.
 
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~

@@ -26,6 +26,16 @@ foreach lib $slow_libs {
 read_db $out_dir/5_place.odb
 set_kit_layer_rc
 read_constraints [lindex $timing_modes 0]
+
+# A spare gate's enable is tied low, and the timer then passes no clock to its flops, even in
+# shift. The enable is held high in this session, as a change that uses the gate would hold it, so
+# that the spare flops are timed with the rest. The timer warns at every update that this differs
+# from the tie cell's value (STA-1521).
+set spare_enables [get_pins -quiet $spare_prefix*/GATE]
+if {$spare_enables ne {}} {
+  set_case_analysis 1 $spare_enables
+  suppress_message STA 1521
+}
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set block [ord::get_db_block]
 
@@ -50,6 +60,10 @@ proc is_clock_cell {inst} {
 
 proc is_clock_gate {inst} {
   return [regexp {^sg13g2_(slgcp|lgcp)_} [[$inst getMaster] getName]]
+}
+
+proc is_spare_gate {inst} {
+  return [expr {[string match $::spare_prefix* [$inst getName]] && [is_clock_gate $inst]}]
 }
 
 # Clock nets of the trees, from each clock port through buffers, inverters and clock gates
@@ -167,6 +181,22 @@ proc add_clock_buffer {master_name clock level x y} {
   $net setSigType CLOCK
   [$inst findITerm X] connect $net
   return [list [list [$inst findITerm A] $x $y] $net]
+}
+
+# New clock buffer in front of a tree buffer, halfway to its driver; returns the new buffer
+proc buffer_in_front {inst master clock kind} {
+  set input [$inst findITerm A]
+  set feed [$input getNet]
+  lassign [$input getAvgXY] found x y
+  lassign [[$feed getFirstOutput] getAvgXY] found driver_x driver_y
+  lassign [add_clock_buffer $master $clock $kind [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]] item net
+  [lindex $item 0] connect $feed
+  $input disconnect
+  $input connect $net
+  foreach changed [list $feed $net] {
+    est::estimate_parasitic_net [sta::find_net [$changed getName]]
+  }
+  return [[lindex $item 0] getInst]
 }
 
 # Stage by stage from the registers up: the items of a stage, with those that join there, are split
@@ -318,11 +348,14 @@ proc build_clock_tree {port} {
   set net [[$block findBTerm $port] getNet]
   set registers {}
   set gates {}
+  set spare_gates {}
   set macro_pins {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[[$inst getMaster] isBlock]} {
       dict lappend macro_pins [$inst getName] $iterm
+    } elseif {[is_spare_gate $inst]} {
+      lappend spare_gates [load_item $iterm]
     } elseif {[is_clock_gate $inst]} {
       lappend gates {*}[split_clock_gate $iterm]
     } elseif {[[$inst getMaster] isSequential]} {
@@ -404,6 +437,18 @@ proc build_clock_tree {port} {
     lappend gate_items {*}$top
   }
 
+  # Spare gates
+  # A spare gate stays where the floorplan fixed it and drives its two flops directly, as fast as a
+  # leaf buffer. Like the free registers, the spare gates get two buffer levels of their own, four
+  # spare gates to a buffer, and hang beside the gates, so that the spare flops arrive with the
+  # gated registers. On one buffer level of their own they came 0.06 to 0.23 ns early.
+  if {$spare_gates ne {}} {
+    set middles [expr {([llength $spare_gates] + $::clock_fanout_min - 1) / $::clock_fanout_min}]
+    set top [build_levels $port $spare_gates {} [list $middles [group_count $middles]] [lrepeat 2 $clock_buffer]]
+    dict set ::spare_branches $port [lmap item $top {[lindex $item 0] getInst}]
+    lappend gate_items {*}$top
+  }
+
   # Registers without a gate
   # A gate and its leaf buffers take longer than two buffer levels, so where a clock has gates its
   # free registers get three buffer levels of their own and hang beside the gates. That puts them
@@ -442,6 +487,7 @@ proc build_clock_tree {port} {
 
 set clock_buffer_count 0
 set free_branches {}
+set spare_branches {}
 set deeper_buffers {}
 set sram_macros {}
 foreach port $clock_ports {
@@ -556,10 +602,12 @@ proc tree_registers {net} {
   return $found
 }
 
-# Registers of a port below clock gates and the others: {gated ungated}
+# Registers of a port below the design's clock gates, the others, and the spare flops:
+# {gated ungated spare}
 proc gated_split {port} {
   set gated {}
   set ungated {}
+  set spare {}
   set pending [list [[[ord::get_db_block] findBTerm $port] getNet]]
   while {$pending ne {}} {
     set pending [lassign $pending net]
@@ -568,7 +616,9 @@ proc gated_split {port} {
         continue
       }
       set inst [$iterm getInst]
-      if {[is_clock_gate $inst]} {
+      if {[is_spare_gate $inst]} {
+        lappend spare {*}[tree_registers [clock_output_net $inst]]
+      } elseif {[is_clock_gate $inst]} {
         lappend gated {*}[tree_registers [clock_output_net $inst]]
       } elseif {[is_clock_cell $inst] && [clock_output_net $inst] ne "NULL"} {
         lappend pending [clock_output_net $inst]
@@ -577,13 +627,13 @@ proc gated_split {port} {
       }
     }
   }
-  return [list $gated $ungated]
+  return [list $gated $ungated $spare]
 }
 
-# Free branch sizes
-# The top and middle buffers of each free branch take the pair of sizes that brings the free
-# registers' mean arrival nearest the gated mean, among those that keep every net of the branch
-# within the leaf slew targets.
+# Free and spare branch sizes
+# The top and middle buffers of a branch take the pair of sizes that brings its registers' mean
+# arrival nearest the gated mean, among those that keep every net of the branch within the leaf
+# slew targets. Returns the two sizes and the number of middle buffers.
 proc load_buffers {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -594,25 +644,29 @@ proc load_buffers {net} {
   return $found
 }
 
-dict for {port top} $free_branches {
-  set middle [load_buffers [clock_output_net $top]]
-  set nets [list [clock_output_net $top]]
-  foreach inst $middle {
-    lappend nets [clock_output_net $inst] {*}[lmap leaf [load_buffers [clock_output_net $inst]] {clock_output_net $leaf}]
+proc size_branch {tops registers gated_mean} {
+  set middle {}
+  set nets {}
+  foreach top $tops {
+    lappend nets [clock_output_net $top]
+    foreach inst [load_buffers [clock_output_net $top]] {
+      lappend middle $inst
+      lappend nets [clock_output_net $inst] {*}[lmap leaf [load_buffers [clock_output_net $inst]] {clock_output_net $leaf}]
+    }
   }
-  lassign [gated_split $port] gated free
-  set gated_mean [mean_arrival $gated]
   set best {}
-  foreach top_master $clock_buffer_sizes {
-    swap_master $top $top_master
-    foreach middle_master $clock_buffer_sizes {
+  foreach top_master $::clock_buffer_sizes {
+    foreach inst $tops {
+      swap_master $inst $top_master
+    }
+    foreach middle_master $::clock_buffer_sizes {
       foreach inst $middle {
         swap_master $inst $middle_master
       }
-      set off [expr {abs([mean_arrival $free] - $gated_mean)}]
+      set off [expr {abs([mean_arrival $registers] - $gated_mean)}]
       set sharp 1
       foreach net $nets {
-        if {[worst_load_slew $net $typical] > $clock_slew_typical || [worst_load_slew $net $slow] > $clock_slew_slow} {
+        if {[worst_load_slew $net $::typical] > $::clock_slew_typical || [worst_load_slew $net $::slow] > $::clock_slew_slow} {
           set sharp 0
         }
       }
@@ -622,14 +676,37 @@ dict for {port top} $free_branches {
     }
   }
   if {$best eq {}} {
-    set best [list {} [lindex $clock_buffer_sizes end] [lindex $clock_buffer_sizes end]]
+    set best [list {} [lindex $::clock_buffer_sizes end] [lindex $::clock_buffer_sizes end]]
   }
   lassign $best off top_master middle_master
-  swap_master $top $top_master
+  foreach inst $tops {
+    swap_master $inst $top_master
+  }
   foreach inst $middle {
     swap_master $inst $middle_master
   }
-  puts "free branch of $port: top $top_master, [llength $middle] $middle_master below, [llength $free] registers"
+  return [list $top_master [llength $middle] $middle_master]
+}
+
+dict for {port top} $free_branches {
+  lassign [gated_split $port] gated free
+  lassign [size_branch [list $top] $free [mean_arrival $gated]] top_master count middle_master
+  puts "free branch of $port: top $top_master, $count $middle_master below, [llength $free] registers"
+}
+
+# A spare branch with few spare gates has short, lightly loaded nets, and the one of pclk came
+# 0.13 ns early at any size. Where the spare flops stay early by more than the planned offset, a
+# buffer goes in front of each top buffer, halfway to its driver, and the branch is sized again.
+dict for {port tops} $spare_branches {
+  lassign [gated_split $port] gated free spare
+  set gated_mean [mean_arrival $gated]
+  lassign [size_branch $tops $spare $gated_mean] top_master count middle_master
+  for {set extra 0} {$extra < 2 && $gated_mean - [mean_arrival $spare] > $spare_clock_offset} {incr extra} {
+    set tops [lmap top $tops {buffer_in_front $top $clock_buffer $port spare}]
+    lassign [size_branch $tops $spare $gated_mean] top_master count middle_master
+  }
+  puts [format "spare branch of %s: %d %s over %d %s, %d spare flops %.3f ns from the gated mean" $port \
+    [llength $tops] $top_master $count $middle_master [llength $spare] [expr {[mean_arrival $spare] - $gated_mean}]]
 }
 
 # Buffers over small gates
@@ -657,14 +734,16 @@ dict for {port buffers} $deeper_buffers {
 }
 
 set file [open $report w]
-puts $file "stage $stage of $design\n\n== gated and ungated registers, mean clock arrival at the slow corner (ns)"
+puts $file "stage $stage of $design\n\n== gated, ungated and spare registers, mean clock arrival at the slow corner (ns)"
 foreach port $clock_ports {
-  lassign [gated_split $port] gated ungated
-  if {$gated eq {} || $ungated eq {}} {
-    continue
+  lassign [gated_split $port] gated ungated spare
+  set parts {}
+  foreach {label registers} [list gated $gated ungated $ungated spare $spare] {
+    if {$registers ne {}} {
+      lappend parts [format "%s %d: %.3f" $label [llength $registers] [mean_arrival $registers]]
+    }
   }
-  puts $file [format "%-8s gated %d: %.3f, ungated %d: %.3f" $port [llength $gated] [mean_arrival $gated] \
-    [llength $ungated] [mean_arrival $ungated]]
+  puts $file [format "%-8s %s" $port [join $parts {, }]]
 }
 close $file
 detailed_placement
@@ -714,20 +793,7 @@ dict for {macro entry} $sram_macros {
   set front [dict get $entry buffer]
   size_sram_buffer $macro $front
   for {set chain 0} {$chain < 2 && [lindex [sram_lead $macro] 0] > $lead_high} {incr chain} {
-    set input [$front findITerm A]
-    set feed [$input getNet]
-    lassign [$input getAvgXY] found x y
-    lassign [[$feed getFirstOutput] getAvgXY] found driver_x driver_y
-    set x [expr {($x + $driver_x) / 2}]
-    set y [expr {($y + $driver_y) / 2}]
-    lassign [add_clock_buffer $sram_clock_buffer [dict get $entry port] sram $x $y] item net
-    [lindex $item 0] connect $feed
-    $input disconnect
-    $input connect $net
-    foreach changed [list $feed $net] {
-      est::estimate_parasitic_net [sta::find_net [$changed getName]]
-    }
-    set front [[lindex $item 0] getInst]
+    set front [buffer_in_front $front $sram_clock_buffer [dict get $entry port] sram]
     size_sram_buffer $macro $front
   }
   dict set sram_macros $macro chain $chain
@@ -827,6 +893,40 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 -verbose
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# Spare cells
+# From here on no repair may size, buffer or remove a spare cell, since a metal-only change needs
+# each of them where it stands. The cells, and the nets that join only spare cells, are set
+# dont_touch after this stage's repairs, because those buffer the scan_en and reset nets that
+# reach spare pins, and the resizer stops at a dont_touch load there (RSZ-3006).
+set spare_cells 0
+set spare_nets {}
+foreach inst [$block getInsts] {
+  if {![string match $spare_prefix* [$inst getName]]} {
+    continue
+  }
+  $inst setDoNotTouch 1
+  incr spare_cells
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set inside 1
+    foreach other [$net getITerms] {
+      if {![string match $spare_prefix* [[$other getInst] getName]]} {
+        set inside 0
+      }
+    }
+    if {$inside} {
+      $net setDoNotTouch 1
+      dict set spare_nets [$net getName] 1
+    }
+  }
+}
+set file [open $report a]
+puts $file "\n== spare cells: $spare_cells, and [dict size $spare_nets] nets among them, set dont_touch"
+close $file
 
 # Trunk rule
 # Every clock net from the root to the last buffer before the flops keeps to Metal4 and Metal5 at
@@ -976,6 +1076,9 @@ dict for {clock pins} [::clock_arrival::latencies $macro_masters] {
   puts $file [format "%-8s %4d port registers, farthest %.3f from the mean %.3f (%s at %.3f)" $clock \
     [llength $offsets] $offset $mean $name $time]
 }
+foreach port $test_ports {
+  unset_case_analysis [get_ports $port]
+}
 
 # Tree figures: cells from the port to each register and SRAM clock pin, fanout of each level,
 # clock gates, drivers of a single load and cells by type
@@ -985,14 +1088,15 @@ foreach port $clock_ports {
   set fanouts {}
   set gates {}
   set gate_reach {}
+  set spare_gates {}
   set sram_buffers {}
   set single {}
   set cells {}
-  set arrivals {0 {} 1 {}}
-  set pending [list [list [[$block findBTerm $port] getNet] 0 0]]
+  set arrivals {free {} gated {} spare {}}
+  set pending [list [list [[$block findBTerm $port] getNet] 0 free]]
   while {$pending ne {}} {
     set pending [lassign $pending entry]
-    lassign $entry net level gated
+    lassign $entry net level branch
     set loads 0
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -1001,13 +1105,14 @@ foreach port $clock_ports {
       incr loads
       set inst [$iterm getInst]
       if {[is_clock_cell $inst] && [clock_output_net $inst] ne "NULL"} {
-        lappend pending [list [clock_output_net $inst] [expr {$level + 1}] [expr {$gated || [is_clock_gate $inst]}]]
+        set below [expr {$branch ne "free" ? $branch : [is_spare_gate $inst] ? "spare" : [is_clock_gate $inst] ? "gated" : "free"}]
+        lappend pending [list [clock_output_net $inst] [expr {$level + 1}] $below]
         dict incr cells [[$inst getMaster] getName]
       } elseif {[[$inst getMaster] isBlock]} {
         dict lappend depths macros $level
       } else {
         dict lappend depths registers $level
-        dict lappend arrivals $gated [clock_arrival [sta_pin $iterm]]
+        dict lappend arrivals $branch [clock_arrival [sta_pin $iterm]]
       }
     }
     if {$level == 0} {
@@ -1024,7 +1129,9 @@ foreach port $clock_ports {
         set reach [expr {max($reach, [microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]])}]
       }
     }
-    if {[is_clock_gate $driver]} {
+    if {[is_spare_gate $driver]} {
+      dict lappend spare_gates $level $loads
+    } elseif {[is_clock_gate $driver]} {
       dict lappend gates $level $loads
       dict lappend gate_reach $level $reach
     } elseif {$macros_only} {
@@ -1048,8 +1155,8 @@ foreach port $clock_ports {
         [tcl::mathfunc::max {*}[dict keys $counts]] $clock_tree_max_levels]
     }
   }
-  puts $file "planned: fanout $clock_fanout_min to $clock_fanout_max on every level, a single load only at an SRAM clock or a gate of seven registers or fewer"
-  foreach {kind table} [list buffers $fanouts "clock gates" $gates "SRAM clock" $sram_buffers] {
+  puts $file "planned: fanout $clock_fanout_min to $clock_fanout_max on every level, a single load only at an SRAM clock, a gate of seven registers or fewer, or a spare branch of one cluster"
+  foreach {kind table} [list buffers $fanouts "clock gates" $gates "spare gates" $spare_gates "SRAM clock" $sram_buffers] {
     foreach level [lsort -integer [dict keys $table]] {
       set values [dict get $table $level]
       set line [format "level %d %-11s %4d, fanout %d to %d, mean %.1f" $level $kind [llength $values] \
@@ -1062,8 +1169,8 @@ foreach port $clock_ports {
     }
   }
   puts $file "drivers of a single load: [llength $single] [lsort $single]"
-  foreach {gated label} {0 "registers without a clock gate" 1 "registers below clock gates"} {
-    set values [dict get $arrivals $gated]
+  foreach {branch label} {free "registers without a clock gate" gated "registers below clock gates" spare "spare flops below spare gates"} {
+    set values [dict get $arrivals $branch]
     if {$values ne {}} {
       puts $file [format "%s: %d, mean arrival %.3f ns at the slow corner" $label [llength $values] \
         [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]

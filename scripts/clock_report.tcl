@@ -71,6 +71,14 @@ if {$corner ne ""} {
   read_sdc $sdc_file
   set_propagated_clock [all_clocks]
 
+  # A spare gate's enable is tied low, and the timer then passes no clock to its flops. The enable
+  # is held high here, as a change that uses the gate would hold it, so that they are timed.
+  set spare_enables [get_pins -quiet $spare_prefix*/GATE]
+  if {$spare_enables ne {}} {
+    set_case_analysis 1 $spare_enables
+    suppress_message STA 1521
+  }
+
   # Arrival of the active edge at every register and macro clock pin, midway between the early and
   # the late path, as the port budgets take it
   set arrivals [::clock_arrival::latencies]
@@ -148,7 +156,8 @@ if {$corner ne ""} {
   }
 
   # Gating and depth
-  # Levels count the buffers, inverters and clock gates from the port to a register.
+  # Levels count the buffers, inverters and clock gates from the port to a register. Spare gates
+  # and their flops are counted apart from the design's.
   foreach port $clock_ports {
     set bterm [$block findBTerm $port]
     if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
@@ -156,7 +165,7 @@ if {$corner ne ""} {
     }
     set gate_flops {}
     set levels {}
-    set times {0 {} 1 {}}
+    set times {0 {} 1 {} spare {}}
     set pending [list [list [$bterm getNet] 0 {}]]
     while {$pending ne {}} {
       set pending [lassign $pending entry]
@@ -169,7 +178,9 @@ if {$corner ne ""} {
         }
         if {[regexp {^sg13g2_(buf|inv|slgcp|lgcp)_} $master]} {
           set below $gate
-          if {[string match *gcp* $master]} {
+          if {[string match *gcp* $master] && [string match $spare_prefix* [$load getName]]} {
+            set below spare
+          } elseif {[string match *gcp* $master]} {
             set below [$load getName]
             dict set gate_flops $below 0
           }
@@ -180,6 +191,10 @@ if {$corner ne ""} {
           }
         } elseif {[dict exists $register_arrival [$load getName]] && ![[$load getMaster] isBlock]} {
           dict incr levels $level
+          if {$gate eq "spare"} {
+            dict lappend times spare [lindex [dict get $register_arrival [$load getName]] 1]
+            continue
+          }
           if {$gate ne ""} {
             dict incr gate_flops $gate
           }
@@ -187,12 +202,12 @@ if {$corner ne ""} {
         }
       }
     }
-    set means [lmap gated {1 0} {
+    set means [lmap gated {1 0 spare} {
       set values [dict get $times $gated]
       expr {$values eq {} ? "-" : [format %.3f [expr {[tcl::mathop::+ {*}$values] / [llength $values] * 1e9}]]}
     }]
-    puts $file [format "gating %s %s %d %d %d %d %s %s {%s}" $port $corner [llength [dict get $times 1]] \
-      [llength [dict get $times 0]] [dict size $gate_flops] \
+    puts $file [format "gating %s %s %d %d %d %d %d %s %s %s {%s}" $port $corner [llength [dict get $times 1]] \
+      [llength [dict get $times 0]] [llength [dict get $times spare]] [dict size $gate_flops] \
       [expr {[dict size $gate_flops] ? [tcl::mathfunc::max {*}[dict values $gate_flops]] : 0}] {*}$means \
       [join [lmap level [lsort -integer [dict keys $levels]] {string cat $level: [dict get $levels $level]}] {, }]]
   }
@@ -294,7 +309,8 @@ if {$self_test} {
   set block [ord::get_db_block]
   foreach inst [$block getInsts] {
     set pin [$inst findITerm CLK]
-    if {$pin ne "NULL" && [[$inst getMaster] isSequential] && ![string match *gcp* [[$inst getMaster] getName]]} {
+    if {$pin ne "NULL" && [[$inst getMaster] isSequential] && ![string match *gcp* [[$inst getMaster] getName]]
+        && ![string match $spare_prefix* [$inst getName]]} {
       set net [$pin getNet]
       $pin disconnect
       write_db $scratch/cut.odb
@@ -427,14 +443,14 @@ foreach lead [lsort -index 0 $leads] {
   puts $file [format "%-26s %-6s %8.3f %8.3f %6d %8.3f" {*}$lead]
 }
 
-puts $file "\nClock gating: registers below a clock gate, gates and the most registers on one gate, mean arrival"
-puts $file "of gated and free registers (ns), and levels (cells from the port: registers)"
-puts $file [format "%-10s %-6s %6s %6s %7s %6s %8s %8s %8s  %s" clock corner gated free share gates largest \
-  "gated ns" "free ns" levels]
+puts $file "\nClock gating: registers below a clock gate, spare flops, gates and the most registers on one gate,"
+puts $file "mean arrival of gated, free and spare registers (ns), and levels (cells from the port: registers)"
+puts $file [format "%-10s %-6s %6s %6s %7s %6s %6s %8s %8s %8s %8s  %s" clock corner gated free share spare gates \
+  largest "gated ns" "free ns" "spare ns" levels]
 foreach row [lsort -index 0 $gating] {
-  lassign $row clock corner gated free gates largest gated_mean free_mean levels
-  puts $file [format "%-10s %-6s %6d %6d %6.1f%% %6d %8d %8s %8s  %s" $clock $corner $gated $free \
-    [expr {100.0 * $gated / max(1, $gated + $free)}] $gates $largest $gated_mean $free_mean $levels]
+  lassign $row clock corner gated free spare gates largest gated_mean free_mean spare_mean levels
+  puts $file [format "%-10s %-6s %6d %6d %6.1f%% %6d %6d %8d %8s %8s %8s  %s" $clock $corner $gated $free \
+    [expr {100.0 * $gated / max(1, $gated + $free)}] $spare $gates $largest $gated_mean $free_mean $spare_mean $levels]
 }
 foreach problem $problems {
   puts $file "ERROR $problem"
