@@ -706,11 +706,13 @@ Every register, clock gate and macro hangs on the same tree. A gate of more than
 first split into clones on the same enable (``GATE_part1``, ``GATE_part2`` and so on), each at the
 centre of its part of the registers, so that no gate serves more than 64. A gate sits at the centre
 of its registers and drives four to eight leaf buffers within 20 um of it, since the gate cell
-reaches the 0.5 ns transition limit near 70 fF. Only a gate of four registers or fewer drives them
-directly, and those registers are moved beside it when they lie more than 50 um away. A gate and its
-leaf buffer take longer than the two buffer levels that they replace, so the few registers that no
-gate serves hang on a branch of their own, one buffer deeper, whose upper buffers take the sizes
-that bring their mean arrival nearest the gated registers' mean. The stage reports both means.
+reaches the 0.5 ns transition limit near 70 fF. A gate of seven registers or fewer drives a single
+leaf buffer. With that light load it is about as fast as a buffer, so it hangs one buffer deeper, on
+a buffer shared by up to four such gates and sized to bring their registers' mean arrival nearest
+the gated mean. A gate and its leaf buffer take longer than the two buffer levels that they replace,
+so the few registers that no gate serves hang on a branch of their own, one buffer deeper, whose
+upper buffers take the sizes that bring their mean arrival nearest the gated registers' mean. The
+stage reports both means.
 
 Each SRAM macro's clock pins get a buffer beside the macro. The stage times the tree, computes the
 mean arrival at that macro's DOUT capture flops, and keeps the buffer size whose clock arrives
@@ -1097,12 +1099,23 @@ A later change therefore adds no load to scan_en or to a reset net, both of whic
 the fanout limit, and only D and GATE need new connections. A change that opens the gate or gives
 it an enable first cuts GATE from the first flop's output.
 
-The tree stage hangs each spare gate's clock pin where the design's gates hang, one level above the
-leaf buffers, and leaves the gate where it was placed. The gate drives its two flops directly. Tie
-cells, tie nets and combinational spares are dont_touch from their creation, so that tie repair
+The tree stage leaves each spare gate where it was placed, and the gate drives its two flops
+directly. With so light a load a spare gate is about as fast as a leaf buffer. The spare gates of a
+clock therefore hang on a branch of their own beside the design's gates, as the free registers do:
+one buffer for every four spare gates, below one or two top buffers, with the sizes that bring the
+spare flops' mean arrival nearest the gated mean. Where the spare flops still arrive more than 0.05
+ns early, as on the short branch of a clock with a single cluster, a buffer goes in front of each
+top buffer. The stage report and the clock report give the spare flops' mean beside the gated and
+free means. Because a spare gate's GATE is tied low, the timer passes no clock to its flops in any
+mode, shift included, so both hold GATE high while they time the tree, as a change that uses the
+gate would.
+
+Tie cells, tie nets and combinational spares are dont_touch from their creation, so that tie repair
 does not split a tie net into one tie cell a pin and no repair step sizes or removes a cell with an
-open output. The spare flops and gates stay free until the tree stage has built the tree, because
-the tree builder stops at a dont_touch flop, and the tree stage sets dont_touch on them afterwards.
+open output. The spare flops and gates stay free until the tree stage has built the tree and
+finished its own repairs, because the tree builder stops at a dont_touch flop and the resizer stops
+with an error (RSZ-3006) where it buffers a scan_en or reset net with a dont_touch load. The tree
+stage then sets dont_touch on every spare cell and on the nets that join only spare cells.
 
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~

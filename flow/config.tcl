@@ -164,9 +164,6 @@ set clock_trunk_slew_slow 0.2
 set clock_gate_buffer sg13g2_buf_4
 set clock_gate_reach 20.0
 
-# A clock gate that drives registers directly keeps them within this distance (um, Manhattan)
-set clock_gate_register_reach 50.0
-
 # Useful skew: each SRAM clock arrives this far ahead of the mean of its DOUT capture flops (ns).
 # The SRAM's own clock buffer joins the tree beside the buffers three levels above the registers,
 # and takes the size that gives the lead nearest the middle.
@@ -174,6 +171,9 @@ set sram_clock_lead {0.3 0.5}
 set sram_clock_stage 4
 set sram_clock_buffer sg13g2_buf_4
 set sram_clock_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+
+# Spare flops arrive within this offset of the gated registers' mean (ns)
+set spare_clock_offset 0.05
 
 # Clock nets from the root to the last buffer before the flops keep to Metal4 and Metal5, at
 # double width and spacing.

@@ -26,6 +26,16 @@ foreach lib $slow_libs {
 read_db $out_dir/5_place.odb
 set_kit_layer_rc
 read_constraints [lindex $timing_modes 0]
+
+# A spare gate's enable is tied low, and the timer then passes no clock to its flops, even in
+# shift. The enable is held high in this session, as a change that uses the gate would hold it, so
+# that the spare flops are timed with the rest. The timer warns at every update that this differs
+# from the tie cell's value (STA-1521).
+set spare_enables [get_pins -quiet $spare_prefix*/GATE]
+if {$spare_enables ne {}} {
+  set_case_analysis 1 $spare_enables
+  suppress_message STA 1521
+}
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set block [ord::get_db_block]
 
@@ -50,6 +60,10 @@ proc is_clock_cell {inst} {
 
 proc is_clock_gate {inst} {
   return [regexp {^sg13g2_(slgcp|lgcp)_} [[$inst getMaster] getName]]
+}
+
+proc is_spare_gate {inst} {
+  return [expr {[string match $::spare_prefix* [$inst getName]] && [is_clock_gate $inst]}]
 }
 
 # Clock nets of the trees, from each clock port through buffers, inverters and clock gates
@@ -169,6 +183,22 @@ proc add_clock_buffer {master_name clock level x y} {
   return [list [list [$inst findITerm A] $x $y] $net]
 }
 
+# New clock buffer in front of a tree buffer, halfway to its driver; returns the new buffer
+proc buffer_in_front {inst master clock kind} {
+  set input [$inst findITerm A]
+  set feed [$input getNet]
+  lassign [$input getAvgXY] found x y
+  lassign [[$feed getFirstOutput] getAvgXY] found driver_x driver_y
+  lassign [add_clock_buffer $master $clock $kind [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]] item net
+  [lindex $item 0] connect $feed
+  $input disconnect
+  $input connect $net
+  foreach changed [list $feed $net] {
+    est::estimate_parasitic_net [sta::find_net [$changed getName]]
+  }
+  return [[lindex $item 0] getInst]
+}
+
 # Stage by stage from the registers up: the items of a stage, with those that join there, are split
 # into the planned number of groups, and each group gets a buffer. Returns the items of the last
 # stage, which the caller's driver takes. With an anchor {x y reach}, the last stage's buffers stand
@@ -263,22 +293,6 @@ proc plan_tree {loads joins least} {
   return [lrange $best 1 2]
 }
 
-# A clock gate that drives its registers directly reaches sign-off's 150 ps clock-pin slew at the
-# typical corner when one of them sits far off, so such registers are moved beside the gate and left
-# to the legaliser. Only gates of four registers or fewer drive them directly, because a gate with
-# eight (the coefficient address) read 0.154 ns.
-proc pull_registers {items x y} {
-  set reach [dbu $::clock_gate_register_reach]
-  foreach item $items {
-    lassign $item iterm item_x item_y
-    if {abs($item_x - $x) + abs($item_y - $y) <= $reach} {
-      continue
-    }
-    place_centred [$iterm getInst] $x $y
-    puts "moved [[$iterm getInst] getName] beside its clock gate"
-  }
-}
-
 # A gate drives at most eight leaf buffers of at most eight registers each. A gate with more
 # registers is split into copies on the same CLK, GATE and SCE nets, one for each part of its
 # registers by position, named after the original with a _part suffix. Returns the CLK pins.
@@ -334,11 +348,14 @@ proc build_clock_tree {port} {
   set net [[$block findBTerm $port] getNet]
   set registers {}
   set gates {}
+  set spare_gates {}
   set macro_pins {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[[$inst getMaster] isBlock]} {
       dict lappend macro_pins [$inst getName] $iterm
+    } elseif {[is_spare_gate $inst]} {
+      lappend spare_gates [load_item $iterm]
     } elseif {[is_clock_gate $inst]} {
       lappend gates {*}[split_clock_gate $iterm]
     } elseif {[[$inst getMaster] isSequential]} {
@@ -390,7 +407,11 @@ proc build_clock_tree {port} {
   }
 
   # Clock gates
+  # A gate of seven registers or fewer drives a single leaf buffer. With that light load the gate
+  # is about as fast as a buffer, and its registers arrived 0.2 ns ahead of the others, so such a
+  # gate hangs one buffer deeper. Driving its registers directly put them 0.32 ns ahead.
   set gate_items {}
+  set small_gates {}
   foreach pin $gates {
     set gate [$pin getInst]
     set output [clock_output_net $gate]
@@ -398,14 +419,34 @@ proc build_clock_tree {port} {
       if {[$iterm isOutputSignal]} continue
       load_item $iterm
     }]
-    set count [llength $loads]
     set anchor [concat [place_centred $gate {*}[centre $loads]] [dbu $::clock_gate_reach]]
-    if {$count <= $::clock_fanout_min} {
-      pull_registers $loads [lindex $anchor 0] [lindex $anchor 1]
+    set leaves [group_count [llength $loads]]
+    attach [build_levels $port $loads {} [list $leaves] [list $clock_gate_buffer] $anchor] $output
+    if {$leaves == 1} {
+      lappend small_gates [load_item $pin]
     } else {
-      attach [build_levels $port $loads {} [list [group_count $count]] [list $clock_gate_buffer] $anchor] $output
+      lappend gate_items [load_item $pin]
     }
-    lappend gate_items [load_item $pin]
+  }
+
+  # Small gates, on buffers of their own for up to four gates each, sized further down
+  if {$small_gates ne {}} {
+    set count [expr {([llength $small_gates] + $::clock_fanout_min - 1) / $::clock_fanout_min}]
+    set top [build_levels $port $small_gates {} [list $count] [list $clock_buffer]]
+    dict lappend ::deeper_buffers $port {*}[lmap item $top {[lindex $item 0] getInst}]
+    lappend gate_items {*}$top
+  }
+
+  # Spare gates
+  # A spare gate stays where the floorplan fixed it and drives its two flops directly, as fast as a
+  # leaf buffer. Like the free registers, the spare gates get two buffer levels of their own, four
+  # spare gates to a buffer, and hang beside the gates, so that the spare flops arrive with the
+  # gated registers. On one buffer level of their own they came 0.06 to 0.23 ns early.
+  if {$spare_gates ne {}} {
+    set middles [expr {([llength $spare_gates] + $::clock_fanout_min - 1) / $::clock_fanout_min}]
+    set top [build_levels $port $spare_gates {} [list $middles [group_count $middles]] [lrepeat 2 $clock_buffer]]
+    dict set ::spare_branches $port [lmap item $top {[lindex $item 0] getInst}]
+    lappend gate_items {*}$top
   }
 
   # Registers without a gate
@@ -446,6 +487,8 @@ proc build_clock_tree {port} {
 
 set clock_buffer_count 0
 set free_branches {}
+set spare_branches {}
+set deeper_buffers {}
 set sram_macros {}
 foreach port $clock_ports {
   set sram_macros [dict merge $sram_macros [build_clock_tree $port]]
@@ -559,10 +602,12 @@ proc tree_registers {net} {
   return $found
 }
 
-# Registers of a port below clock gates and the others: {gated ungated}
+# Registers of a port below the design's clock gates, the others, and the spare flops:
+# {gated ungated spare}
 proc gated_split {port} {
   set gated {}
   set ungated {}
+  set spare {}
   set pending [list [[[ord::get_db_block] findBTerm $port] getNet]]
   while {$pending ne {}} {
     set pending [lassign $pending net]
@@ -571,7 +616,9 @@ proc gated_split {port} {
         continue
       }
       set inst [$iterm getInst]
-      if {[is_clock_gate $inst]} {
+      if {[is_spare_gate $inst]} {
+        lappend spare {*}[tree_registers [clock_output_net $inst]]
+      } elseif {[is_clock_gate $inst]} {
         lappend gated {*}[tree_registers [clock_output_net $inst]]
       } elseif {[is_clock_cell $inst] && [clock_output_net $inst] ne "NULL"} {
         lappend pending [clock_output_net $inst]
@@ -580,13 +627,13 @@ proc gated_split {port} {
       }
     }
   }
-  return [list $gated $ungated]
+  return [list $gated $ungated $spare]
 }
 
-# Free branch sizes
-# The top and middle buffers of each free branch take the pair of sizes that brings the free
-# registers' mean arrival nearest the gated mean, among those that keep every net of the branch
-# within the leaf slew targets.
+# Free and spare branch sizes
+# The top and middle buffers of a branch take the pair of sizes that brings its registers' mean
+# arrival nearest the gated mean, among those that keep every net of the branch within the leaf
+# slew targets. Returns the two sizes and the number of middle buffers.
 proc load_buffers {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -597,25 +644,29 @@ proc load_buffers {net} {
   return $found
 }
 
-dict for {port top} $free_branches {
-  set middle [load_buffers [clock_output_net $top]]
-  set nets [list [clock_output_net $top]]
-  foreach inst $middle {
-    lappend nets [clock_output_net $inst] {*}[lmap leaf [load_buffers [clock_output_net $inst]] {clock_output_net $leaf}]
+proc size_branch {tops registers gated_mean} {
+  set middle {}
+  set nets {}
+  foreach top $tops {
+    lappend nets [clock_output_net $top]
+    foreach inst [load_buffers [clock_output_net $top]] {
+      lappend middle $inst
+      lappend nets [clock_output_net $inst] {*}[lmap leaf [load_buffers [clock_output_net $inst]] {clock_output_net $leaf}]
+    }
   }
-  lassign [gated_split $port] gated free
-  set gated_mean [mean_arrival $gated]
   set best {}
-  foreach top_master $clock_buffer_sizes {
-    swap_master $top $top_master
-    foreach middle_master $clock_buffer_sizes {
+  foreach top_master $::clock_buffer_sizes {
+    foreach inst $tops {
+      swap_master $inst $top_master
+    }
+    foreach middle_master $::clock_buffer_sizes {
       foreach inst $middle {
         swap_master $inst $middle_master
       }
-      set off [expr {abs([mean_arrival $free] - $gated_mean)}]
+      set off [expr {abs([mean_arrival $registers] - $gated_mean)}]
       set sharp 1
       foreach net $nets {
-        if {[worst_load_slew $net $typical] > $clock_slew_typical || [worst_load_slew $net $slow] > $clock_slew_slow} {
+        if {[worst_load_slew $net $::typical] > $::clock_slew_typical || [worst_load_slew $net $::slow] > $::clock_slew_slow} {
           set sharp 0
         }
       }
@@ -625,25 +676,74 @@ dict for {port top} $free_branches {
     }
   }
   if {$best eq {}} {
-    set best [list {} [lindex $clock_buffer_sizes end] [lindex $clock_buffer_sizes end]]
+    set best [list {} [lindex $::clock_buffer_sizes end] [lindex $::clock_buffer_sizes end]]
   }
   lassign $best off top_master middle_master
-  swap_master $top $top_master
+  foreach inst $tops {
+    swap_master $inst $top_master
+  }
   foreach inst $middle {
     swap_master $inst $middle_master
   }
-  puts "free branch of $port: top $top_master, [llength $middle] $middle_master below, [llength $free] registers"
+  return [list $top_master [llength $middle] $middle_master]
+}
+
+dict for {port top} $free_branches {
+  lassign [gated_split $port] gated free
+  lassign [size_branch [list $top] $free [mean_arrival $gated]] top_master count middle_master
+  puts "free branch of $port: top $top_master, $count $middle_master below, [llength $free] registers"
+}
+
+# A spare branch with few spare gates has short, lightly loaded nets, and the one of pclk came
+# 0.13 ns early at any size. Where the spare flops stay early by more than the planned offset, a
+# buffer goes in front of each top buffer, halfway to its driver, and the branch is sized again.
+dict for {port tops} $spare_branches {
+  lassign [gated_split $port] gated free spare
+  set gated_mean [mean_arrival $gated]
+  lassign [size_branch $tops $spare $gated_mean] top_master count middle_master
+  for {set extra 0} {$extra < 2 && $gated_mean - [mean_arrival $spare] > $spare_clock_offset} {incr extra} {
+    set tops [lmap top $tops {buffer_in_front $top $clock_buffer $port spare}]
+    lassign [size_branch $tops $spare $gated_mean] top_master count middle_master
+  }
+  puts [format "spare branch of %s: %d %s over %d %s, %d spare flops %.3f ns from the gated mean" $port \
+    [llength $tops] $top_master $count $middle_master [llength $spare] [expr {[mean_arrival $spare] - $gated_mean}]]
+}
+
+# Buffers over small gates
+# Each takes the size that brings the mean arrival of the registers below it nearest the gated
+# mean, among those that keep its loads within the leaf slew targets.
+dict for {port buffers} $deeper_buffers {
+  set gated_mean [mean_arrival [lindex [gated_split $port] 0]]
+  foreach inst $buffers {
+    set net [clock_output_net $inst]
+    set below [tree_registers $net]
+    set best {}
+    foreach master $clock_buffer_sizes {
+      swap_master $inst $master
+      set off [expr {abs([mean_arrival $below] - $gated_mean)}]
+      if {[worst_load_slew $net $typical] <= $clock_slew_typical && [worst_load_slew $net $slow] <= $clock_slew_slow
+          && ($best eq {} || $off < [lindex $best 0])} {
+        set best [list $off $master]
+      }
+    }
+    set master [expr {$best eq {} ? [lindex $clock_buffer_sizes end] : [lindex $best 1]}]
+    swap_master $inst $master
+    puts [format "%s over %d registers: %s, %.3f ns from the gated mean" [$inst getName] [llength $below] $master \
+      [expr {[mean_arrival $below] - $gated_mean}]]
+  }
 }
 
 set file [open $report w]
-puts $file "stage $stage of $design\n\n== gated and ungated registers, mean clock arrival at the slow corner (ns)"
+puts $file "stage $stage of $design\n\n== gated, ungated and spare registers, mean clock arrival at the slow corner (ns)"
 foreach port $clock_ports {
-  lassign [gated_split $port] gated ungated
-  if {$gated eq {} || $ungated eq {}} {
-    continue
+  lassign [gated_split $port] gated ungated spare
+  set parts {}
+  foreach {label registers} [list gated $gated ungated $ungated spare $spare] {
+    if {$registers ne {}} {
+      lappend parts [format "%s %d: %.3f" $label [llength $registers] [mean_arrival $registers]]
+    }
   }
-  puts $file [format "%-8s gated %d: %.3f, ungated %d: %.3f" $port [llength $gated] [mean_arrival $gated] \
-    [llength $ungated] [mean_arrival $ungated]]
+  puts $file [format "%-8s %s" $port [join $parts {, }]]
 }
 close $file
 detailed_placement
@@ -693,20 +793,7 @@ dict for {macro entry} $sram_macros {
   set front [dict get $entry buffer]
   size_sram_buffer $macro $front
   for {set chain 0} {$chain < 2 && [lindex [sram_lead $macro] 0] > $lead_high} {incr chain} {
-    set input [$front findITerm A]
-    set feed [$input getNet]
-    lassign [$input getAvgXY] found x y
-    lassign [[$feed getFirstOutput] getAvgXY] found driver_x driver_y
-    set x [expr {($x + $driver_x) / 2}]
-    set y [expr {($y + $driver_y) / 2}]
-    lassign [add_clock_buffer $sram_clock_buffer [dict get $entry port] sram $x $y] item net
-    [lindex $item 0] connect $feed
-    $input disconnect
-    $input connect $net
-    foreach changed [list $feed $net] {
-      est::estimate_parasitic_net [sta::find_net [$changed getName]]
-    }
-    set front [[lindex $item 0] getInst]
+    set front [buffer_in_front $front $sram_clock_buffer [dict get $entry port] sram]
     size_sram_buffer $macro $front
   }
   dict set sram_macros $macro chain $chain
@@ -807,6 +894,40 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# Spare cells
+# From here on no repair may size, buffer or remove a spare cell, since a metal-only change needs
+# each of them where it stands. The cells, and the nets that join only spare cells, are set
+# dont_touch after this stage's repairs, because those buffer the scan_en and reset nets that
+# reach spare pins, and the resizer stops at a dont_touch load there (RSZ-3006).
+set spare_cells 0
+set spare_nets {}
+foreach inst [$block getInsts] {
+  if {![string match $spare_prefix* [$inst getName]]} {
+    continue
+  }
+  $inst setDoNotTouch 1
+  incr spare_cells
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set inside 1
+    foreach other [$net getITerms] {
+      if {![string match $spare_prefix* [[$other getInst] getName]]} {
+        set inside 0
+      }
+    }
+    if {$inside} {
+      $net setDoNotTouch 1
+      dict set spare_nets [$net getName] 1
+    }
+  }
+}
+set file [open $report a]
+puts $file "\n== spare cells: $spare_cells, and [dict size $spare_nets] nets among them, set dont_touch"
+close $file
+
 # Trunk rule
 # Every clock net from the root to the last buffer before the flops keeps to Metal4 and Metal5 at
 # double width and spacing. That includes a net that feeds a clock gate or buffer beside register
@@ -899,7 +1020,65 @@ dict for {clock pins} [::clock_arrival::latencies] {
     }
   }
 }
-puts $file "planned: clk_core insertion near 1.1 ns at the slow corner"
+puts $file "planned: clk_core insertion near 1.3 ns at the slow corner"
+
+# Register clock pins' slew at the typical corner, where sign-off limits it
+set worst {0.0 {}}
+foreach pin [sta::all_registers -clock_pins] {
+  foreach vertex [$pin vertices] {
+    foreach edge {rise fall} {
+      set slew [$vertex slew_scenes_string $edge [list $typical] max 0 6]
+      if {[string is double -strict $slew] && $slew > [lindex $worst 0]} {
+        set worst [list $slew [get_full_name $pin]]
+      }
+    }
+  }
+}
+puts $file [format "register clock pins, worst slew at the typical corner: %.3f ns (%s)" {*}$worst]
+
+# Port registers
+# The port budgets count from each clock's mean arrival, so the registers on a path from an input
+# or to an output are listed by their distance from it. The test ports take their functional
+# values again for this, since through the reset bypass test_mode alone reaches every register.
+foreach port $test_ports {
+  set_case_analysis 0 [get_ports $port]
+}
+set port_registers {}
+set inputs [lmap port [all_inputs] {
+  set pin [sta::get_port_pin $port]
+  if {[sta::is_clock_src $pin]} continue
+  set pin
+}]
+foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  if {![[$path pin] is_top_level_port]} {
+    dict set port_registers [get_full_name [[$path pin] instance]] 1
+  }
+}
+foreach pin [get_fanin -to [all_outputs] -flat -startpoints_only] {
+  if {![$pin is_top_level_port]} {
+    dict set port_registers [get_full_name [$pin instance]] 1
+  }
+}
+puts $file "\n== port registers, clock arrival against the mean of the clock's registers at the slow corner (ns)"
+dict for {clock pins} [::clock_arrival::latencies $macro_masters] {
+  set times [dict map {pin corners} $pins {expr {[dict get $corners slow] * 1e9}}]
+  set mean [expr {[tcl::mathop::+ {*}[dict values $times]] / [dict size $times]}]
+  set offsets {}
+  dict for {pin time} $times {
+    if {[dict exists $port_registers [get_full_name [$pin instance]]]} {
+      lappend offsets [list [expr {abs($time - $mean)}] $time [get_full_name $pin]]
+    }
+  }
+  if {$offsets eq {}} {
+    continue
+  }
+  lassign [lindex [lsort -real -decreasing -index 0 $offsets] 0] offset time name
+  puts $file [format "%-8s %4d port registers, farthest %.3f from the mean %.3f (%s at %.3f)" $clock \
+    [llength $offsets] $offset $mean $name $time]
+}
+foreach port $test_ports {
+  unset_case_analysis [get_ports $port]
+}
 
 # Tree figures: cells from the port to each register and SRAM clock pin, fanout of each level,
 # clock gates, drivers of a single load and cells by type
@@ -909,14 +1088,15 @@ foreach port $clock_ports {
   set fanouts {}
   set gates {}
   set gate_reach {}
+  set spare_gates {}
   set sram_buffers {}
   set single {}
   set cells {}
-  set arrivals {0 {} 1 {}}
-  set pending [list [list [[$block findBTerm $port] getNet] 0 0]]
+  set arrivals {free {} gated {} spare {}}
+  set pending [list [list [[$block findBTerm $port] getNet] 0 free]]
   while {$pending ne {}} {
     set pending [lassign $pending entry]
-    lassign $entry net level gated
+    lassign $entry net level branch
     set loads 0
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -925,13 +1105,14 @@ foreach port $clock_ports {
       incr loads
       set inst [$iterm getInst]
       if {[is_clock_cell $inst] && [clock_output_net $inst] ne "NULL"} {
-        lappend pending [list [clock_output_net $inst] [expr {$level + 1}] [expr {$gated || [is_clock_gate $inst]}]]
+        set below [expr {$branch ne "free" ? $branch : [is_spare_gate $inst] ? "spare" : [is_clock_gate $inst] ? "gated" : "free"}]
+        lappend pending [list [clock_output_net $inst] [expr {$level + 1}] $below]
         dict incr cells [[$inst getMaster] getName]
       } elseif {[[$inst getMaster] isBlock]} {
         dict lappend depths macros $level
       } else {
         dict lappend depths registers $level
-        dict lappend arrivals $gated [clock_arrival [sta_pin $iterm]]
+        dict lappend arrivals $branch [clock_arrival [sta_pin $iterm]]
       }
     }
     if {$level == 0} {
@@ -948,7 +1129,9 @@ foreach port $clock_ports {
         set reach [expr {max($reach, [microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]])}]
       }
     }
-    if {[is_clock_gate $driver]} {
+    if {[is_spare_gate $driver]} {
+      dict lappend spare_gates $level $loads
+    } elseif {[is_clock_gate $driver]} {
       dict lappend gates $level $loads
       dict lappend gate_reach $level $reach
     } elseif {$macros_only} {
@@ -972,8 +1155,8 @@ foreach port $clock_ports {
         [tcl::mathfunc::max {*}[dict keys $counts]] $clock_tree_max_levels]
     }
   }
-  puts $file "planned: fanout $clock_fanout_min to $clock_fanout_max on every level, a single load only at an SRAM clock"
-  foreach {kind table} [list buffers $fanouts "clock gates" $gates "SRAM clock" $sram_buffers] {
+  puts $file "planned: fanout $clock_fanout_min to $clock_fanout_max on every level, a single load only at an SRAM clock, a gate of seven registers or fewer, or a spare branch of one cluster"
+  foreach {kind table} [list buffers $fanouts "clock gates" $gates "spare gates" $spare_gates "SRAM clock" $sram_buffers] {
     foreach level [lsort -integer [dict keys $table]] {
       set values [dict get $table $level]
       set line [format "level %d %-11s %4d, fanout %d to %d, mean %.1f" $level $kind [llength $values] \
@@ -986,8 +1169,8 @@ foreach port $clock_ports {
     }
   }
   puts $file "drivers of a single load: [llength $single] [lsort $single]"
-  foreach {gated label} {0 "registers without a clock gate" 1 "registers below clock gates"} {
-    set values [dict get $arrivals $gated]
+  foreach {branch label} {free "registers without a clock gate" gated "registers below clock gates" spare "spare flops below spare gates"} {
+    set values [dict get $arrivals $branch]
     if {$values ne {}} {
       puts $file [format "%s: %d, mean arrival %.3f ns at the slow corner" $label [llength $values] \
         [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
