@@ -273,8 +273,9 @@ clock-report-bad: $(OUT_DIR)/6_final.odb $(OUT_DIR)/2_floorplan.odb
 
 # The route and ECO stages and the trunk report also rerun when the layout procedures or the held
 # route change.
-$(OUT_DIR)/5_3_route.sha256: STAMP_INPUTS += flow/layout.tcl flow/trunk_keepout.tcl
-$(OUT_DIR)/5_4_eco.sha256: STAMP_INPUTS += flow/layout.tcl flow/trunk_keepout.tcl flow/route_held.tcl
+$(OUT_DIR)/5_3_route.sha256: STAMP_INPUTS += flow/layout.tcl flow/trunk_keepout.tcl flow/spare_keepout.tcl
+$(OUT_DIR)/5_4_eco.sha256: STAMP_INPUTS += flow/layout.tcl flow/trunk_keepout.tcl flow/spare_keepout.tcl \
+  flow/route_held.tcl
 $(OUT_DIR)/reports/clock_trunks.rpt: flow/layout.tcl
 
 # ECO stage on a copy of the routed database, started by test margins: every endpoint with less

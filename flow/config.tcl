@@ -151,3 +151,6 @@ set clock_trunk_pin_window 1.0
 
 # Layers that nothing of the block may use
 set forbidden_layers {TopMetal2}
+
+# Spare cells and their nets carry this prefix
+set spare_prefix spare_

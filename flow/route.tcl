@@ -2,6 +2,7 @@
 
 source flow/common.tcl
 source flow/trunk_keepout.tcl
+source flow/spare_keepout.tcl
 set stage 5_3_route
 set report $report_dir/$stage.rpt
 set stage_start [clock seconds]
@@ -281,8 +282,10 @@ if {$pass eq "signals"} {
     lappend trunk_nets $net
   }
   set keep_out [trunk_keepout $block]
+  set spare_outputs [spare_keepout $block]
   set file [open $report a]
   puts $file "\n== keep-out of [llength $trunk_nets] trunk nets: [llength $keep_out] boxes on [join $clock_trunk_layers { and }]"
+  puts $file "keep-out of open spare outputs: [llength $spare_outputs] boxes on Metal2"
   close $file
 
   # Detailed route
@@ -313,7 +316,7 @@ if {$pass eq "signals"} {
     }
     detailed_route {*}$route_args
   }
-  foreach obstruction $keep_out {
+  foreach obstruction [concat $keep_out $spare_outputs] {
     odb::dbObstruction_destroy $obstruction
   }
   tee -file $report -append -quiet "check_antennas -report_file $report_dir/${stage}_antenna.rpt"

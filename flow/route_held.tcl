@@ -4,6 +4,7 @@
 
 source flow/common.tcl
 source flow/trunk_keepout.tcl
+source flow/spare_keepout.tcl
 set start $::env(ROUTE_HELD_START)
 set nets_file $::env(ROUTE_HELD_NETS)
 set output $::env(ROUTE_HELD_OUTPUT)
@@ -51,6 +52,7 @@ if {$pass eq ""} {
     }
   }
   log "keep-out boxes around trunk shapes: [llength [trunk_keepout $block]]"
+  log "keep-out boxes over open spare outputs: [llength [spare_keepout $block]]"
 
   # Every other signal net held as special wires
   # Wires, vias and the router's patches are copied. A box odd in both directions stops the router
