@@ -312,6 +312,52 @@ eco-test: $(OUT_DIR)/5_3_route.odb
 	  || { tail -5 $(ECO_TEST_DIR)/clock_trunks.log; exit 1; }
 	@tail -3 $(ECO_TEST_DIR)/clock_trunks.log | head -2
 
+# Metal-only change on a final database, written to a folder of its own: the connections of a
+# committed list, the changed nets and those over the pins they use routed again with every other
+# wire held, then the final stage and GDS on the result. The start database is a released one, so
+# the target rebuilds nothing before it.
+METAL_CHANGE_START ?= $(OUT_DIR)/6_final.odb
+METAL_CHANGE_LIST  ?= tests/cases/metal_change_trial.txt
+METAL_CHANGE_BAD   ?= tests/cases/metal_change_refused.txt
+METAL_CHANGE_DIR   ?= build/$(DESIGN)_metal
+
+.PHONY: metal-change metal-change-bad
+metal-change:
+	@test -s $(METAL_CHANGE_START) || { echo "metal-change: no start database $(METAL_CHANGE_START)"; exit 1; }
+	@test -n "$(PYTHON)" || { echo "PYTHON_EXE is not set: a Python with the klayout module is needed"; exit 1; }
+	@rm -rf $(METAL_CHANGE_DIR) && mkdir -p $(METAL_CHANGE_DIR)/reports $(METAL_CHANGE_DIR)/logs
+	@start=$$(date +%s); \
+	OUT_DIR=$(METAL_CHANGE_DIR) METAL_CHANGE_START=$(METAL_CHANGE_START) METAL_CHANGE_LIST=$(METAL_CHANGE_LIST) \
+	  $(OPENROAD) -threads $(NUM_THREADS) -no_init -exit flow/metal_change.tcl 2>&1 | \
+	  tee $(METAL_CHANGE_DIR)/logs/metal_change.log > /dev/null; \
+	echo "run time $$(( $$(date +%s) - start )) s" | tee -a $(METAL_CHANGE_DIR)/reports/metal_change.rpt
+	@OUT_DIR=$(METAL_CHANGE_DIR) $(OPENROAD) -threads $(NUM_THREADS) -no_init -exit flow/finish.tcl 2>&1 | \
+	  tee $(METAL_CHANGE_DIR)/logs/6_final.log > /dev/null
+	$(PYTHON) flow/gds.py $(METAL_CHANGE_DIR)/6_final.def $(METAL_CHANGE_DIR)/6_final.gds 2>&1 | \
+	  tee $(METAL_CHANGE_DIR)/logs/6_final_gds.log
+	@test -s $(METAL_CHANGE_DIR)/6_final.gds
+	@grep -hE '^([0-9]+ (changes|nets)|router violations|routed nets|  spare diode|run time)' \
+	  $(METAL_CHANGE_DIR)/reports/metal_change*.rpt
+
+# Passes only when the stage refuses every line of the bad list, run on the trial's result: a spare
+# that the trial uses already, a cell outside the spares and a trunk net
+metal-change-bad:
+	@test -s $(METAL_CHANGE_DIR)/6_final.odb || { echo "metal-change-bad: no result of make metal-change"; exit 1; }
+	@rm -rf $(METAL_CHANGE_DIR)/refused && mkdir -p $(METAL_CHANGE_DIR)/refused/reports
+	@if OUT_DIR=$(METAL_CHANGE_DIR)/refused METAL_CHANGE_START=$(METAL_CHANGE_DIR)/6_final.odb \
+	  METAL_CHANGE_LIST=$(METAL_CHANGE_BAD) METAL_CHANGE_CHECK_ONLY=1 \
+	  $(OPENROAD) -no_init -exit flow/metal_change.tcl > $(METAL_CHANGE_DIR)/refused/check.log 2>&1; then \
+	  echo "metal_change accepted $(METAL_CHANGE_BAD)"; exit 1; fi
+	@grep -E '^(refused|Error)' $(METAL_CHANGE_DIR)/refused/check.log
+	@lines=$$(grep -cvE '^\s*(#|$$)' $(METAL_CHANGE_BAD)); \
+	refused=$$(grep -oE '^refused: line [0-9]+' $(METAL_CHANGE_DIR)/refused/check.log | sort -u | wc -l); \
+	test "$$refused" -eq "$$lines" || { echo "metal_change refused $$refused of $$lines lines"; exit 1; }
+	@for reason in "already in use" "outside the spares" "trunk net"; do \
+	  grep -q "^refused: .*$$reason" $(METAL_CHANGE_DIR)/refused/check.log || \
+	    { echo "metal_change missed the refusal: $$reason"; exit 1; }; \
+	done
+	@echo "metal_change refused every line of $(METAL_CHANGE_BAD)"
+
 # The abstract must be a drop-in for release 1.1: same die, pin names, directions, layers and shapes.
 # The table of 1.1 is written by lef-table from the final database of a release-1.1 build, with the
 # same physical step of the hand-off.

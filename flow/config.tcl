@@ -187,5 +187,8 @@ set clock_trunk_pin_window 1.0
 # Layers that nothing of the block may use
 set forbidden_layers {TopMetal2}
 
-# Spare cells and their nets carry this prefix
-set spare_prefix spare_
+# Metal-only change
+# Spare pins that the build connects (clock, reset, scan chain and the gate's clock to its flops);
+# a change leaves them as they are
+set spare_held_pins {CLK RESET_B SCE SCD Q GCLK}
+set metal_change_net_prefix change_

@@ -105,6 +105,12 @@ if {$pass eq ""} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
   global_route -verbose
+
+  # ROUTE_HELD_JUMPERS=1 lets the global router mend antenna misses of the listed nets by a jumper
+  # to a higher layer, for a metal-only change, which may add no diode.
+  if {[info exists ::env(ROUTE_HELD_JUMPERS)] && $::env(ROUTE_HELD_JUMPERS)} {
+    repair_antennas -jumper_only -iterations 1
+  }
   detailed_route -no_pin_access -output_drc $report_dir/${stage}_route_drc.rpt -verbose 1
   set violations 0
   set file [open $report_dir/${stage}_route_drc.rpt]
