@@ -1077,11 +1077,27 @@ the tree builder stops at a dont_touch flop, and the tree stage sets dont_touch 
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
 
-A change is a script on the final database that reconnects spare cells and tie nets by a list,
-routes only the changed nets again with the trunk nets and their keep-out held, and leaves the base
-layers as they are. The final route keeps Metal2 off each spare output pin column, so that a new
-connection there meets no other net's wire. A spare gate's clock net is a trunk net and is never
-rerouted by a change.
+A change is a list of pin connections, kept with the test inputs, that ``make metal-change``
+applies to a copy of a final database in a folder of its own. Each line names a pin, the net it
+leaves and the net it joins. The stage refuses the list if a line names a spare that is in use
+already (a data input off its tie or a data output connected), a clock, reset or scan pin of a
+spare, a trunk net, or a cell outside the spares other than to move one of its inputs onto a net
+that a spare drives, and also if a line no longer matches the database. It then reconnects the
+pins and routes again the changed nets and every net whose Metal1, Via1 or Metal2 lies within
+0.2 um of a pin of the change (Metal2 along the pin's column over the cell's height), with every
+other wire and the trunk keep-out held, as the timing ECO does. A trunk net over such a pin stops
+the stage, because trunk nets are never routed again. Antenna misses are mended by jumpers in the
+global route and then by the nearest free spare diode, never by a new cell. The final stage and
+the GDS then run on the result, and sign-off judges it with a configuration of its own, whose
+``[frozen]`` table keeps the base layers, ports, pins, outline and clock tree of the released
+database, and the logic too for a change that keeps the function.
+
+The final route and every held route block Metal2 over the column of each open spare output,
+which is the tallest Metal1 rectangle of the pin that takes a Via1. The 1.1 change met 43 shorts
+where held Metal2 ran over new pins. The blockage is the column itself, 0.22 to 0.46 um wide. The
+router already holds its wires at the layer's spacing from a blockage, and a wider box would cut
+the small gates' inputs, 0.18 to 0.24 um beside the output, off from their tie nets. A spare
+gate's clock net is a trunk net, held by every change although the gate is touched.
 
 Budget
 ~~~~~~
