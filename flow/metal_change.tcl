@@ -395,7 +395,6 @@ log "[dict size $reroute] nets changed, [dict size $new_nets] of them new"
 foreach name [dict keys $reroute] {
   set net [dict get $reroute $name]
   if {[is_tie_net $net] && [llength [$net getITerms]] == 1} {
-    set touch [$net isDoNotTouch]
     $net setDoNotTouch 0
     [lindex [$net getITerms] 0] disconnect
     log "  tie net [net_name $net] has no load left and is removed"
