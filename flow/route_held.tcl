@@ -4,6 +4,7 @@
 
 source flow/common.tcl
 source flow/trunk_keepout.tcl
+source flow/spare_keepout.tcl
 set start $::env(ROUTE_HELD_START)
 set nets_file $::env(ROUTE_HELD_NETS)
 set output $::env(ROUTE_HELD_OUTPUT)
@@ -51,6 +52,7 @@ if {$pass eq ""} {
     }
   }
   log "keep-out boxes around trunk shapes: [llength [trunk_keepout $block]]"
+  log "keep-out boxes over open spare outputs: [llength [spare_keepout $block]]"
 
   # Every other signal net held as special wires
   # Wires, vias and the router's patches are copied. A box odd in both directions stops the router
@@ -103,6 +105,12 @@ if {$pass eq ""} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
   global_route -verbose
+
+  # ROUTE_HELD_JUMPERS=1 lets the global router mend antenna misses of the listed nets by a jumper
+  # to a higher layer, for a metal-only change, which may add no diode.
+  if {[info exists ::env(ROUTE_HELD_JUMPERS)] && $::env(ROUTE_HELD_JUMPERS)} {
+    repair_antennas -jumper_only -iterations 1
+  }
   detailed_route -no_pin_access -output_drc $report_dir/${stage}_route_drc.rpt -verbose 1
   set violations 0
   set file [open $report_dir/${stage}_route_drc.rpt]
