@@ -899,14 +899,21 @@ check_placement -verbose
 # each of them where it stands. The cells, and the nets that join only spare cells, are set
 # dont_touch after this stage's repairs, because those buffer the scan_en and reset nets that
 # reach spare pins, and the resizer stops at a dont_touch load there (RSZ-3006).
-set spare_cells 0
+# The spare flops stay free. They sit in the scan chains, and the hold repair of the route stage
+# must buffer their scan inputs: with a dont_touch flop as the only failing load it stopped
+# (RSZ-3009). They drive chains, so no repair removes them, and the final stage checks that every
+# spare keeps its master.
+set spare_count 0
 set spare_nets {}
 foreach inst [$block getInsts] {
   if {![string match $spare_prefix* [$inst getName]]} {
     continue
   }
+  incr spare_count
+  if {[[$inst getMaster] isSequential] && ![is_clock_gate $inst]} {
+    continue
+  }
   $inst setDoNotTouch 1
-  incr spare_cells
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial] || [llength [$net getBTerms]] > 0} {
@@ -925,7 +932,7 @@ foreach inst [$block getInsts] {
   }
 }
 set file [open $report a]
-puts $file "\n== spare cells: $spare_cells, and [dict size $spare_nets] nets among them, set dont_touch"
+puts $file "\n== spare cells: $spare_count, and [dict size $spare_nets] nets among them, set dont_touch but the spare flops"
 close $file
 
 # Trunk rule

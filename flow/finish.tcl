@@ -46,6 +46,32 @@ if {$mode eq ""} {
   puts $file "filler cells $count, not counted above"
   close $file
 
+  # Spare cells as the floorplan made them
+  # Repairs may not size or remove a spare, and the spare flops are not dont_touch, so every cluster
+  # must still hold each logic master of the list as often as it lists it.
+  set held {}
+  set clusters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp "^${spare_prefix}(\\d+)_" [$inst getName] -> cluster]} {
+      dict set clusters $cluster 1
+      dict incr held "$cluster [[$inst getMaster] getName]"
+    }
+  }
+  if {[dict size $clusters] == 0} {
+    error "no spare cells in the final database"
+  }
+  foreach cluster [dict keys $clusters] {
+    dict for {master count} $spare_cells {
+      set found [expr {[dict exists $held "$cluster $master"] ? [dict get $held "$cluster $master"] : 0}]
+      if {$found != $count} {
+        error "spare cluster $cluster holds $found $master, $count wanted"
+      }
+    }
+  }
+  set file [open $report a]
+  puts $file "spare clusters [dict size $clusters], each with its [dict size $spare_cells] logic masters"
+  close $file
+
   # Final views
   # The database and DEF are written ahead of extraction, which drops the router's patches.
   write_db $out_dir/$stage.odb
