@@ -899,10 +899,11 @@ check_placement -verbose
 # each of them where it stands. The cells, and the nets that join only spare cells, are set
 # dont_touch after this stage's repairs, because those buffer the scan_en and reset nets that
 # reach spare pins, and the resizer stops at a dont_touch load there (RSZ-3006).
-# The spare flops stay free. They sit in the scan chains, and the hold repair of the route stage
-# must buffer their scan inputs: with a dont_touch flop as the only failing load it stopped
-# (RSZ-3009). They drive chains, so no repair removes them, and the final stage checks that every
-# spare keeps its master.
+# The spare flops and gates stay free. Their clock, scan and reset pins hang on design nets, and the
+# route stage's repairs stopped at a dont_touch spare there: hold repair with a spare flop's scan
+# input as the only failing load (RSZ-3009), and buffering of a reset net in front of a spare flop
+# (RSZ-3006). They drive the chains and the spare flops, so no repair removes them, and the final
+# stage checks that every spare keeps its master.
 set spare_count 0
 set spare_nets {}
 foreach inst [$block getInsts] {
@@ -910,7 +911,7 @@ foreach inst [$block getInsts] {
     continue
   }
   incr spare_count
-  if {[[$inst getMaster] isSequential] && ![is_clock_gate $inst]} {
+  if {[$inst findITerm CLK] ne "NULL"} {
     continue
   }
   $inst setDoNotTouch 1
@@ -932,7 +933,7 @@ foreach inst [$block getInsts] {
   }
 }
 set file [open $report a]
-puts $file "\n== spare cells: $spare_count, and [dict size $spare_nets] nets among them, set dont_touch but the spare flops"
+puts $file "\n== spare cells: $spare_count, and [dict size $spare_nets] nets among them, set dont_touch but the spare flops and gates"
 close $file
 
 # Trunk rule
