@@ -896,14 +896,12 @@ check_placement -verbose
 
 # Spare cells
 # From here on no repair may size, buffer or remove a spare cell, since a metal-only change needs
-# each of them where it stands. The cells, and the nets that join only spare cells, are set
-# dont_touch after this stage's repairs, because those buffer the scan_en and reset nets that
-# reach spare pins, and the resizer stops at a dont_touch load there (RSZ-3006).
-# The spare flops and gates stay free. Their clock, scan and reset pins hang on design nets, and the
-# route stage's repairs stopped at a dont_touch spare there: hold repair with a spare flop's scan
-# input as the only failing load (RSZ-3009), and buffering of a reset net in front of a spare flop
-# (RSZ-3006). They drive the chains and the spare flops, so no repair removes them, and the final
-# stage checks that every spare keeps its master.
+# each of them where it stands. The spare logic cells and ties, and the nets that join only spare
+# cells, are set dont_touch after this stage's repairs. The spare flops and gates stay free: their
+# clock, scan and reset pins hang on design nets, and the resizer stops at a dont_touch load there
+# (RSZ-3006 on a reset net, RSZ-3009 in hold repair with a spare flop's scan input as the only
+# failing load). They drive the chains and the spare flops, so no repair removes them, and the
+# final stage checks that every spare keeps its master.
 set spare_count 0
 set spare_nets {}
 foreach inst [$block getInsts] {
