@@ -183,9 +183,12 @@ take a transfer in a cycle, because a request is raised in its slot's own turn a
 next. The slot control therefore computes the next state of the request bits and of the step
 decision from registers for each of the four patterns of the two sources' accepts, and valid, slot
 tag and start tag only form the accepts and select among the four results in the last gates before
-the flops. During global placement the flow holds the flops that record the requests beside the
-ready pins at the west edge, so each source's accept logic is placed at its own pins. The math
-outputs have 6.667 - 3.0 - 0.22 = 3.45 ns for clock to output and the wire, with their registers in
+the flops. Each source's accept gates, its ready flops with their selects and its request flops are
+placed in the rows beside its own pins and held there through global placement, and the step flop,
+which takes both accepts too, stands with source 0. Only the accepts then pass between the two
+sources, each through a buffer of its own, down the routing channel west of the delay macros
+(section Floorplan). A straight run of about 310 um there replaces the detour round the east end of
+the delay macros, which took 1.05 ns in four buffers in release 1.3. The math outputs have 6.667 - 3.0 - 0.22 = 3.45 ns for clock to output and the wire, with their registers in
 a column at the east edge.
 
 While slot k runs, source N requests for slot k when the step of slot k's next turn consumes from N
@@ -572,8 +575,11 @@ them:
   every north pin can reach the gap. It is kept free of cells. The north row sits on the 0.42 um
   track grid, which makes the built channel 40.40 um.
 * Both delay macros lie back to back at the west end of the middle band, centred on it, with the
-  0.37 um between them that the track grid leaves. Source 0's faces down, toward its band, and
-  source 1's faces up.
+  2.47 um between them that the n-well spacing of 2.1 um takes on the track grid. Source 0's faces
+  down, toward its band, and source 1's faces up. They stand 20.16 um east of the west core edge.
+  No layer crosses them north to south (Metal1 to Metal4 are blocked, and Metal5 runs east-west
+  with their supply stripes), so this channel, kept free of cells, and the 10.08 um die margin
+  beside it carry the nets between the two sources' ready logic on Metal2 and Metal4.
 * Source 0's input and holding registers, tap lines and multipliers fill the band between its delay
   macro and its coefficient row, and source 1's the band on the north side. At TAPS = 5 macro a
   holds coefficients 0 to 3 and macro b coefficient 4, and the five multipliers of each source line
@@ -584,7 +590,7 @@ them:
 * The APB staging registers and the clk_core end of the request channels lie in the middle band
   south of the north gap.
 
-The floorplan script places the macros from the core outline. In the TAPS = 5 placement run they
+The floorplan script places the macros from the core outline. In the floorplan of release 1.4 they
 land as follows, with the lower-left corner in die coordinates.
 
 .. table:: Macro placement as built
@@ -593,11 +599,11 @@ land as follows, with the lower-left corner in die coordinates.
    Instance                     Orientation  Lower left (um)   Pins face
    ===========================  ===========  ================  =========
    ``u_src0.u_coef_a.u_macro``  MX           10.08, 11.34      north
-   ``u_src0.u_coef_b.u_macro``  MX           956.16, 11.34     north
+   ``u_src0.u_coef_b.u_macro``  MX           957.60, 11.34     north
    ``u_src1.u_coef_a.u_macro``  R0           10.08, 1,008.84   south
-   ``u_src1.u_coef_b.u_macro``  R0           956.16, 1,008.84  south
-   ``u_src0.u_delay.u_macro``   R0           10.08, 432.18     south
-   ``u_src1.u_delay.u_macro``   MX           10.08, 569.52     north
+   ``u_src1.u_coef_b.u_macro``  R0           957.60, 1,008.84  south
+   ``u_src0.u_delay.u_macro``   R0           30.24, 432.18     south
+   ``u_src1.u_delay.u_macro``   MX           30.24, 571.62     north
    ===========================  ===========  ================  =========
 
 Every macro has a 10 um halo. Metal1 to Metal4 are blocked over the macros, and Metal5 over them is

@@ -51,6 +51,11 @@ set macro_halo 10.0
 # between n-wells of different nets, so the back-to-back pair keeps this gap
 set delay_macro_gap 2.1
 
+# Routing channel between the west core edge and the delay macros, kept free of cells. No layer
+# crosses the macros north to south, so the nets that join the two sources' ready logic run down
+# this channel and the die margin on Metal2 and Metal4 (42 sites).
+set delay_macro_channel 20.16
+
 # Macro groups, found by master and instance name
 set source_regexp {src([01])}
 set coef_regexp {coef}
@@ -97,6 +102,7 @@ set macro_grid_halo 2.0
 
 # Placement
 set place_density 0.62
+set ready_crossing_buffer sg13g2_buf_8
 set gpl_timing_driven 1
 set signal_min_layer Metal2
 set signal_max_layer Metal5

@@ -75,7 +75,7 @@ lassign [dict get $coef 1] west east
 place_fixed $west $core_lx $north_y R0
 place_fixed $east $east_x $north_y R0
 
-# Delay macros back to back at the west end of the middle band
+# Delay macros back to back at the west end of the middle band, east of the routing channel
 set delay [macros_by_source $delay_master .]
 foreach source {0 1} {
   if {![dict exists $delay $source] || [llength [dict get $delay $source]] != 1} {
@@ -88,11 +88,13 @@ set band_high $north_y
 if {$band_high - $band_low < 2 * ($delay_height + $halo) + [dbu $delay_macro_gap]} {
   error "the middle band of [microns [expr {$band_high - $band_low}]] um cannot hold the delay macros"
 }
+set delay_x [snap_up [expr {$core_lx + [dbu $delay_macro_channel]}] $pitch_x]
 set delay_y [snap_down [expr {($band_low + $band_high) / 2 - $delay_height}] $pitch_y]
-place_fixed [dict get $delay 0] $core_lx $delay_y R0
-place_fixed [dict get $delay 1] $core_lx [snap_up [expr {$delay_y + $delay_height + [dbu $delay_macro_gap]}] $pitch_y] MX
+place_fixed [dict get $delay 0] $delay_x $delay_y R0
+place_fixed [dict get $delay 1] $delay_x [snap_up [expr {$delay_y + $delay_height + [dbu $delay_macro_gap]}] $pitch_y] MX
 
-# Keep-outs: each macro with its halo, and the pin channel above the north row
+# Keep-outs: each macro with its halo, the routing channel west of the delay macros, and the pin
+# channel above the north row
 set keepouts {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -100,7 +102,8 @@ foreach inst [$block getInsts] {
   }
   $inst setHalo $halo $halo $halo $halo 0
   set box [$inst getBBox]
-  lappend keepouts [list [expr {max($core_lx, [$box xMin] - $halo)}] [expr {max($core_ly, [$box yMin] - $halo)}] \
+  set west [expr {[[$inst getMaster] getName] eq $delay_master ? $core_lx : max($core_lx, [$box xMin] - $halo)}]
+  lappend keepouts [list $west [expr {max($core_ly, [$box yMin] - $halo)}] \
                          [expr {min($core_ux, [$box xMax] + $halo)}] [expr {min($core_uy, [$box yMax] + $halo)}]]
 }
 foreach inst [dict get $coef 1] {

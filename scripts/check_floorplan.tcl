@@ -185,8 +185,9 @@ if {$delay0 ne "" && $delay1 ne ""} {
   expect_orient $delay1 MX
   set low [$delay0 getBBox]
   set high [$delay1 getBBox]
-  if {[$low xMin] != [$core xMin] || [$high xMin] != [$core xMin]} {
-    fail rows "delay macros are not at the west core edge"
+  set channel_x [expr {[$core xMin] + int(ceil($delay_macro_channel * $unit / $pitch_x)) * $pitch_x}]
+  if {[$low xMin] != $channel_x || [$high xMin] != $channel_x} {
+    fail rows "delay macros are not $delay_macro_channel um east of the west core edge"
   } elseif {[$high yMin] - [$low yMax] < $delay_macro_gap * $unit
             || [$high yMin] - [$low yMax] >= $delay_macro_gap * $unit + $pitch_y} {
     fail rows "delay macros are not back to back at a gap of $delay_macro_gap um"
@@ -194,17 +195,19 @@ if {$delay0 ne "" && $delay1 ne ""} {
             && ([$low yMin] <= $south_top || [$high yMax] >= $north_bottom)} {
     fail rows "delay macros are not in the middle band"
   } else {
-    pass rows "delay macros back to back at the west end of the middle band"
+    pass rows "delay macros back to back at the west end of the middle band, $delay_macro_channel um from the core edge"
   }
 }
 
-# Keep-outs: every macro with its halo, and the pin channel above the north row
+# Keep-outs: every macro with its halo, the routing channel west of the delay macros, and the pin
+# channel above the north row
 set halo [expr {round($macro_halo * $unit)}]
 set keepouts {}
 foreach group [dict keys $macros] {
   foreach inst [dict get $macros $group] {
     set box [$inst getBBox]
-    lappend keepouts [list [$inst getName] [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    set west [expr {[string match delay* $group] ? [$core xMin] : [$box xMin] - $halo}]
+    lappend keepouts [list [$inst getName] [list $west [expr {[$box yMin] - $halo}] \
       [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]]
   }
 }
@@ -237,9 +240,9 @@ foreach inst [$block getInsts] {
   }
 }
 if {$intruders} {
-  fail keep-out "$intruders cells under a macro, in its halo or in the pin channel"
+  fail keep-out "$intruders cells under a macro, in its halo, in the routing channel or in the pin channel"
 } else {
-  pass keep-out "no cell under a macro, in a halo of $macro_halo um or in the pin channel"
+  pass keep-out "no cell under a macro, in a halo of $macro_halo um, in the routing channel or in the pin channel"
 }
 if {$unplaced} {
   fail placement "$unplaced cells are not placed"
