@@ -260,6 +260,17 @@ if {$pass eq "signals"} {
   set file [open $out_dir/${stage}_trunk_diodes.txt]
   while {[gets $file line] >= 0} {
     lassign $line name orient x y net_name
+
+    # A repair round that starts from a database without the last round's diodes lists the same
+    # diodes again, under the same names and places
+    set diode [$block findInst $name]
+    if {$diode ne "NULL"} {
+      if {[list [$diode getOrient] {*}[$diode getLocation] [[[$diode findITerm A] getNet] getName]] ne
+          [list $orient $x $y $net_name]} {
+        error "trunk diode $name is listed twice, at different places or on different nets"
+      }
+      continue
+    }
     set diode [odb::dbInst_create $block $diode_master $name]
     $diode setOrient $orient
     $diode setLocation $x $y
