@@ -407,6 +407,7 @@ signoff: gds $(OUT_DIR)/6_final.v
 	$(PYTHON3) scripts/summary.py --signoff $(SIGNOFF_OUT)/report.json --self-test || status=1; \
 	{ $(MAKE) handoff && $(MAKE) handoff-bad; } || status=1; \
 	$(MAKE) lef-compare lef-compare-bad || status=1; \
+	$(MAKE) signoff-window || status=1; \
 	exit $$status
 
 # Power and static drop in the workload's sustained window, on the final database of WINDOW_BUILD.

@@ -12,6 +12,9 @@ of that grade against the requirements, the records of releases 1.0 and 1.1, the
 constraints and the kit's Liberty files found the cases G1 to G3, and its implementation raised the
 cases G4 and G5. Release 1.3 gates the datapath's clocks, and a review of its plan against the
 requirements, the 1.2 record, the RTL, the tree stage and the constraints found the cases H1 to H5.
+Release 1.4 adds spare cells and a metal-only change stage, and a review of its plan against the
+requirements, the 1.3 record, the floorplan, pin, grid, placement, tree, route and ECO scripts, the
+sign-off configurations and the technology LEF found the cases I1 to I5.
 The last column names the runs of
 the top-level testbench (selected by ``+test=``) and the implementation run records.
 
@@ -350,3 +353,57 @@ the top-level testbench (selected by ``+test=``) and the implementation run reco
        hold at the macro pins.
      - the tree stage's report, the clock report and sign-off's timing, in the run record
        *Release 1.3: clock gating at the 150 MHz grade*
+   * - I1
+     - Spare scan flops with a tied scan enable break the chains. With dont_touch set before
+       placement the stitcher cannot reconnect them, and stitched with scan enable low and their gate
+       closed in shift, every chain that holds one shifts a constant.
+     - serious
+     - Spare flops and gates are scan cells like the others: scan enable and test enable on
+       ``scan_en``, reset on the domain's synchronised reset, flops stitched into the chains. Only
+       the flops' D is tied. Each spare gate's enable comes from the first spare flop of its
+       cluster, which reset clears, because with the enable tied low the timer took the gate's
+       output for a constant and left 43 chain endpoints unconstrained.
+     - the floorplan check (every flop on a chain), the scan shift simulation through 4,590 flops,
+       sign-off's constrained and crossings checks, in the run record *Release 1.4: spare cells at
+       the floorplan*
+   * - I2
+     - The tree stage moves each clock gate to the centre of its registers and reconnects its clock
+       input. On a fixed dont_touch spare gate both stop the stage, and a spare gate hung at
+       register level clocks its flops late.
+     - serious
+     - The tree stage knows spare gates by their prefix, leaves them in place and hangs them where
+       the design's gates hang. dont_touch is set after the tree stage, on the spare logic cells and
+       ties only, since a dont_touch spare flop or gate on a design net stops the resizer (RSZ-3006,
+       RSZ-3009). The final stage checks that every cluster keeps its masters.
+     - the tree stage's report and the clock report (spare flops' mean arrival), the final stage's
+       spare count, in the run record *Release 1.4: spare cells at the floorplan*
+   * - I3
+     - No Metal5 wire can cross the delay macros north to south, so the planned crossing for
+       ``src0_slot`` to ``src1_ready[0]`` does not exist and the path keeps its detour round the
+       stack's east end.
+     - serious
+     - The delay stack moves 20.16 um east inside the block, and each source's accept gates, ready
+       selects and ready flops are held at its own pins. Only the four accept nets cross, down the
+       channel west of the stack.
+     - ``make placed-paths`` and sign-off's setup slack, in the run record *Release 1.4: spare cells
+       at the floorplan*
+   * - I4
+     - Spare outputs are open at the final route, so other nets' Metal2 can cross their pin
+       columns, and a new via there shorts. Rerouting every net on a touched cell pulls in the trunk
+       net at a spare gate's clock pin, which the held route refuses.
+     - serious
+     - The final route keeps Metal2 off each open spare output's Metal1 column with a blockage. The
+       metal-only change stage routes the changed nets and the non-trunk nets over the pins it uses,
+       and always holds the trunk nets.
+     - the metal-only change trial with its sign-off, in the run record *Release 1.4: spare cells
+       at the floorplan*
+   * - I5
+     - A closed ``slgcp_1`` still takes about 3 uW at 150 MHz, so forty spare gates with their trunk
+       wire cost 0.15 to 0.3 mW. Sixteen cells with 32 tied inputs need about five tie cells a
+       cluster. The sustained window's configuration does not include the locked limits, so its
+       drop check would be judged at sign-off's default of 5%.
+     - minor
+     - Budgets of 0.3 mW and about 840 cells. The window's configuration states the block grid's
+       1% share of the drop. The chip's TopVia2 spacing is derived again at the window's power.
+     - sign-off's power and drop checks on the whole run and on the sustained window, in the run
+       records *Release 1.4: spare cells at the floorplan* and *Static drop in the sustained window*

@@ -27,15 +27,6 @@ read_db $out_dir/5_place.odb
 set_kit_layer_rc
 read_constraints [lindex $timing_modes 0]
 
-# A spare gate's enable is tied low, and the timer then passes no clock to its flops, even in
-# shift. The enable is held high in this session, as a change that uses the gate would hold it, so
-# that the spare flops are timed with the rest. The timer warns at every update that this differs
-# from the tie cell's value (STA-1521).
-set spare_enables [get_pins -quiet $spare_prefix*/GATE]
-if {$spare_enables ne {}} {
-  set_case_analysis 1 $spare_enables
-  suppress_message STA 1521
-}
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set block [ord::get_db_block]
 
@@ -438,16 +429,12 @@ proc build_clock_tree {port} {
   }
 
   # Spare gates
-  # A spare gate stays where the floorplan fixed it and drives its two flops directly, as fast as a
-  # leaf buffer. Like the free registers, the spare gates get two buffer levels of their own, four
-  # spare gates to a buffer, and hang beside the gates, so that the spare flops arrive with the
-  # gated registers. On one buffer level of their own they came 0.06 to 0.23 ns early.
-  if {$spare_gates ne {}} {
-    set middles [expr {([llength $spare_gates] + $::clock_fanout_min - 1) / $::clock_fanout_min}]
-    set top [build_levels $port $spare_gates {} [list $middles [group_count $middles]] [lrepeat 2 $clock_buffer]]
-    dict set ::spare_branches $port [lmap item $top {[lindex $item 0] getInst}]
-    lappend gate_items {*}$top
-  }
+  # A spare gate stays where the floorplan fixed it and hangs where the design's gates hang, on the
+  # feed buffers grouped with its neighbours. It drives its two flops directly, so they arrive
+  # ahead of the gated registers by about a leaf buffer. Two buffer levels of their own brought
+  # them within 0.05 ns of the gated mean, but their trunk wire to 41 gates spread over the die
+  # took 0.43 mW of buffer power, above the spares' budget of 0.3 mW for everything.
+  lappend gate_items {*}$spare_gates
 
   # Registers without a gate
   # A gate and its leaf buffers take longer than two buffer levels, so where a clock has gates its

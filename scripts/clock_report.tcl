@@ -71,14 +71,6 @@ if {$corner ne ""} {
   read_sdc $sdc_file
   set_propagated_clock [all_clocks]
 
-  # A spare gate's enable is tied low, and the timer then passes no clock to its flops. The enable
-  # is held high here, as a change that uses the gate would hold it, so that they are timed.
-  set spare_enables [get_pins -quiet $spare_prefix*/GATE]
-  if {$spare_enables ne {}} {
-    set_case_analysis 1 $spare_enables
-    suppress_message STA 1521
-  }
-
   # Arrival of the active edge at every register and macro clock pin, midway between the early and
   # the late path, as the port budgets take it
   set arrivals [::clock_arrival::latencies]

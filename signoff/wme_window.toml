@@ -58,7 +58,8 @@ mode = "func"
 from_ns = 186934.046
 to_ns = 193602.046
 
-# Release 1.2 (build of 3c6130c) gave 96.73 mW in this window
+# Release 1.3 (build of 70aea3b) gave 92.73 mW in this window, and the spare cells of release 1.4
+# may add 0.3 mW (1.2 gave 96.73 mW, the goal of 1.3)
 [[goal]]
 figure = "power_mw"
-max = 96.73
+max = 93.03
