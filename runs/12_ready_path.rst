@@ -110,7 +110,7 @@ flags were left to global placement again.
 Results
 -------
 
-The build of commit bfaa8d3 ran ``make place`` and ``make final`` with four threads on the 1.3
+The build of commit dd36e01 ran ``make place`` and ``make final`` with four threads on the 1.3
 netlist (place 129 s, tree 255 s, route 2,264 s, ECO 21 s). The route stage ended with no router
 violation and no antenna violation, and ``signoff run signoff/wme.toml --only timing`` on its final
 database passed all eight timing checks:

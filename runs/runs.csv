@@ -26,5 +26,5 @@ run,commit,stage,taps,wns_ns,tns_ns,hold_ns,overflow,drc,std_cell_area_um2,utili
 12_spare_cells,9b52919,place,5,0.327,0,,0,,625101,55.54,spare gates held by their first spare flop; capture +0.327 (presetn to RESET_B +0.517); +0.364 ns after the global-route estimate; early run and flow-ci pass
 12_ready_path,5b02b40,cts,5,0.255,0,0.092,,,,,trial not committed: ready logic held at its pins with the delay macros flush with the core edge; 16 of 22 crossing nets in the die margin and the accept of source 0 round the east end; src1_ready +0.310 ns in make placed-paths
 12_ready_path,5b02b40,route,5,0.257,0,0.167,0,,,,trial not committed: full flags held at the pins too; hold repair put a 0.66 ns delay cell on src0_valid and src1_valid; holding registers +0.22 ns at global route; stopped after global route
-12_ready_path,bfaa8d3,place,5,0.360,0,,0,,612042,54.89,ready logic at its pins and a 20.16 um channel west of the delay macros; from the 1.3 netlist; worst ready path +0.702 ns (placement estimate) and +0.815 ns (global-route estimate); ideal clocks
-12_ready_path,bfaa8d3,final,5,0.428,0,0.087,0,,655835,57.07,sign-off timing and layout checks only (all pass); worst path still src0_slot to src1_ready[0] (1.3: +0.099); flow extraction +0.328 ns; global route +0.470 ns; no router violation; no spare cells
+12_ready_path,dd36e01,place,5,0.360,0,,0,,612042,54.89,ready logic at its pins and a 20.16 um channel west of the delay macros; from the 1.3 netlist; worst ready path +0.702 ns (placement estimate) and +0.815 ns (global-route estimate); ideal clocks
+12_ready_path,dd36e01,final,5,0.428,0,0.087,0,,655835,57.07,sign-off timing and layout checks only (all pass); worst path still src0_slot to src1_ready[0] (1.3: +0.099); flow extraction +0.328 ns; global route +0.470 ns; no router violation; no spare cells
