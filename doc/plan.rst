@@ -1105,23 +1105,24 @@ A later change therefore adds no load to scan_en or to a reset net, both of whic
 the fanout limit, and only D and GATE need new connections. A change that opens the gate or gives
 it an enable first cuts GATE from the first flop's output.
 
-The tree stage leaves each spare gate where it was placed, and the gate drives its two flops
-directly. With so light a load a spare gate is about as fast as a leaf buffer. The spare gates of a
-clock therefore hang on a branch of their own beside the design's gates, as the free registers do:
-one buffer for every four spare gates, below one or two top buffers, with the sizes that bring the
-spare flops' mean arrival nearest the gated mean. Where the spare flops still arrive more than 0.05
-ns early, as on the short branch of a clock with a single cluster, a buffer goes in front of each
-top buffer. The stage report and the clock report give the spare flops' mean beside the gated and
-free means. Because a spare gate's GATE is tied low, the timer passes no clock to its flops in any
-mode, shift included, so both hold GATE high while they time the tree, as a change that uses the
-gate would.
+The tree stage leaves each spare gate where it was placed and hangs it where the design's gates
+hang, on the feed buffers one level above the gates, grouped with its neighbours by position. The
+gate drives its two flops directly, so with so light a load the spare flops arrive ahead of the
+gated registers by about a leaf buffer and the gate's own lighter delay, 0.4 ns at the slow corner.
+A branch of two buffer levels of their own, four spare gates to a buffer, brought them within
+0.05 ns of the gated mean, but its trunk wire runs to 41 gates spread over the die, and its buffers
+took 0.43 mW on the workload run, more than the whole budget of the spares. A change that uses
+spare flops is timed on its own database, where the early clock is seen like any other. The stage
+report and the clock report give the spare flops' mean beside the gated and free means.
 
 Tie cells, tie nets and combinational spares are dont_touch from their creation, so that tie repair
 does not split a tie net into one tie cell a pin and no repair step sizes or removes a cell with an
-open output. The spare flops and gates stay free until the tree stage has built the tree and
-finished its own repairs, because the tree builder stops at a dont_touch flop and the resizer stops
-with an error (RSZ-3006) where it buffers a scan_en or reset net with a dont_touch load. The tree
-stage then sets dont_touch on every spare cell and on the nets that join only spare cells.
+open output. The tree stage sets dont_touch on the nets that join only spare cells. The spare
+flops and gates stay free for good, because their clock, scan and reset pins hang on design nets
+and the resizer stops at a dont_touch load there: with an error (RSZ-3006) where it buffers a reset
+or scan_en net, and in hold repair (RSZ-3009) where a spare flop's scan input is the only failing
+load. Both drive other cells, so no repair removes them, and the final stage stops if a cluster no
+longer holds each of its logic masters.
 
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
