@@ -1,16 +1,16 @@
 name,figure,value
 wme,bench_latency_cycles,18
 wme,bench_throughput_pct,100
-wme,cell_area_um2,655510
+wme,cell_area_um2,670606
 wme,core_area_um2,2.00374e+06
 wme,die_area_um2,2.0668e+06
-wme,excepted_endpoints,6576
+wme,excepted_endpoints,6902
 wme,exceptions,10
-wme,hold_slack_ns,0.089378
+wme,hold_slack_ns,0.107277
 wme,max_delays_ns,70.667
 wme,period_ns,6.667
-wme,power_mw,7.76041
-wme,setup_slack_ns,0.09893
+wme,power_mw,8.13399
+wme,setup_slack_ns,0.268128
 wme,synth_cells,37334
-wme,timed_endpoints,32290
-wme,wire_length_um,1.96032e+06
+wme,timed_endpoints,32905
+wme,wire_length_um,1.98332e+06
