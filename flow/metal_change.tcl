@@ -46,6 +46,16 @@ proc is_tie_net {net} {
   return 0
 }
 
+# A tie net, or a net between spares such as the one by which a spare flop holds its gate closed
+proc is_spare_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [is_spare [$iterm getInst]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc plain_name {object} {
   return [string map {\\ ""} [$object getName]]
 }
@@ -54,8 +64,8 @@ proc net_name {net} {
   return [expr {$net eq "NULL" ? "-" : [plain_name $net]}]
 }
 
-# A spare is in use once a data input has left its tie or a data output drives a net. Its clock,
-# reset and scan pins are connected by the build and don't count.
+# A spare is in use once a data input is on a net that no spare drives or a data output drives a
+# net. Its clock, reset and scan pins are connected by the build and don't count.
 proc spare_in_use {inst} {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -66,7 +76,7 @@ proc spare_in_use {inst} {
     if {[$iterm isOutputSignal] && ![string match sg13g2_tie* [[$inst getMaster] getName]]} {
       return 1
     }
-    if {[$iterm isInputSignal] && ![is_tie_net $net]} {
+    if {[$iterm isInputSignal] && ![is_spare_net $net]} {
       return 1
     }
   }
@@ -319,8 +329,8 @@ foreach entry $entries {
         refuse $number "spare output $inst_name/$pin_name already drives [net_name $now]"
       }
       dict set spare_driven $joins 1
-    } elseif {$now ne "NULL" && ![is_tie_net $now]} {
-      refuse $number "spare input $inst_name/$pin_name is not on a tie net"
+    } elseif {$now ne "NULL" && ![is_spare_net $now]} {
+      refuse $number "spare input $inst_name/$pin_name is on [net_name $now], which no spare drives"
     }
   } elseif {![$iterm isInputSignal]} {
     refuse $number "$inst_name is outside the spares, and only an input of such a cell may move"
@@ -336,15 +346,7 @@ foreach entry $entries {
     continue
   }
   set target [find_object Net $joins]
-  set driven 0
-  if {$target ne "NULL"} {
-    foreach iterm [$target getITerms] {
-      if {[$iterm isOutputSignal] && [is_spare [$iterm getInst]]} {
-        set driven 1
-      }
-    }
-  }
-  if {!$driven} {
+  if {$target eq "NULL" || ![is_spare_net $target]} {
     refuse $number "$inst_name is outside the spares, and its pin may only move onto a net that a spare drives"
   }
 }
