@@ -183,9 +183,12 @@ take a transfer in a cycle, because a request is raised in its slot's own turn a
 next. The slot control therefore computes the next state of the request bits and of the step
 decision from registers for each of the four patterns of the two sources' accepts, and valid, slot
 tag and start tag only form the accepts and select among the four results in the last gates before
-the flops. During global placement the flow holds the flops that record the requests beside the
-ready pins at the west edge, so each source's accept logic is placed at its own pins. The math
-outputs have 6.667 - 3.0 - 0.22 = 3.45 ns for clock to output and the wire, with their registers in
+the flops. Each source's accept gates, its ready flops with their selects and its request flops are
+placed in the rows beside its own pins and held there through global placement, and the step flop,
+which takes both accepts too, stands with source 0. Only the accepts then pass between the two
+sources, each through a buffer of its own, down the routing channel west of the delay macros
+(section Floorplan). A straight run of about 310 um there replaces the detour round the east end of
+the delay macros, which took 1.05 ns in four buffers in release 1.3. The math outputs have 6.667 - 3.0 - 0.22 = 3.45 ns for clock to output and the wire, with their registers in
 a column at the east edge.
 
 While slot k runs, source N requests for slot k when the step of slot k's next turn consumes from N
@@ -572,8 +575,11 @@ them:
   every north pin can reach the gap. It is kept free of cells. The north row sits on the 0.42 um
   track grid, which makes the built channel 40.40 um.
 * Both delay macros lie back to back at the west end of the middle band, centred on it, with the
-  0.37 um between them that the track grid leaves. Source 0's faces down, toward its band, and
-  source 1's faces up.
+  2.47 um between them that the n-well spacing of 2.1 um takes on the track grid. Source 0's faces
+  down, toward its band, and source 1's faces up. They stand 20.16 um east of the west core edge.
+  No layer crosses them north to south (Metal1 to Metal4 are blocked, and Metal5 runs east-west
+  with their supply stripes), so this channel, kept free of cells, and the 10.08 um die margin
+  beside it carry the nets between the two sources' ready logic on Metal2 and Metal4.
 * Source 0's input and holding registers, tap lines and multipliers fill the band between its delay
   macro and its coefficient row, and source 1's the band on the north side. At TAPS = 5 macro a
   holds coefficients 0 to 3 and macro b coefficient 4, and the five multipliers of each source line
@@ -584,7 +590,7 @@ them:
 * The APB staging registers and the clk_core end of the request channels lie in the middle band
   south of the north gap.
 
-The floorplan script places the macros from the core outline. In the TAPS = 5 placement run they
+The floorplan script places the macros from the core outline. In the floorplan of release 1.4 they
 land as follows, with the lower-left corner in die coordinates.
 
 .. table:: Macro placement as built
@@ -593,11 +599,11 @@ land as follows, with the lower-left corner in die coordinates.
    Instance                     Orientation  Lower left (um)   Pins face
    ===========================  ===========  ================  =========
    ``u_src0.u_coef_a.u_macro``  MX           10.08, 11.34      north
-   ``u_src0.u_coef_b.u_macro``  MX           956.16, 11.34     north
+   ``u_src0.u_coef_b.u_macro``  MX           957.60, 11.34     north
    ``u_src1.u_coef_a.u_macro``  R0           10.08, 1,008.84   south
-   ``u_src1.u_coef_b.u_macro``  R0           956.16, 1,008.84  south
-   ``u_src0.u_delay.u_macro``   R0           10.08, 432.18     south
-   ``u_src1.u_delay.u_macro``   MX           10.08, 569.52     north
+   ``u_src1.u_coef_b.u_macro``  R0           957.60, 1,008.84  south
+   ``u_src0.u_delay.u_macro``   R0           30.24, 432.18     south
+   ``u_src1.u_delay.u_macro``   MX           30.24, 571.62     north
    ===========================  ===========  ================  =========
 
 Every macro has a 10 um halo. Metal1 to Metal4 are blocked over the macros, and Metal5 over them is
@@ -627,42 +633,62 @@ VDDARRAY!, VSS!) and connect up to the TopMetal1 straps. Metal5 is otherwise lef
 TopMetal2 belongs to the chip, which feeds the straps from it.
 
 The static drop on VDD and on VSS may be at most 2% of the supply (24 mV at the nominal 1.2 V).
-Sign-off measures it on the block alone, with the grid fed at its TopMetal1 pins, at the power of
-the sustained workload. In the chip the drop of the chip's network down to those pins adds to the
-block's own, so the limit is shared out between the levels. The block's grid is designed for at
-most 1% (12 mV), and the other 1% is left to the chip's network, as the integration notes state.
+In the chip the drop of the chip's network down to the block's pins adds to the block's own, so the
+limit is shared out between the levels. The block's grid is designed for at most 1% (12 mV), and
+the other 1% is left to the chip's network, as the integration notes state.
 
-Sign-off feeds each net over the whole length of all 29 of its straps at once. On that model the
-run record *Whole sign-off from a clean checkout* (commit 8fea379) measured 0.075% (0.9 mV) at the
-workload's 24.6 mW. The chip reaches the straps only through TopVia2 arrays where its own TopMetal2
-straps cross them, so each strap carries its current along TopMetal1 to the nearest array, and
-through the array. We ask that this path add no more than the measured drop once again, which
-leaves the block's part near 0.15% and far inside its 1%. With the current spread evenly along the
-straps, a strap between two arrays P apart drops i r P²/8 at its middle, and each array passes i P.
+Sign-off measures the drop on the block alone, with the grid fed at its TopMetal1 pins, at two
+powers. The main configuration takes the power of the whole workload run, which is mostly the table
+load with both slots stopped (7.76 mW in release 1.3), and judges it against the specification's 2%.
+The window's configuration takes the power of the sustained window, with both slots at full rate
+(92.73 mW in release 1.3), and judges it against the block's 1%. The window sets the current that
+the grid and the chip's connection to it must carry.
+
+Sign-off feeds each net over the whole length of all 29 of its straps at once. On that model release
+1.3 drops at most 1.23 mV (0.102%, on VSS) in the sustained window, at the west end just south of
+source 0's delay macro. The chip reaches the straps only through TopVia2 arrays where its own
+TopMetal2 straps cross them, so each strap carries its current along TopMetal1 to the nearest array,
+and through the array. We hold the block's part, the measured drop and this path together, to half
+of its 1% (6 mV). The other half is kept for current that is not spread as assumed here and for
+later changes to the block. The current is the window's 92.73 mW and the 0.3 mW budget of the spare
+cells. With the current spread evenly along the straps, a strap between two arrays P apart drops
+i r P²/8 at its middle, and each array passes i P.
 
 .. table:: Spacing of the chip's TopVia2 arrays on the block's straps
 
    =============================================  ================
    Quantity                                       Value
    =============================================  ================
-   Current of each net, 24.6 mW at 1.2 V          20.5 mA
+   Current of each net, 93.0 mW at 1.2 V          77.5 mA
    Straps of each net, length                     29, 1,157 um
-   Current per um of strap, i                     0.61 uA/um
+   Current per um of strap, i                     2.31 uA/um
    Strap resistance, 0.021 ohm/sq over 2.2 um, r  9.5 mohm/um
    TopVia2 array of two cuts at 2.2 ohm each, R   1.1 ohm
-   Added drop, i r P²/8 + i P R, at most          0.9 mV
-   Largest array pitch P                          742 um
-   Array pitch required of the chip               600 um (0.67 mV)
-   Current through one array at 600 um            0.37 mA
+   Added drop, i r P²/8 + i P R, at most          4.77 mV (6 less 1.23)
+   Largest array pitch P                          933 um
+   Array pitch required of the chip               600 um (2.52 mV)
+   Current through one array at 600 um            1.39 mA
    =============================================  ================
 
-The 600 um leaves room for current that is not spread evenly, such as along the clock trunks and
-beside the macros. A strap end may lie at most half the pitch (300 um) beyond its last array. On the
+The 600 um leaves room for current that is not spread evenly. In the window of release 1.3 the
+straps between x = 320 and 780 um carry 3.1 to 3.6 mA each against a mean of 2.7 mA, more of it in
+their south half. A strap end may lie at most half the pitch (300 um) beyond its last array. On the
 1,157 um straps of this block, two TopMetal2 straps of each net that cross the block about 290 um
-and 870 um above the south core edge meet both rules. A 2.2 um strap takes one column of cuts
-(0.9 um cut and 0.5 um enclosure on each side), so two cuts 1.06 um apart along the strap need a
-TopMetal2 strap at least 3.86 um wide. At 0.37 mA an array is far below the kit's current limit for
-its cuts.
+and 870 um above the south core edge meet both rules. Sign-off's drop check with its sources at
+those 58 crossings of each net, taken as ideal (run record *Static drop in the sustained window*),
+gave 2.01 mV on VDD and 2.23 mV on VSS in the window on the 1.3 build, and no crossing passed more
+than 1.72 mA, which adds 1.9 mV across its array. The block's part therefore stays below 4.2 mV
+(0.35%) at full load.
+
+Release 1.0 derived the same pitch from its whole workload run (24.6 mW, run record *Whole sign-off
+from a clean checkout*), with the rule that the path add no more than the measured drop once again
+(0.9 mV, at most 742 um). Applied to the window's current, that rule would ask for an array every
+350 um, four TopMetal2 straps of each net, while the block's part stays under 0.4% with two. The
+half share is therefore the rule now.
+
+A 2.2 um strap takes one column of cuts (0.9 um cut and 0.5 um enclosure on each side), so two cuts
+1.06 um apart along the strap need a TopMetal2 strap at least 3.86 um wide. At 1.72 mA, under 1 mA a
+cut, an array is far below the kit's current limit for its cuts.
 
 Clock
 -----
@@ -686,11 +712,13 @@ Every register, clock gate and macro hangs on the same tree. A gate of more than
 first split into clones on the same enable (``GATE_part1``, ``GATE_part2`` and so on), each at the
 centre of its part of the registers, so that no gate serves more than 64. A gate sits at the centre
 of its registers and drives four to eight leaf buffers within 20 um of it, since the gate cell
-reaches the 0.5 ns transition limit near 70 fF. Only a gate of four registers or fewer drives them
-directly, and those registers are moved beside it when they lie more than 50 um away. A gate and its
-leaf buffer take longer than the two buffer levels that they replace, so the few registers that no
-gate serves hang on a branch of their own, one buffer deeper, whose upper buffers take the sizes
-that bring their mean arrival nearest the gated registers' mean. The stage reports both means.
+reaches the 0.5 ns transition limit near 70 fF. A gate of seven registers or fewer drives a single
+leaf buffer. With that light load it is about as fast as a buffer, so it hangs one buffer deeper, on
+a buffer shared by up to four such gates and sized to bring their registers' mean arrival nearest
+the gated mean. A gate and its leaf buffer take longer than the two buffer levels that they replace,
+so the few registers that no gate serves hang on a branch of their own, one buffer deeper, whose
+upper buffers take the sizes that bring their mean arrival nearest the gated registers' mean. The
+stage reports both means.
 
 Each SRAM macro's clock pins get a buffer beside the macro. The stage times the tree, computes the
 mean arrival at that macro's DOUT capture flops, and keeps the buffer size whose clock arrives
@@ -1011,9 +1039,10 @@ Cluster
    ====================  =====  ========  ==============================================
    ``sg13g2_sdfrbpq_1``  2      16.80     D tied low, SCE on scan_en, RESET_B on the
                                           domain's synchronised reset, CLK from the gate,
-                                          SCD and Q in a scan chain
-   ``sg13g2_slgcp_1``    1      8.16      GATE tied low, SCE on scan_en, CLK on the
-                                          domain's clock, GCLK to both flops
+                                          SCD and Q in a scan chain, the first one's Q
+                                          also on the gate's GATE
+   ``sg13g2_slgcp_1``    1      8.16      GATE from the first flop, SCE on scan_en, CLK
+                                          on the domain's clock, GCLK to both flops
    ``sg13g2_mux2_1``     1      4.80      inputs tied low, output open
    ``sg13g2_nand2_1``    2      1.92      inputs tied high, output open
    ``sg13g2_nor2_1``     2      1.92      inputs tied low, output open
@@ -1023,7 +1052,7 @@ Cluster
    ``sg13g2_xor2_1``     1      3.84      inputs tied low, output open
    ``sg13g2_buf_4``      1      3.84      input tied low, output open
    ``sg13g2_antennanp``  2      1.44      open, for antenna repair by a change
-   ``sg13g2_tielo``      3      1.92      21 inputs, at most eight each
+   ``sg13g2_tielo``      3      1.92      20 inputs, at most eight each
    ``sg13g2_tiehi``      1      1.92      the four NAND inputs
    ====================  =====  ========  ==============================================
 
@@ -1032,6 +1061,14 @@ of about 28 um each. The NAND inputs are tied high and every other input low, so
 offers both levels to a change. Opening the spare gate, for instance, needs a high level at its
 GATE pin. A tie cell drives at most eight inputs, which keeps its net within the fanout limit and
 short.
+
+The spare gate is held closed by the cluster's first spare flop rather than by a tie cell. That
+flop is cleared by the reset and its D is tied low, so after the first reset the gate stays closed
+and neither flop is clocked. With GATE tied low the timer takes the gate's output for a constant in
+every mode. It ignores the test enable there, so even in shift mode the flops behind the gate count
+as unclocked, and the chain path from each of them to the next flop is left unconstrained (43
+endpoints on the placed database, which sign-off's constrained check rejects). Before the first
+reset the gate may pass a few clock edges, which only load the tied-low D.
 
 Placement
 ~~~~~~~~~
@@ -1065,14 +1102,26 @@ test_mode bypass after the reset synchroniser, so in test mode the reset pin dri
 as it drives the others. In shift mode the open test enable passes the clock to the flops, and
 stitching after global placement puts them into the chains of their domain like any other flop.
 A later change therefore adds no load to scan_en or to a reset net, both of which are buffered to
-the fanout limit, and only D and GATE need new connections.
+the fanout limit, and only D and GATE need new connections. A change that opens the gate or gives
+it an enable first cuts GATE from the first flop's output.
 
-The tree stage hangs each spare gate's clock pin where the design's gates hang, one level above the
-leaf buffers, and leaves the gate where it was placed. The gate drives its two flops directly. Tie
-cells, tie nets and combinational spares are dont_touch from their creation, so that tie repair
+The tree stage leaves each spare gate where it was placed, and the gate drives its two flops
+directly. With so light a load a spare gate is about as fast as a leaf buffer. The spare gates of a
+clock therefore hang on a branch of their own beside the design's gates, as the free registers do:
+one buffer for every four spare gates, below one or two top buffers, with the sizes that bring the
+spare flops' mean arrival nearest the gated mean. Where the spare flops still arrive more than 0.05
+ns early, as on the short branch of a clock with a single cluster, a buffer goes in front of each
+top buffer. The stage report and the clock report give the spare flops' mean beside the gated and
+free means. Because a spare gate's GATE is tied low, the timer passes no clock to its flops in any
+mode, shift included, so both hold GATE high while they time the tree, as a change that uses the
+gate would.
+
+Tie cells, tie nets and combinational spares are dont_touch from their creation, so that tie repair
 does not split a tie net into one tie cell a pin and no repair step sizes or removes a cell with an
-open output. The spare flops and gates stay free until the tree stage has built the tree, because
-the tree builder stops at a dont_touch flop, and the tree stage sets dont_touch on them afterwards.
+open output. The spare flops and gates stay free until the tree stage has built the tree and
+finished its own repairs, because the tree builder stops at a dont_touch flop and the resizer stops
+with an error (RSZ-3006) where it buffers a scan_en or reset net with a dont_touch load. The tree
+stage then sets dont_touch on every spare cell and on the nets that join only spare cells.
 
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
@@ -1102,6 +1151,8 @@ gate's clock net is a trunk net, held by every change although the gate is touch
 Budget
 ~~~~~~
 
-About forty clusters give some 800 cells and 12,300 um2, 0.6 points of utilisation on the frozen
-core and 2.4% of the logic cells. A closed gate still takes about 3 uW at its clock pin at 150 MHz,
+On the frozen outline the script places 41 clusters, 820 cells and 12,572 um2. That is 2.5% of the
+32,911 logic cells and 0.63 points of utilisation, which puts the 1.3 netlist at 54.02% at the
+floorplan and 55.54% after placement. The 82 spare flops lengthen the chains to 626 or 627 flops on
+clk_core and 414 or 415 on pclk. A closed gate still takes about 3 uW at its clock pin at 150 MHz,
 so the spares cost 0.15 to 0.3 mW with their share of the trunk wire.

@@ -51,6 +51,11 @@ set macro_halo 10.0
 # between n-wells of different nets, so the back-to-back pair keeps this gap
 set delay_macro_gap 2.1
 
+# Routing channel between the west core edge and the delay macros, kept free of cells. No layer
+# crosses the macros north to south, so the nets that join the two sources' ready logic run down
+# this channel and the die margin on Metal2 and Metal4 (42 sites).
+set delay_macro_channel 20.16
+
 # Macro groups, found by master and instance name
 set source_regexp {src([01])}
 set coef_regexp {coef}
@@ -132,6 +137,7 @@ set macro_grid_halo 2.0
 
 # Placement
 set place_density 0.62
+set ready_crossing_buffer sg13g2_buf_8
 set gpl_timing_driven 1
 set signal_min_layer Metal2
 set signal_max_layer Metal5
@@ -164,9 +170,6 @@ set clock_trunk_slew_slow 0.2
 set clock_gate_buffer sg13g2_buf_4
 set clock_gate_reach 20.0
 
-# A clock gate that drives registers directly keeps them within this distance (um, Manhattan)
-set clock_gate_register_reach 50.0
-
 # Useful skew: each SRAM clock arrives this far ahead of the mean of its DOUT capture flops (ns).
 # The SRAM's own clock buffer joins the tree beside the buffers three levels above the registers,
 # and takes the size that gives the lead nearest the middle.
@@ -174,6 +177,9 @@ set sram_clock_lead {0.3 0.5}
 set sram_clock_stage 4
 set sram_clock_buffer sg13g2_buf_4
 set sram_clock_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+
+# Spare flops arrive within this offset of the gated registers' mean (ns)
+set spare_clock_offset 0.05
 
 # Clock nets from the root to the last buffer before the flops keep to Metal4 and Metal5, at
 # double width and spacing.

@@ -185,8 +185,9 @@ if {$delay0 ne "" && $delay1 ne ""} {
   expect_orient $delay1 MX
   set low [$delay0 getBBox]
   set high [$delay1 getBBox]
-  if {[$low xMin] != [$core xMin] || [$high xMin] != [$core xMin]} {
-    fail rows "delay macros are not at the west core edge"
+  set channel_x [expr {[$core xMin] + int(ceil($delay_macro_channel * $unit / $pitch_x)) * $pitch_x}]
+  if {[$low xMin] != $channel_x || [$high xMin] != $channel_x} {
+    fail rows "delay macros are not $delay_macro_channel um east of the west core edge"
   } elseif {[$high yMin] - [$low yMax] < $delay_macro_gap * $unit
             || [$high yMin] - [$low yMax] >= $delay_macro_gap * $unit + $pitch_y} {
     fail rows "delay macros are not back to back at a gap of $delay_macro_gap um"
@@ -194,17 +195,19 @@ if {$delay0 ne "" && $delay1 ne ""} {
             && ([$low yMin] <= $south_top || [$high yMax] >= $north_bottom)} {
     fail rows "delay macros are not in the middle band"
   } else {
-    pass rows "delay macros back to back at the west end of the middle band"
+    pass rows "delay macros back to back at the west end of the middle band, $delay_macro_channel um from the core edge"
   }
 }
 
-# Keep-outs: every macro with its halo, and the pin channel above the north row
+# Keep-outs: every macro with its halo, the routing channel west of the delay macros, and the pin
+# channel above the north row
 set halo [expr {round($macro_halo * $unit)}]
 set keepouts {}
 foreach group [dict keys $macros] {
   foreach inst [dict get $macros $group] {
     set box [$inst getBBox]
-    lappend keepouts [list [$inst getName] [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    set west [expr {[string match delay* $group] ? [$core xMin] : [$box xMin] - $halo}]
+    lappend keepouts [list [$inst getName] [list $west [expr {[$box yMin] - $halo}] \
       [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]]
   }
 }
@@ -237,9 +240,9 @@ foreach inst [$block getInsts] {
   }
 }
 if {$intruders} {
-  fail keep-out "$intruders cells under a macro, in its halo or in the pin channel"
+  fail keep-out "$intruders cells under a macro, in its halo, in the routing channel or in the pin channel"
 } else {
-  pass keep-out "no cell under a macro, in a halo of $macro_halo um or in the pin channel"
+  pass keep-out "no cell under a macro, in a halo of $macro_halo um, in the routing channel or in the pin channel"
 }
 if {$unplaced} {
   fail placement "$unplaced cells are not placed"
@@ -634,13 +637,20 @@ dict for {cluster insts} $spares {
     }
     foreach iterm [$inst getITerms] {
       set pin [[$iterm getMTerm] getName]
-      if {![$iterm isInputSignal] || $pin in {CLK SCE SCD RESET_B}} {
+      if {![$iterm isInputSignal] || $pin in {CLK SCE SCD RESET_B GATE}} {
         continue
       }
       set net [$iterm getNet]
       if {$net eq "NULL" || ![driven_by $net $tie_masters]
           || ![string match "$spare_prefix${cluster}_*" [[[$net getFirstOutput] getInst] getName]]} {
         spare_fail "$name/$pin is not tied within its cluster"
+      }
+    }
+    if {[$inst findITerm GATE] ne "NULL"} {
+      set enable [[$inst findITerm GATE] getNet]
+      if {$enable eq "NULL" || ![driven_by $enable $scan_masters]
+          || ![string match "$spare_prefix${cluster}_*" [[[$enable getFirstOutput] getInst] getName]]} {
+        spare_fail "$name/GATE is not held by a spare flop of its cluster"
       }
     }
     if {[$inst findITerm SCE] ne "NULL"} {
@@ -673,7 +683,7 @@ if {[dict size $spares] == 0} {
   foreach name [lsort [dict keys $spare_types]] {
     lappend types "[dict get $spare_types $name] [string map {sg13g2_ {}} $name]"
   }
-  pass spares [format "%d clusters, %d cells, %.0f um2 (%s), every cluster complete, fixed and on its supplies, every data input tied in its cluster, every flop on %s, its domain's synchronised reset and a chain" \
+  pass spares [format "%d clusters, %d cells, %.0f um2 (%s), every cluster complete, fixed and on its supplies, every data input tied and every gate held by a flop in its cluster, every flop on %s, its domain's synchronised reset and a chain" \
     [dict size $spares] [tcl::mathop::+ {*}[dict values $spare_types]] $spare_area [join $types {, }] $scan_enable_port]
 }
 

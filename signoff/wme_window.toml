@@ -1,10 +1,15 @@
-# Power in the workload's sustained window, run with --only power on a release's build. It cannot
-# include signoff/wme.limits.toml, whose power window starts at 0, so it repeats the kit, clocks and
-# port loads that the power check reads.
+# Power and static drop in the workload's sustained window, run by make signoff-window (--only
+# power,ir,goals) on a release's build. It cannot include signoff/wme.limits.toml, whose power window
+# starts at 0, so it repeats the kit, clocks and port loads that the power check reads.
 include = ["signoff/wme.common.toml"]
 design = "design.json"
 kind = "block"
 kit = "ihp-sg13g2"
+
+# The block grid's share of the 2% drop limit. The chip's network down to the TopMetal1 straps takes
+# the other 1%, since the drops of the two levels add.
+[limits]
+ir_drop_pct = 1
 
 [vars]
 stage = "6_final"
@@ -53,7 +58,8 @@ mode = "func"
 from_ns = 186934.046
 to_ns = 193602.046
 
-# Release 1.2 (build of 3c6130c) gave 96.73 mW in this window
+# Release 1.3 (build of 70aea3b) gave 92.73 mW in this window, and the spare cells of release 1.4
+# may add 0.3 mW (1.2 gave 96.73 mW, the goal of 1.3)
 [[goal]]
 figure = "power_mw"
-max = 96.73
+max = 93.03
