@@ -156,6 +156,7 @@ proc add_nets_over_pins {iterms} {
     }
     dict set ::reroute $name $net
     incr ::crossing
+    log [format "  %-40s over %s" [net_name $net] $pin]
   }
 }
 
