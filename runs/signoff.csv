@@ -14,3 +14,18 @@ wme,setup_slack_ns,0.09893
 wme,synth_cells,37334
 wme,timed_endpoints,32290
 wme,wire_length_um,1.96032e+06
+wme_metal_trial,bench_latency_cycles,18
+wme_metal_trial,bench_throughput_pct,100
+wme_metal_trial,cell_area_um2,670606
+wme_metal_trial,core_area_um2,2.00374e+06
+wme_metal_trial,die_area_um2,2.0668e+06
+wme_metal_trial,excepted_endpoints,6902
+wme_metal_trial,exceptions,10
+wme_metal_trial,hold_slack_ns,0.107276
+wme_metal_trial,max_delays_ns,70.667
+wme_metal_trial,period_ns,6.667
+wme_metal_trial,power_mw,8.13404
+wme_metal_trial,setup_slack_ns,0.268129
+wme_metal_trial,synth_cells,37334
+wme_metal_trial,timed_endpoints,32905
+wme_metal_trial,wire_length_um,1.98343e+06

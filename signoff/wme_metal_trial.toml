@@ -37,3 +37,10 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# The stage routes 17 nets: the two nets that the buffer and the pair split, the three new nets,
+# two tie nets that lose a load, and 10 nets whose Metal1, Via1 or Metal2 lay over a pin of the
+# change. Sign-off counted 14 of them on the trial.
+[[goal]]
+figure = "nets_rerouted"
+max = 17
