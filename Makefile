@@ -248,8 +248,12 @@ foreach net [$$block getNets] {
     $$net setSigType SIGNAL
   }
 }
+foreach net [$$block getNets] {
+  $$net setDoNotTouch 0
+}
 foreach inst [$$block getInsts] {
   if {![[$$inst getMaster] isBlock]} {
+    $$inst setDoNotTouch 0
     odb::dbInst_destroy $$inst
   }
 }
