@@ -82,7 +82,7 @@ arrive early (next section). The clock-pin slew is 3 ps inside its limit, at
 Spare gates in the tree
 -----------------------
 
-The first full build (commit 6c5734a with the tree of 06e43fc, no ready-logic move) hung the spare
+The first full build (commit 1ccd44f, without the ready-logic move) hung the spare
 gates on a branch of two buffer levels of their own, four spare gates to a lower buffer, which
 brought the spare flops within 0.05 ns of the gated mean. Sign-off passed every check but the
 record, and the power rose from 7.76 to 8.35 mW. The clock buffers took 2.27 mW against 1.80 in

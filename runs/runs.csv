@@ -28,6 +28,6 @@ run,commit,stage,taps,wns_ns,tns_ns,hold_ns,overflow,drc,std_cell_area_um2,utili
 12_ready_path,5b02b40,route,5,0.257,0,0.167,0,,,,trial not committed: full flags held at the pins too; hold repair put a 0.66 ns delay cell on src0_valid and src1_valid; holding registers +0.22 ns at global route; stopped after global route
 12_ready_path,dd36e01,place,5,0.360,0,,0,,612042,54.89,ready logic at its pins and a 20.16 um channel west of the delay macros; from the 1.3 netlist; worst ready path +0.702 ns (placement estimate) and +0.815 ns (global-route estimate); ideal clocks
 12_ready_path,dd36e01,final,5,0.428,0,0.087,0,,655835,57.07,sign-off timing and layout checks only (all pass); worst path still src0_slot to src1_ready[0] (1.3: +0.099); flow extraction +0.328 ns; global route +0.470 ns; no router violation; no spare cells
-12_release_1_4,06e43fc,final,5,0.139,0,0.080,0,0,670577,57.81,first full build with spares (spare gates on a branch of their own; no ready-logic move); sign-off passed but record; 8.35 mW whole run
+12_release_1_4,1ccd44f,final,5,0.139,0,0.080,0,0,670577,57.81,first full build with spares (spare gates on a branch of their own; no ready-logic move); sign-off passed but record; 8.35 mW whole run
 12_release_1_4,34fa8d8,final,5,0.268,0,0.107,0,0,670606,57.81,clean checkout; SIGNOFF PASS wme 28 checks and --release 30; 8.13 mW whole run and 93.12 mW window (bars 8.06 and 93.03 open); spare flops 0.41 ns early
 12_release_1_4,34fa8d8,metal,5,0.268,0,0.107,0,0,670606,57.81,metal-only change trial on a copy of the release database: 17 nets routed again; SIGNOFF PASS wme_metal_trial 29 checks with frozen base layers
