@@ -5,15 +5,16 @@ The waveform math engine is delivered as one hard block that sits between the ac
 reader and the display and measurement pipeline. These notes collect what the chip must provide
 around it and what it gets with it. Ports, registers and their behaviour are specified in *Waveform
 math engine interface*, and the outline, pin placement and power grid follow from *Waveform math
-engine specification*. The block is delivered as release 1.3, which runs clk_core at 150 MHz with
-the datapath's clocks gated and takes the place of release 1.2 in the chip (section Release 1.3
-below). Implementation figures come from the release run in the run record *Release 1.3: clock
-gating at the 150 MHz grade* unless they name another run.
+engine specification*. The block is delivered as release 1.4, which runs clk_core at 150 MHz with
+the datapath's clocks gated, carries spare cells for metal-only changes and takes the place of
+release 1.3 in the chip (section Release 1.4 below). Implementation figures come from the release
+run in the run record *Release 1.4: spare cells and the metal-only change stage* unless they name
+another run.
 
 Hand-off views
 --------------
 
-``make handoff`` writes every view of release 1.3 from the final database into
+``make handoff`` writes every view of release 1.4 from the final database into
 ``build/wme/handoff`` and reads each one back with the tool that consumes it, so a view that
 cannot be read stops the build.
 ``make signoff`` runs it after sign-off, and ``make handoff-bad`` checks that each read-back rejects
@@ -124,9 +125,9 @@ corner and 0.375 ns at the fast one, so that each macro's clock leads its own DO
 The chip balances its clock tree to these insertion delays, which the Liberty models also give as
 clock tree arcs.
 
-The registers at the ports lie within 0.161 ns of the mean arrival of clk_core and within 0.338 ns
-of that of pclk. The pclk figure comes from the APB control registers, which small clock gates
-drive directly.
+The registers at the ports lie within 0.108 ns of the mean arrival of clk_core and within 0.173 ns
+of that of pclk (0.338 ns in release 1.3, where small clock gates drove the APB control registers
+directly).
 
 Resets
 ------
@@ -196,8 +197,8 @@ Scan and test
 -------------
 
 Every flip-flop is a scan flip-flop, and eight chains run between scan_in and scan_out. Six chains
-hold clk_core flops (612 or 613 each) and two hold pclk flops (413 and 414), and no chain mixes the
-domains.
+hold clk_core flops (626 or 627 each) and two hold pclk flops (414 and 415), the 82 spare flops
+included, and no chain mixes the domains.
 The flow assigns the chains to the ports at placement by position and lists each chain's port,
 clock and length in its log, and the tester takes them from there.
 
@@ -217,6 +218,44 @@ ordinary valid/ready handshake, so the reader must follow the duties below.
 
 The display and measurement pipeline must accept a math sample in every cycle, because the stream
 has no backpressure.
+
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 with spare cells in its base layers, so that a fault found after the
+chip's masks are made can be mended by metal masks alone. Function, register map, ID (version
+0x02), the 18-cycle latency, the clock gating, the long-life grade, clocks, modes, port budgets,
+die, macros and pins are those of release 1.3, so release 1.4 drops into the chip in place of 1.3
+with the same LEF abstract (``make lef-compare``). Its Liberty models, SDC and power figures are
+new. Inside the block the two delay macros stand 20.16 um east of the core edge, which the
+abstract does not show.
+
+.. list-table:: Release 1.4 against 1.3 at the chip
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 1.4
+   * - Power, whole workload run (mW)
+     - 7.76
+     - 8.13
+   * - Power, sustained window (mW)
+     - 92.73
+     - 93.12
+   * - clk_core insertion at the slow corner (ns)
+     - 1.316
+     - 1.331
+   * - pclk insertion at the slow corner (ns)
+     - 1.003
+     - 1.010
+
+The 41 spare clusters are listed in *Waveform math engine specification*, section Spare cells.
+The spare flops sit in the scan chains and the spare gates on the clock trees, so both take part in
+shift and capture like every other cell. A metal-only change is a list of pin connections that
+``make metal-change`` applies to the released database; the chip receives new views of the block
+and the same base layers. The power bars of the release (1.3's figures plus 0.3 mW for the spares)
+are missed by 0.07 mW on the whole run and 0.09 mW in the window, and the chip's budget should use
+the figures above.
 
 Release 1.3
 -----------
@@ -367,17 +406,19 @@ VDD and on VSS alike.
 
 Sign-off measures the drop with each net fed over the whole length of all its straps, at two powers
 (section Release 1.3): that of the whole workload run, which is mostly the table load with both
-slots stopped, and that of the sustained window, with both slots at full rate. On release 1.3 it
-gave:
+slots stopped, and that of the sustained window, with both slots at full rate. On releases 1.3 and
+1.4 it gave:
 
-.. table:: Static drop of release 1.3, each net fed over all its straps
+.. table:: Static drop, each net fed over all its straps
 
-   ==================  =======  ================  ================  ===================================
-   Power               mW       VDD               VSS               Largest drop
-   ==================  =======  ================  ================  ===================================
-   Whole workload run  7.76     0.081% (0.97 mV)  0.080% (0.96 mV)  clock root buffers in the north gap
-   Sustained window    92.73    0.097% (1.16 mV)  0.102% (1.23 mV)  south of source 0's delay macro
-   ==================  =======  ================  ================  ===================================
+   =======  ==================  =======  ================  ================  ===================================
+   Release  Power               mW       VDD               VSS               Largest drop
+   =======  ==================  =======  ================  ================  ===================================
+   1.3      Whole workload run  7.76     0.081% (0.97 mV)  0.080% (0.96 mV)  clock root buffers in the north gap
+   1.3      Sustained window    92.73    0.097% (1.16 mV)  0.102% (1.23 mV)  south of source 0's delay macro
+   1.4      Whole workload run  8.13     0.078% (0.94 mV)  0.079% (0.94 mV)  clock root buffers in the north gap
+   1.4      Sustained window    93.12    0.123% (1.47 mV)  0.111% (1.33 mV)  west edge, south of the delay macros
+   =======  ==================  =======  ================  ================  ===================================
 
 The window draws twelve times the current of the whole run, but the drop on this model is local to
 the rails between two straps, where clock buffers, which switch in every cycle of both, draw the

@@ -178,9 +178,6 @@ set sram_clock_stage 4
 set sram_clock_buffer sg13g2_buf_4
 set sram_clock_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 
-# Spare flops arrive within this offset of the gated registers' mean (ns)
-set spare_clock_offset 0.05
-
 # Clock nets from the root to the last buffer before the flops keep to Metal4 and Metal5, at
 # double width and spacing.
 set clock_trunk_layers {Metal4 Metal5}

@@ -474,7 +474,6 @@ proc build_clock_tree {port} {
 
 set clock_buffer_count 0
 set free_branches {}
-set spare_branches {}
 set deeper_buffers {}
 set sram_macros {}
 foreach port $clock_ports {
@@ -617,7 +616,7 @@ proc gated_split {port} {
   return [list $gated $ungated $spare]
 }
 
-# Free and spare branch sizes
+# Free branch sizes
 # The top and middle buffers of a branch take the pair of sizes that brings its registers' mean
 # arrival nearest the gated mean, among those that keep every net of the branch within the leaf
 # slew targets. Returns the two sizes and the number of middle buffers.
@@ -679,21 +678,6 @@ dict for {port top} $free_branches {
   lassign [gated_split $port] gated free
   lassign [size_branch [list $top] $free [mean_arrival $gated]] top_master count middle_master
   puts "free branch of $port: top $top_master, $count $middle_master below, [llength $free] registers"
-}
-
-# A spare branch with few spare gates has short, lightly loaded nets, and the one of pclk came
-# 0.13 ns early at any size. Where the spare flops stay early by more than the planned offset, a
-# buffer goes in front of each top buffer, halfway to its driver, and the branch is sized again.
-dict for {port tops} $spare_branches {
-  lassign [gated_split $port] gated free spare
-  set gated_mean [mean_arrival $gated]
-  lassign [size_branch $tops $spare $gated_mean] top_master count middle_master
-  for {set extra 0} {$extra < 2 && $gated_mean - [mean_arrival $spare] > $spare_clock_offset} {incr extra} {
-    set tops [lmap top $tops {buffer_in_front $top $clock_buffer $port spare}]
-    lassign [size_branch $tops $spare $gated_mean] top_master count middle_master
-  }
-  puts [format "spare branch of %s: %d %s over %d %s, %d spare flops %.3f ns from the gated mean" $port \
-    [llength $tops] $top_master $count $middle_master [llength $spare] [expr {[mean_arrival $spare] - $gated_mean}]]
 }
 
 # Buffers over small gates
