@@ -37,8 +37,10 @@ clone lay outside the project's folder, where the lock check does not apply.
 `signoff run signoff/wme.toml --release` from the project's folder on the same build gave
 `SIGNOFF PASS wme: 30 passed`, the lock and the record check included. Release 1.4 is named by the
 build commit 34fa8d8. The commits after it change records and documents, the metal-only change
-stage (`flow/metal_change.tcl`, which no stage of the build runs), its sign-off configuration and
-the picture target, so a checkout of any of them rebuilds the same views and figures.
+stage (`flow/metal_change.tcl`, which no stage of the build runs), its sign-off configuration, the
+picture target, and the tree stage, from which they remove the sizing of a spare branch that the
+release no longer builds and its setting. Rebuilt without that code from synthesis, the tree
+stage's database came out byte for byte equal to that of the release run.
 
 What changed from 1.3, each with its figures in the run records `runs/12_release_1_4.rst`,
 `runs/12_spare_cells.rst`, `runs/12_ready_path.rst` and `runs/11a_window_drop.rst`:
