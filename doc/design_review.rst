@@ -375,8 +375,9 @@ the top-level testbench (selected by ``+test=``) and the implementation run reco
        the design's gates hang. dont_touch is set after the tree stage, on the spare logic cells and
        ties only, since a dont_touch spare flop or gate on a design net stops the resizer (RSZ-3006,
        RSZ-3009). The final stage checks that every cluster keeps its masters.
-     - the tree stage's report and the clock report (spare flops' mean arrival), the final stage's
-       spare count, in the run record *Release 1.4: spare cells at the floorplan*
+     - the tree stage's report and the clock report (spare flops' mean arrival, 0.41 ns early, kept
+       for power), the final stage's spare count, in the run record *Release 1.4: spare cells and
+       the metal-only change stage*
    * - I3
      - No Metal5 wire can cross the delay macros north to south, so the planned crossing for
        ``src0_slot`` to ``src1_ready[0]`` does not exist and the path keeps its detour round the
@@ -385,8 +386,8 @@ the top-level testbench (selected by ``+test=``) and the implementation run reco
      - The delay stack moves 20.16 um east inside the block, and each source's accept gates, ready
        selects and ready flops are held at its own pins. Only the four accept nets cross, down the
        channel west of the stack.
-     - ``make placed-paths`` and sign-off's setup slack, in the run record *Release 1.4: spare cells
-       at the floorplan*
+     - ``make placed-paths`` and sign-off's setup slack, in the run record *Release 1.4: the ready
+       path across the delay macros* (+0.268 ns in the release run, 1.3: +0.099 ns)
    * - I4
      - Spare outputs are open at the final route, so other nets' Metal2 can cross their pin
        columns, and a new via there shorts. Rerouting every net on a touched cell pulls in the trunk
@@ -395,8 +396,8 @@ the top-level testbench (selected by ``+test=``) and the implementation run reco
      - The final route keeps Metal2 off each open spare output's Metal1 column with a blockage. The
        metal-only change stage routes the changed nets and the non-trunk nets over the pins it uses,
        and always holds the trunk nets.
-     - the metal-only change trial with its sign-off, in the run record *Release 1.4: spare cells
-       at the floorplan*
+     - the metal-only change trial with its sign-off and ``make metal-change-bad``, in the run record
+       *Release 1.4: spare cells and the metal-only change stage*
    * - I5
      - A closed ``slgcp_1`` still takes about 3 uW at 150 MHz, so forty spare gates with their trunk
        wire cost 0.15 to 0.3 mW. Sixteen cells with 32 tied inputs need about five tie cells a
@@ -406,4 +407,5 @@ the top-level testbench (selected by ``+test=``) and the implementation run reco
      - Budgets of 0.3 mW and about 840 cells. The window's configuration states the block grid's
        1% share of the drop. The chip's TopVia2 spacing is derived again at the window's power.
      - sign-off's power and drop checks on the whole run and on the sustained window, in the run
-       records *Release 1.4: spare cells at the floorplan* and *Static drop in the sustained window*
+       records *Release 1.4: spare cells and the metal-only change stage* and *Static drop in the
+       sustained window*; both power bars are missed by less than 0.1 mW and listed as open
