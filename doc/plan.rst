@@ -1156,4 +1156,7 @@ On the frozen outline the script places 41 clusters, 820 cells and 12,572 um2. T
 32,911 logic cells and 0.63 points of utilisation, which puts the 1.3 netlist at 54.02% at the
 floorplan and 55.54% after placement. The 82 spare flops lengthen the chains to 626 or 627 flops on
 clk_core and 414 or 415 on pclk. A closed gate still takes about 3 uW at its clock pin at 150 MHz,
-so the spares cost 0.15 to 0.3 mW with their share of the trunk wire.
+so the spares cost 0.15 to 0.3 mW with their share of the trunk wire. In the release run of 1.4 the
+spare gates' clock pins took 0.09 mW and the clock buffers 0.20 mW more than in 1.3 on the whole
+workload run, but the block as a whole took 0.37 mW more (8.13 mW) and 0.39 mW more in the
+sustained window (93.12 mW), which misses the release's bars by less than 0.1 mW.
