@@ -451,8 +451,7 @@ proc build_clock_tree {port} {
     set registers {}
   }
 
-  # The gates hang on buffers of their own, which the slew targets make strong, so that the gated
-  # registers lose as little as possible to the gate's own delay.
+  # The gates hang on buffers of their own
   if {$gate_items ne {}} {
     set feeds [group_count [llength $gate_items]]
     dict lappend joins 4 {*}[build_levels $port $gate_items {} [list $feeds] [list $clock_buffer]]
@@ -548,20 +547,12 @@ foreach net [clock_nets] {
     }
   }
 }
-set targets [dict create leaf [dict create typical $clock_slew_typical slow $clock_slew_slow] \
-  trunk [dict create typical $clock_trunk_slew_typical slow $clock_trunk_slew_slow]]
 set sizes {}
 foreach inst [lreverse $buffers] {
   set net [clock_output_net $inst]
-  set kind leaf
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal] && [is_clock_cell [$iterm getInst]]} {
-      set kind trunk
-    }
-  }
   foreach master $clock_buffer_sizes {
     swap_master $inst $master
-    if {[worst_load_slew $net $typical] <= [dict get $targets $kind typical] && [worst_load_slew $net $slow] <= [dict get $targets $kind slow]} {
+    if {[worst_load_slew $net $typical] <= $clock_slew_typical && [worst_load_slew $net $slow] <= $clock_slew_slow} {
       break
     }
   }

@@ -305,6 +305,13 @@ puts $file "\nECO: [llength $changed] cells new, resized or moved, [dict size $b
   without wiring by the repair)"
 close $file
 
+# A repair that changed no cell leaves the routed database as it was. The held route cannot run
+# on an empty list, and the final stage and sign-off then judge what the repair left.
+if {[dict size $touched] == 0} {
+  file copy -force $input $out_dir/$stage.odb
+  exit
+}
+
 # Access points of the changed cells, found while every net is plain: the router stops (DRT-0300)
 # when it writes access points back in the held routing session, where the other nets are special.
 pin_access
