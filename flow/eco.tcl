@@ -83,6 +83,7 @@ foreach scene {slow fast} {
 }
 close $file
 tee -file $report -append -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+tee -variable slew_report -quiet {report_check_types -max_slew -violators}
 tee -file $report -append -quiet {report_checks -path_delay max -scenes slow -group_path_count 5 -format end}
 tee -file $report -append -quiet {report_checks -path_delay min -scenes {slow fast} -group_path_count 5 -format end}
 
@@ -160,6 +161,28 @@ foreach net [$block getNets] {
 }
 global_route
 global_route -start_incremental
+
+# Slew misses at macro pins
+# A hold delay cell can stand far from the SRAM input that it drives, and it has no larger size.
+# repair_design judges the net on its global route, where such a miss did not show, so each macro
+# pin over its limit on the extracted wires gets a buffer beside it.
+set slew_buffers 0
+foreach line [split $slew_report "\n"] {
+  if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> pin_name]} {
+    continue
+  }
+  set split [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 $split-1]]
+  if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
+    continue
+  }
+  lassign [[$inst findITerm [string range $pin_name $split+1 end]] getAvgXY] found x y
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $pin_name] \
+    -location [list [microns $x] [microns $y]] -buffer_name eco_slew_buffer[incr slew_buffers]
+}
+set file [open $report a]
+puts $file "\nbuffers beside macro pins over their slew limit: $slew_buffers"
+close $file
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_removal -skip_gate_cloning \
   -verbose

@@ -457,20 +457,41 @@ log_timing "timing at global route"
 # Repair on global-route parasitics
 # Each move is legalised and its nets routed again incrementally. Hold at the fast corner lost
 # 0.044 ns from these estimates to the extracted wires, so hold is repaired with 0.08 ns margin.
-# A hold delay may not take a path below 0.2 ns of setup slack, the release's setup bar. Without
-# that guard a delay cell of 0.7 ns went onto src0_valid ahead of all its loads, for a hold miss
-# of its own slot's hold registers, and left the path to src1_ready at +0.124 ns.
+# The net from each input port to its port buffer is kept out of the hold repair. A delay there
+# slows every path from the port: one of 0.7 ns on src0_valid, for the hold of its own slot's hold
+# registers, took the path to src1_ready to +0.124 ns. Kept out, the delay goes after the port
+# buffer, on the branch of the registers that need it.
+set port_nets {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net isDoNotTouch]} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[lindex $loads 0] getInst] getMaster] getName]]} {
+    lappend port_nets $net
+  }
+}
+proc hold_port_nets {kept} {
+  foreach net $::port_nets {
+    $net setDoNotTouch $kept
+  }
+}
 set hold_margin 0.08
-set hold_setup_margin 0.2
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin -max_buffer_percent 30 -verbose
+hold_port_nets 1
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 -verbose
 
 # As in the tree stage, slews after the hold repair get a margin of 40% and wires a length of
 # 300 um at most, for the wires into the SRAM inputs, and hold is repaired once more after it.
+hold_port_nets 0
 repair_design -slew_margin 40 -cap_margin 20 -max_wire_length 300
-repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin -max_buffer_percent 30 -verbose
+hold_port_nets 1
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 -verbose
+hold_port_nets 0
+puts "input port nets kept out of the hold repair: [llength $port_nets]"
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
