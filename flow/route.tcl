@@ -468,7 +468,7 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set loads [$net getITerms]
-  if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[lindex $loads 0] getInst] getMaster] getName]]} {
+  if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
     lappend port_nets $net
   }
 }
