@@ -457,10 +457,11 @@ log_timing "timing at global route"
 # Repair on global-route parasitics
 # Each move is legalised and its nets routed again incrementally. Hold at the fast corner lost
 # 0.044 ns from these estimates to the extracted wires, so hold is repaired with 0.08 ns margin.
-# The net from each input port to its port buffer is kept out of the hold repair. A delay there
-# slows every path from the port: one of 0.7 ns on src0_valid, for the hold of its own slot's hold
-# registers, took the path to src1_ready to +0.124 ns. Kept out, the delay goes after the port
-# buffer, on the branch of the registers that need it.
+# The nets from each input port through its port buffer to the first gates are kept out of the
+# hold repair. A delay there slows every path from the port: one of 0.7 ns on src0_valid, for the
+# hold of its own slot's hold registers, took the path to src1_ready to +0.124 ns, and kept off the
+# port's own net it went onto the port buffer's output. Kept out of both, the delay goes after the
+# first gate, on the branch of the registers that need it.
 set port_nets {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -469,7 +470,7 @@ foreach bterm [$block getBTerms] {
   }
   set loads [$net getITerms]
   if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-    lappend port_nets $net
+    lappend port_nets $net [[[[lindex $loads 0] getInst] findITerm X] getNet]
   }
 }
 proc hold_port_nets {kept} {
@@ -491,7 +492,7 @@ repair_design -slew_margin 40 -cap_margin 20 -max_wire_length 300
 hold_port_nets 1
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 -verbose
 hold_port_nets 0
-puts "input port nets kept out of the hold repair: [llength $port_nets]"
+puts "input port nets and port buffer outputs kept out of the hold repair: [llength $port_nets]"
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
