@@ -308,13 +308,30 @@ if {$pass eq "signals"} {
 
   # Diodes where the routed wires still break the antenna rule, then route again
   # A diode on a fixed trunk net could not be wired, so such a diode is taken out again, and the
-  # miss is left to the sign-off's antenna check.
+  # miss is left to the sign-off's antenna check. The repair can destroy the wiring of a trunk net
+  # near a new diode, which the router does not build again (u_src0.capture_clk_part1 and
+  # clknet_clk_core_1_543 once, beside a diode at source 0's capture gate), so each trunk net's
+  # wiring is copied first and put back where it was lost. Made special for the repair instead,
+  # the trunk nets crashed the global router.
   for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
     set known {}
     foreach inst [$block getInsts] {
       dict set known [$inst getName] 1
     }
+    set held {}
+    foreach net $trunk_nets {
+      set copy [odb::dbWire_create $block]
+      $copy append [$net getWire]
+      dict set held $net $copy
+    }
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+    dict for {net copy} $held {
+      if {[$net getWire] eq "NULL"} {
+        puts "trunk wiring of [$net getName] restored after the antenna repair"
+        [odb::dbWire_create $net] append $copy
+      }
+      odb::dbWire_destroy $copy
+    }
     foreach inst [$block getInsts] {
       if {[dict exists $known [$inst getName]]} {
         continue
@@ -331,7 +348,7 @@ if {$pass eq "signals"} {
     odb::dbObstruction_destroy $obstruction
   }
   tee -file $report -append -quiet "check_antennas -report_file $report_dir/${stage}_antenna.rpt"
-  if {![design_is_routed]} {
+  if {![design_is_routed -verbose]} {
     error "design has unrouted nets"
   }
 
@@ -462,21 +479,31 @@ log_timing "timing at global route"
 # hold of its own slot's hold registers, took the path to src1_ready to +0.124 ns, and kept off the
 # port's own net it went onto the port buffer's output. Kept out of both, the delay goes after the
 # first gate, on the branch of the registers that need it.
-set port_nets {}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net isDoNotTouch]} {
-    continue
-  }
-  set loads [$net getITerms]
-  if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-    lappend port_nets $net [[[[lindex $loads 0] getInst] findITerm X] getNet]
-  }
-}
+# The list is taken again at each call, because the repairs between the calls may replace a net.
 proc hold_port_nets {kept} {
-  foreach net $::port_nets {
+  set count 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net isDoNotTouch] != !$kept} {
+      continue
+    }
+    set loads [$net getITerms]
+    if {[llength $loads] != 1} {
+      continue
+    }
+    set buffer [[lindex $loads 0] getInst]
+    if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+      continue
+    }
+    set output [[$buffer findITerm X] getNet]
+    if {$output eq "NULL" || [$output getSigType] eq "CLOCK"} {
+      continue
+    }
     $net setDoNotTouch $kept
+    $output setDoNotTouch $kept
+    incr count
   }
+  return $count
 }
 set hold_margin 0.08
 global_route -start_incremental
@@ -491,8 +518,7 @@ hold_port_nets 0
 repair_design -slew_margin 40 -cap_margin 20 -max_wire_length 300
 hold_port_nets 1
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 -verbose
-hold_port_nets 0
-puts "input port nets and port buffer outputs kept out of the hold repair: [llength $port_nets]"
+puts "input ports whose nets and port buffer outputs are kept out of the hold repair: [hold_port_nets 0]"
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
