@@ -472,8 +472,11 @@ estimate_parasitics -global_routing
 log_timing "timing at global route"
 
 # Repair on global-route parasitics
-# Each move is legalised and its nets routed again incrementally. Hold at the fast corner lost
-# 0.044 ns from these estimates to the extracted wires, so hold is repaired with 0.08 ns margin.
+# Each move is legalised and its nets routed again incrementally. Hold is repaired with 0.06 ns of
+# margin. With 0.08 ns (59b5a9b), which allowed for a loss of 0.044 ns from these estimates to the
+# extracted wires in an earlier release, fast-corner hold read +0.068 ns here and +0.106 ns at
+# sign-off, while the 483 cells of this repair and the tree stage's 333 took 0.37 mW in the
+# sustained window. With 0.06 ns this repair inserts 297 cells.
 # The nets from each input port through its port buffer to the first gates are kept out of the
 # hold repair. A delay there slows every path from the port: one of 0.7 ns on src0_valid, for the
 # hold of its own slot's hold registers, took the path to src1_ready to +0.124 ns, and kept off the
@@ -505,7 +508,7 @@ proc hold_port_nets {kept} {
   }
   return $count
 }
-set hold_margin 0.08
+set hold_margin 0.06
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100 -verbose
