@@ -719,8 +719,9 @@ estimate_parasitics -placement
 # lead comes closest to the middle of the window. Arrivals are taken at the slow corner, midway
 # between the early and the late path, as the port budgets take them.
 # The size moves the SRAM clock by 0.03 ns at most, because the buffer sits at the macro's pins.
-# Where the lead stays above the window, a buffer is put in front of the SRAM's own, and sized in
-# the same way, up to two of them. Each stands halfway to its driver, because beside the macro's
+# Where the lead stays above the window, or within 0.05 ns of its top, a buffer is put in front of
+# the SRAM's own, and sized in the same way, up to two of them. A lead of 0.489 ns here came out at
+# 0.520 ns on the final database (59b5a9b). Each stands halfway to its driver, because beside the macro's
 # clock pin the capture flops' gate and leaves already crowd the trunk router, which left four
 # nets there unrouted when the new buffers stood by the SRAM's own. Capture flops below a clock gate arrive late, so most macros
 # take one or two.
@@ -733,6 +734,7 @@ proc sram_lead {macro} {
 
 lassign $sram_clock_lead lead_low lead_high
 set lead_target [expr {($lead_low + $lead_high) / 2}]
+set lead_margin 0.05
 
 proc size_sram_buffer {macro buffer} {
   set best {}
@@ -754,7 +756,7 @@ dict for {macro entry} $sram_macros {
   }
   set front [dict get $entry buffer]
   size_sram_buffer $macro $front
-  for {set chain 0} {$chain < 2 && [lindex [sram_lead $macro] 0] > $lead_high} {incr chain} {
+  for {set chain 0} {$chain < 2 && [lindex [sram_lead $macro] 0] > $lead_high - $lead_margin} {incr chain} {
     set front [buffer_in_front $front $sram_clock_buffer [dict get $entry port] sram]
     size_sram_buffer $macro $front
   }
