@@ -375,8 +375,8 @@ the top-level testbench (selected by ``+test=``) and the implementation run reco
        the design's gates hang. dont_touch is set after the tree stage, on the spare logic cells and
        ties only, since a dont_touch spare flop or gate on a design net stops the resizer (RSZ-3006,
        RSZ-3009). The final stage checks that every cluster keeps its masters.
-     - the tree stage's report and the clock report (spare flops' mean arrival, 0.41 ns early, kept
-       for power), the final stage's spare count, in the run record *Release 1.4: spare cells and
+     - the tree stage's report and the clock report (spare flops' mean arrival, 0.41 ns early,
+       kept for power), the final stage's spare count, in the run record *Release 1.4: spare cells and
        the metal-only change stage*
    * - I3
      - No Metal5 wire can cross the delay macros north to south, so the planned crossing for
@@ -387,7 +387,7 @@ the top-level testbench (selected by ``+test=``) and the implementation run reco
        selects and ready flops are held at its own pins. Only the four accept nets cross, down the
        channel west of the stack.
      - ``make placed-paths`` and sign-off's setup slack, in the run record *Release 1.4: the ready
-       path across the delay macros* (+0.268 ns in the release run, 1.3: +0.099 ns)
+       path across the delay macros* (+0.429 ns in the release run, 1.3: +0.099 ns)
    * - I4
      - Spare outputs are open at the final route, so other nets' Metal2 can cross their pin
        columns, and a new via there shorts. Rerouting every net on a touched cell pulls in the trunk
@@ -408,4 +408,4 @@ the top-level testbench (selected by ``+test=``) and the implementation run reco
        1% share of the drop. The chip's TopVia2 spacing is derived again at the window's power.
      - sign-off's power and drop checks on the whole run and on the sustained window, in the run
        records *Release 1.4: spare cells and the metal-only change stage* and *Static drop in the
-       sustained window*; both power bars are missed by less than 0.1 mW and listed as open
+       sustained window*; both power bars are met (8.060 and 93.00 mW)

@@ -702,11 +702,13 @@ The tree stage builds both trees itself, level by level from the sinks up. At ea
 are grouped by position and each group gets one buffer at its centre, with the number of groups
 chosen so that every driver has four to eight loads in the fewest levels. Once the tree stands,
 every buffer takes the smallest of ``sg13g2_buf_2``, ``_4``, ``_8`` and ``_16`` that keeps the slew
-at its loads within 0.12 ns at the typical corner and 0.35 ns at the slow one, or within 0.08 and
-0.2 ns where it drives further tree cells. A leaf buffer with eight flops and 50 um of wire is
-therefore a ``buf_2`` or ``buf_4``, and only the buffers near the root are ``buf_16``. With some
+at its loads within 0.12 ns at the typical corner and 0.35 ns at the slow one, at every level. A
+leaf buffer with eight flops and 50 um of wire is therefore a ``buf_2`` or ``buf_4``, and only the
+root and the buffers over the longest nets are ``buf_16``. Earlier builds held
+the nets that feed further tree cells to 0.08 and 0.2 ns, which made most buffers above the gates
+``buf_8`` or ``buf_16`` and cost about 0.1 mW of clock power for 0.06 ns less insertion. With some
 3,700 clk_core sinks that gives five levels from the port to a gated register and six to a free
-one, and an insertion delay near 1.3 ns at the slow corner.
+one, and an insertion delay near 1.4 ns at the slow corner (1.384 ns in release 1.4).
 
 Every register, clock gate and macro hangs on the same tree. A gate of more than 64 registers is
 first split into clones on the same enable (``GATE_part1``, ``GATE_part2`` and so on), each at the
@@ -1157,6 +1159,6 @@ On the frozen outline the script places 41 clusters, 820 cells and 12,572 um2. T
 floorplan and 55.54% after placement. The 82 spare flops lengthen the chains to 626 or 627 flops on
 clk_core and 414 or 415 on pclk. A closed gate still takes about 3 uW at its clock pin at 150 MHz,
 so the spares cost 0.15 to 0.3 mW with their share of the trunk wire. In the release run of 1.4 the
-spare gates' clock pins took 0.09 mW and the clock buffers 0.20 mW more than in 1.3 on the whole
-workload run, but the block as a whole took 0.37 mW more (8.13 mW) and 0.39 mW more in the
-sustained window (93.12 mW), which misses the release's bars by less than 0.1 mW.
+spare gates' clock pins took 0.09 mW on the whole workload run and 0.13 mW in the sustained window.
+The block as a whole took 0.30 mW more than 1.3 on the whole run (8.060 mW) and 0.27 mW more in
+the window (93.00 mW), both within the budget.

@@ -31,3 +31,7 @@ run,commit,stage,taps,wns_ns,tns_ns,hold_ns,overflow,drc,std_cell_area_um2,utili
 12_release_1_4,1ccd44f,final,5,0.139,0,0.080,0,0,670577,57.81,first full build with spares (spare gates on a branch of their own; no ready-logic move); sign-off passed but record; 8.35 mW whole run
 12_release_1_4,34fa8d8,final,5,0.268,0,0.107,0,0,670606,57.81,clean checkout; SIGNOFF PASS wme 28 checks and --release 30; 8.13 mW whole run and 93.12 mW window (bars 8.06 and 93.03 open); spare flops 0.41 ns early
 12_release_1_4,34fa8d8,metal,5,0.268,0,0.107,0,0,670606,57.81,metal-only change trial on a copy of the release database: 17 nets routed again; SIGNOFF PASS wme_metal_trial 29 checks with frozen base layers
+12_release_1_4,323d9ac,final,5,0.123,0,0.103,0,0,670492,57.80,trial not committed: third tree (one slew target at every level) with the route stage of d6e93d2 and the ECO's slew buffer; sign-off passed but record; 8.031 mW whole run and 93.073 mW window; worst path src0_valid to src1_ready[1] through a 0.70 ns hold delay on src0_valid
+12_release_1_4,59b5a9b,final,5,0.256,0,0.106,0,0,670497,57.80,clean checkout; SIGNOFF PASS wme 28 checks; hold delays kept off the input ports' nets; 8.037 mW whole run and 93.056 mW window (bar 93.03); clock report failed on the SRAM lead of u_src0.u_coef_b (0.520 ns)
+12_release_1_4,0507309,final,5,0.337,0,0.084,0,0,667451,57.65,clean checkout; SIGNOFF PASS wme 28 checks; hold margin 0.06 ns at global route (630 hold cells against 816); 8.027 mW whole run and 92.98 mW window; clock report failed on the SRAM leads of u_src0.u_coef_a (0.506 ns) and u_src0.u_coef_b (0.519 ns)
+12_release_1_4,3f7d9a5,final,5,0.429,0,0.083,0,0,667801,57.67,clean checkout; release; SIGNOFF PASS wme 28 checks; second buffer in front of source 0's SRAM clocks (leads 0.370 to 0.425 ns); 8.0598 mW whole run and 93.002 mW window; every project script passes

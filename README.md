@@ -13,34 +13,36 @@ spacing), with six SRAM macros and 32,911 logic cells in the synthesized netlist
 This is release 1.4, which adds spare cells for metal-only changes to release 1.3 at the 150 MHz
 grade (clk_core at 6.667 ns), with the stage that uses them. It has the same function, register
 map, ID (version 0x02), 18-cycle latency, clock gating, die, macros and pins as 1.3, so the chip can
-put it in place of 1.3 with new timing and power views. It is signed off, but it misses the two
-power bars of the release by less than 0.1 mW each (see What is closed and what is open).
+put it in place of 1.3 with new timing and power views. It is signed off and meets every target of
+the release, the whole workload run's power bar with 0.0002 mW to spare (see What is closed and
+what is open).
 
 ![Routed layout](runs/wme_1_4_route.png)
 
-Routed layout of release 1.4 (the release run of commit 34fa8d8): source 0's coefficient macros
+Routed layout of release 1.4 (the release run of commit 3f7d9a5): source 0's coefficient macros
 along the south edge, source 1's along the north edge under the pin channel, the two delay macros
 back to back at the west end, 20 um in from the core edge, and the logic in the middle band.
 Metal4 is drawn green and Metal5 red. The die is 1,752.48 x 1,179.36 um. The clock trunks alone
-are in `runs/wme_1_4_trunks.png`, the crossing of the ready path in `runs/wme_1_4_ready_path.png`,
+are in `runs/wme_1_4_trunks.png`, the crossing of the ready path in `runs/wme_1_4_ready_path.png`
+(release run of 34fa8d8),
 and the pictures of releases 1.0 to 1.3 in `runs/wme_route.png`, `runs/wme_eco1_route.png`,
 `runs/wme_1_2_route.png` and `runs/wme_1_3_route.png`.
 
 ## Release 1.4
 
 `make signoff NUM_THREADS=4 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record` on a fresh clone of commit
-34fa8d8 with an empty build folder rebuilt the block from synthesis to GDS in 62 minutes and signed
-it off with `SIGNOFF PASS wme: 28 passed`. Every script of the project's own, the hand-off views
-and the abstract comparison passed. Its last step, the sustained window's power, failed its goal
-(93.12 mW against 93.03), so the target ended with exit 2, and that goal is listed as open. That
-clone lay outside the project's folder, where the lock check does not apply.
-`signoff run signoff/wme.toml --release` from the project's folder on the same build gave
-`SIGNOFF PASS wme: 30 passed`, the lock and the record check included. Release 1.4 is named by the
-build commit 34fa8d8. The commits after it change records and documents, the metal-only change
-stage (`flow/metal_change.tcl`, which no stage of the build runs), its sign-off configuration, the
-picture target, and the tree stage, from which they remove the sizing of a spare branch that the
-release no longer builds and its setting. Rebuilt without that code from synthesis, the tree
-stage's database came out byte for byte equal to that of the release run.
+3f7d9a5 with an empty build folder rebuilt the block from synthesis to GDS in 72 minutes and
+signed it off with `SIGNOFF PASS wme: 28 passed`. Every script of the project's own, the hand-off views and the abstract comparison
+passed, and the sustained window's power met its goal (93.00 mW against 93.03). The window step
+still failed and the target ended with exit 2, because the clone's pending list still held the
+window's row, which sign-off refuses once nothing fails under it; the row is removed in the
+records. That clone lay outside the project's folder,
+where the lock check does not apply. `signoff run signoff/wme.toml --release` from the project's
+folder on the same build gave `SIGNOFF PASS wme: 30 passed`, the lock and the record check included. Release 1.4
+is named by the build commit 3f7d9a5; the commits after it change records and documents only.
+Three earlier runs of the whole build also signed off but missed a bar: 34fa8d8 both power bars
+(8.13 mW on the whole run, 93.12 mW in the window), 59b5a9b the window's power by 0.03 mW and the
+plan's SRAM clock lead, and 0507309 the plan's SRAM clock lead (`runs/12_release_1_4.rst`).
 
 What changed from 1.3, each with its figures in the run records `runs/12_release_1_4.rst`,
 `runs/12_spare_cells.rst`, `runs/12_ready_path.rst` and `runs/11a_window_drop.rst`:
@@ -60,11 +62,18 @@ What changed from 1.3, each with its figures in the run records `runs/12_release
   `SIGNOFF PASS wme_metal_trial: 29 passed` with the base layers, logic and clock tree frozen.
 * Ready path. The delay macros stand 20.16 um east of the core edge, each source's accept gates,
   ready selects and ready flops sit at its own pins, and the four cross-source nets run down the
-  channel west of the macros. Setup rose from +0.099 to +0.268 ns, and the worst path is now the
-  biquad's stage B.
+  channel west of the macros. Setup rose from +0.099 to +0.429 ns.
 * Clock tree. A clock gate of seven registers or fewer drives one leaf buffer and hangs one buffer
-  deeper, so the pclk port registers lie 0.173 ns from their mean (0.338 in 1.3). Spare gates stay
-  where the floorplan put them and hang where the design's gates hang.
+  deeper, so the pclk port registers lie 0.149 ns from their mean (0.338 in 1.3). Spare gates
+  stay where the floorplan put them and hang where the design's gates hang. Every tree buffer is
+  sized to the same slew targets at every level, which took the clock buffers from 2.00 mW in the
+  first release run to 1.93 mW on the whole workload run.
+* Hold repair at global route. Each input port's net and its port buffer's output are kept out of
+  the hold repair, so a hold delay goes after the first gates, on the branch that needs it, instead
+  of slowing every path from the port. The repair's margin is 0.06 ns, down from 0.08, which
+  sign-off showed to be more than needed, and the hold cells fell from 816 to 652.
+* SRAM clock lead. A second buffer goes in front of an SRAM's clock buffer while the lead is within
+  0.05 ns of the plan's window top, since routing added 0.03 ns to one lead.
 * Static drop in the sustained window. `signoff/wme_window.toml` states the block grid's 1% share
   and `make signoff` runs it. The chip's TopVia2 array spacing was derived again at the window's
   power, and 600 um stands.
@@ -85,29 +94,29 @@ ended with `SIGNOFF PASS wme: 29 passed` after 55 minutes, all 15 figures of rel
 
 ## Targets and results
 
-The figures come from `make signoff` on a fresh clone of commit 34fa8d8 with an empty build folder
+The figures come from `make signoff` on a fresh clone of commit 3f7d9a5 with an empty build folder
 (the run record *Release 1.4: spare cells and the metal-only change stage* in
 `runs/12_release_1_4.rst`, and `runs/signoff.csv`). Timing is at the slow corner (1.08 V, 125 C)
 with the 1.113 aging derate and OCV for setup, and at every corner for hold, on sign-off's own
 extraction. The one-page summary of derated timing and trunk compliance is `doc/summary.rst`.
 
-| Target | Limit | Release 1.4 (34fa8d8) | Status |
+| Target | Limit | Release 1.4 (3f7d9a5) | Status |
 |---|---|---|---|
-| Power, whole workload run (sign-off's, func, typical corner) | at most 15 mW; release bar 1.3's 7.76 mW plus 0.3 mW for the spares (8.06 mW) | 8.13 mW | limit met, release bar missed by 0.07 mW (open) |
-| Power, sustained window (`signoff/wme_window.toml`) | 1.3's 92.73 mW plus 0.3 mW (93.03 mW) | 93.12 mW | missed by 0.09 mW (open) |
+| Power, whole workload run (sign-off's, func, typical corner) | at most 15 mW; release bar 1.3's 7.76 mW plus 0.3 mW for the spares (8.06 mW) | 8.060 mW | met |
+| Power, sustained window (`signoff/wme_window.toml`) | 1.3's 92.73 mW plus 0.3 mW (93.03 mW) | 93.00 mW | met |
 | Throughput at full load | 100% | 100% | met |
 | Latency, completing transfer to output | at most 22 cycles | 18 cycles at every rate, operation and filter setting | met |
-| clk_core 150 MHz setup, func and capture | slack at least 0; release bar +0.2 ns | +0.268 ns (1.3: +0.099) | met |
-| Setup, shift mode (20 MHz) | slack at least 0 | +0.639 ns (bounded path delays; 1.3: +0.781) | met |
-| Hold, every mode and corner | slack at least 0 | +0.107 ns (fast corner) | met |
+| clk_core 150 MHz setup, func and capture | slack at least 0; release bar +0.2 ns | +0.429 ns (1.3: +0.099) | met |
+| Setup, shift mode (20 MHz) | slack at least 0 | +0.582 ns (bounded path delays; 1.3: +0.781) | met |
+| Hold, every mode and corner | slack at least 0 | +0.083 ns (fast corner) | met |
 | Transition 1.0 ns data, 0.5 ns clock, Liberty limits, fanout 8 | no miss | none | met |
-| Port budgets, skew at port registers | limits file; release bar about 0.15 ns on pclk | 0.173 ns pclk (1.3: 0.338), 0.108 ns clk_core | met, pclk 0.02 ns above the bar |
-| Clock-pin slew at the typical corner | at most 150 ps | 147 ps | met |
+| Port budgets, skew at port registers | limits file; release bar about 0.15 ns on pclk | 0.149 ns pclk (1.3: 0.338), 0.086 ns clk_core | met |
+| Clock-pin slew at the typical corner | at most 150 ps | 133 ps | met |
 | Routing, router's rules | no marker | none | met |
 | DRC, KLayout deck of the kit | no marker | none | met |
 | LVS, antenna | clean | clean | met |
-| Static IR drop, VDD and VSS | 2%, of which 1% for the block's grid | 0.079% (0.94 mV) at the whole-run power, 0.123% (1.47 mV) in the sustained window (grid fed over all its TopMetal1 straps) | met, with the assumption below |
-| Clock trunks on Metal4/Metal5, double width and spacing, 0.42 um to other nets | every trunk net | 156 trunk nets, nearest other net 0.420 um | met |
+| Static IR drop, VDD and VSS | 2%, of which 1% for the block's grid | 0.076% (0.91 mV) at the whole-run power, 0.139% (1.67 mV) in the sustained window (grid fed over all its TopMetal1 straps) | met, with the assumption below |
+| Clock trunks on Metal4/Metal5, double width and spacing, 0.42 um to other nets | every trunk net | 159 trunk nets, nearest other net 0.425 um | met |
 | Die, macros and pins equal to releases 1.1 to 1.3 | abstract comparison | same die, 159 pins, 215 pin shapes (`make lef-compare`) | met |
 | Die area | at most 2,066,805 um2 | 2,066,805 um2 (1,752.48 x 1,179.36 um) | met |
 | Cells | ceiling 62,000 | 32,911 logic cells (37,334 synthesized with buffers and ties), 820 spare cells | met |
@@ -117,12 +126,12 @@ extraction. The one-page summary of derated timing and trunk compliance is `doc/
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | met |
 | Formal checks (`make formal`) | each passes and rejects its planted fault | 10 checks pass, 12 planted faults caught | met |
 | Spare cells (plan) | about 40 clusters, about 840 cells, about 200 um apart | 41 clusters, 820 cells, 12,572 um2; farthest register 237 um from a cluster (placement) | met |
-| Spare flops' mean arrival (plan) | within 0.05 ns of the gated mean | 0.41 ns early (0.927 against 1.340 ns) | missed, chosen for power (see below) |
+| Spare flops' mean arrival (plan) | within 0.05 ns of the gated mean | 0.41 ns early (0.981 against 1.394 ns) | missed, chosen for power (see below) |
 | Metal-only change trial | SIGNOFF PASS with frozen base layers, pins, outline and clock tree | `SIGNOFF PASS wme_metal_trial: 29 passed`, 17 nets routed again, no cell added or moved | met |
 | clk_core flops below a gate (plan) | about nine in ten | 3,556 of 3,681 (96.6%) | met |
-| Gated and free mean arrival (plan) | equal | 1.340 and 1.316 ns | met |
-| clk_core insertion and register skew at the slow corner (plan) | about 1.3 ns | 1.331 ns, skew 0.653 ns with the spare flops | met |
-| Each SRAM clock ahead of its capture flops (plan) | 0.3 to 0.5 ns | 0.382 to 0.496 ns at the final database (clock report) | met |
+| Gated and free mean arrival (plan) | equal | 1.394 and 1.374 ns | met |
+| clk_core insertion and register skew at the slow corner (plan) | about 1.3 ns | 1.384 ns, skew 0.732 ns with the spare flops | 0.08 ns above, recorded (one slew target at every level) |
+| Each SRAM clock ahead of its capture flops (plan) | 0.3 to 0.5 ns | 0.370 to 0.425 ns at the final database (clock report) | met |
 
 ## What is closed and what is open
 
@@ -130,25 +139,27 @@ Closed: release 1.4 at 150 MHz, from the RTL and locked testbench of 1.3 through
 at the floorplan, scan with the spare flops in the chains, placement with the ready logic at its
 pins, the tree with the spare gates, trunk-first routing with the keep-outs, GDS, the whole
 sign-off in every mode and corner, the `--release` run, the project's own scripts, the hand-off
-views read back by their tools, the abstract comparison with release 1.1, the static drop in the
-sustained window, the metal-only change trial with its own sign-off, and the rebuild of release
+views read back by their tools, the abstract comparison with release 1.1, both power bars of the
+release, the static drop in the sustained window, the metal-only change trial with its own sign-off, and the rebuild of release
 1.3 from its commit.
 
-Open, in `tb/pending` beside the locked row that keeps the testbench of release 1.1 fixed:
-
-* The sustained window's power is 93.12 mW against the release's bar of 93.03 mW, and the whole
-  workload run's 8.13 mW against 8.06 mW (the specification's limit of 15 mW is met). The spare
-  gates' clock pins take 0.09 mW and the feed buffers that carry them about 0.2 mW, within the
-  spares' 0.3 mW, and the rest comes with the new placement. A branch of their own for the spare
-  gates, which kept their flops on time, cost 0.43 mW of buffers (8.35 mW on the whole run). Two
-  trees were tried; no third was.
+Open: no target of release 1.4. `tb/pending` holds only the locked row that keeps the testbench
+of release 1.1 fixed. The margins are thin in two places. The whole workload run takes 8.0598 mW
+against its bar of 8.06 mW, and the sustained window 93.00 mW against 93.03 mW, 0.27 mW above
+1.3, of which the spare gates' clock pins take 0.13 mW. Four builds led there (the run record
+*Release 1.4: spare cells and the metal-only change stage*): the spare gates on a branch of their
+own (8.35 mW), on the feed buffers with sharper slew targets above the gates (8.13 and 93.12 mW),
+with one target at every level and the hold delays off the source inputs (8.04 and 93.06 mW), and
+with a smaller hold margin at global route and the SRAM lead fix (8.06 and 93.00 mW).
 
 Weaknesses, listed rather than counted as misses:
 
 * The spare flops arrive 0.41 ns ahead of the gated registers, against the plan's 0.05 ns, because
   their gates hang on the feed buffers and drive them directly. A change that uses them is timed on
   its own database, where this shows like any other skew.
-* The clock-pin slew at the typical corner is 147 ps against the limit of 150 ps.
+* The worst setup path, from `src0_slot` to `u_slot_ctrl.step_ready`, carries a hold delay cell of
+  0.83 ns after its first gates, which the hold repair at global route put there for other
+  registers on the same branch.
 * The metal-only change stage's antenna repair by jumper or spare diode met no antenna miss in the
   trial, and ran only on a scratch copy with a planted miss. The four ready-path crossing nets are
   dont_touch, so a change that needs one must clear that first.
@@ -158,8 +169,11 @@ Weaknesses, listed rather than counted as misses:
 * The outline is the one frozen at the RTL freeze of 1.0, so the 1.4 netlist starts at 54.02% on it
   (design review case G4).
 * The timing ECO stage's setup repair on a routed database is limited to sizing and pin swaps
-  (rebuffering stops with RSZ-0074), and its held route cannot add antenna diodes. It did not run
-  in this release.
+  (rebuffering stops with RSZ-0074), and its held route cannot add antenna diodes. In this release
+  it only added a buffer beside one macro pin over its slew limit.
+* The route stage puts back trunk wiring that the antenna repair after detailed routing destroys
+  (two trunk nets in the release run). Sign-off's DRC, LVS and routing checks passed on the result,
+  but the cause inside the global router's repair is not known.
 * The testbench simulates clk_core at 6.668 ns, since its half period is rounded to whole
   picoseconds.
 * Three mutants survive. Mutant 31 (the decode of `table_capture`) only opens the table read data
