@@ -213,8 +213,8 @@ The test command:
 `bash .ci/run` runs it with the model's self-test, the formal checks (`make formal`), then the flow
 through placement with its checks (`make flow-ci`: floorplan and scan targets, scan shift
 simulation, four-state reset simulation, each with a self-test on a broken input) and
-`signoff run --early` on the placed database. A clean clone of commit 55a591b passed it in 10 minutes
-with HOME unset, while another build shared the machine.
+`signoff run --early` on the placed database. A clean clone of commit 56535e8 passed it in 14 minutes
+with an empty HOME.
 
 `make signoff` rebuilds the block to GDS, runs the whole sign-off and the project's own scripts
 (scan shift and four-state simulations on the final netlist, clock-trunk compliance, clock figures
