@@ -3,8 +3,9 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# Ceiling, twice the planned 31,000 cells: synthesis settings alone move the count by half
-cells = 62000
+# The specification's planned size, about 31,000 cells; sign-off holds the synthesized logic cells
+# to 1.5 times this
+cells = 31000
 
 [limits]
 ir_drop_pct = 2
@@ -93,8 +94,8 @@ max = 22
 figure = "die_area_um2"
 max = 2066805
 
-# Power of release 1.3, clock gating at the 150 MHz grade: the workload run (the locked testbench's
-# run named workload, with the locked stimulus tests/cases/workload.hex), whole, from its start, in
+# Power of release 1.3, clock gating at the 150 MHz grade: the workload run (the testbench's run
+# named workload, with the locked stimulus tests/cases/workload.hex), whole, from its start, in
 # the functional mode at the typical corner; at most half of release 1.2's 29.9 mW
 [power]
 workload = "test=workload"

@@ -119,7 +119,7 @@ extraction. The one-page summary of derated timing and trunk compliance is `doc/
 | Clock trunks on Metal4/Metal5, double width and spacing, 0.42 um to other nets | every trunk net | 159 trunk nets, nearest other net 0.425 um | met |
 | Die, macros and pins equal to releases 1.1 to 1.3 | abstract comparison | same die, 159 pins, 215 pin shapes (`make lef-compare`) | met |
 | Die area | at most 2,066,805 um2 | 2,066,805 um2 (1,752.48 x 1,179.36 um) | met |
-| Cells | ceiling 62,000 | 32,911 logic cells (37,334 synthesized with buffers and ties), 820 spare cells | met |
+| Cells | planned 31,000; synthesized logic cells at most 1.5 times that (46,500) | 32,911 logic cells (37,334 synthesized with buffers and ties), 820 spare cells | met |
 | Outline, starting utilisation | 52% and 1.5:1 at the RTL freeze of 1.0 | frozen core 1,732.32 x 1,156.68 um; 54.02% with the spares on it | outline met; see below |
 | Scan | eight chains, one clock domain each | six clk_core chains of 626 or 627 flops, two pclk chains of 414 and 415, spare flops included; all shift | met |
 | Coverage | 90% of lines and branches | 100% and 100% | met |
