@@ -48,6 +48,10 @@ samples behind the newest one, so phase 0 is a plain delay. It is the same in ev
               full scale in both
   alone_c     the same settings and samples in both slots, op 3 in slot 0 and the
               sum in slot 1, so that only slot 1 flags source 1's saturation
+  late_source a source that falls whole records behind: in slot 0, source 1 still owes
+              the first sample of one older record (2000s) when the record of 100s
+              starts, and in slot 1 source 0 owes two (2000s and -1500s); the
+              difference of the two sources is then 0 in every output
 
 Gains, offsets and biquad coefficients have many bits set and both signs, so that every
 Booth digit of the gain and of a1 and a2, and every bit of the other multiplicands, is
@@ -78,6 +82,7 @@ from wme_model import (
     consumption,
     interpolate,
     run_slot,
+    stale_after_apply,
     table_from_coefficients,
     tagged,
 )
@@ -504,6 +509,20 @@ def case_apply_b(rng, table, taps, workload):
     return Case("apply_b", configs, streams, (outputs0, outputs1[sent:]), apply=1)
 
 
+# The late source's stream holds the older records that it still owes ahead of the new one.
+def case_late_source(table, taps):
+    configs = (slot(OP_DIFFERENCE, (R1, R1)), slot(OP_DIFFERENCE, (R1, R1)))
+    record = tagged([100] * 40)
+    older = [tagged([2000] * 40), tagged([-1500] * 40)]
+    one_behind = stale_after_apply((0, 0), (True, False), False)
+    two_behind = stale_after_apply(stale_after_apply((0, 0), (False, True), False), (False, True), False)
+    streams = [record, older[0] + record, older[0] + older[1] + record, record]
+    outputs = (run_slot(configs[0], table, *streams[:2], taps, stale=one_behind),
+               run_slot(configs[1], table, *streams[2:], taps, stale=two_behind))
+    assert all(output.data == 0 and not output.overflow for block in outputs for output in block)
+    return Case("late_source", configs, streams, outputs)
+
+
 # op 3: source 0 alone, while source 1 is still consumed
 def case_alone_a(rng, table_rows):
     configs = (
@@ -579,6 +598,7 @@ def build_cases(taps):
         case_alone_a(random.Random(1012), table_rows),
         case_alone_b(random.Random(1013), table_rows),
         case_alone_c(random.Random(1014), table_rows),
+        case_late_source(table, taps),
     ]
     for case in cases:
         if case.outputs is None:

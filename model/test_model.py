@@ -24,6 +24,7 @@ from wme_model import (
     output_round,
     phase_coefficients,
     run_slot,
+    stale_after_apply,
     start_samples,
     table_from_coefficients,
     tagged,
@@ -79,6 +80,38 @@ def test_start_tag():
     assert start_samples([0x005, 0x006]) == []
     outputs = run_slot(config(), IDENTITY, stream, tagged([0, 0, 0]))
     assert data(outputs) == [112, 128]
+
+
+def test_stale_first_samples_are_dropped():
+    stream = [0x005, 0x1007, 0x008, 0x1009, 0x00A, 0x100B, 0x00C]
+    assert start_samples(stream, 0) == [7, 8, 9, 10, 11, 12]
+    assert start_samples(stream, 1) == [9, 10, 11, 12]
+    assert start_samples(stream, 2) == [11, 12]
+    assert start_samples(stream, 3) == []
+
+
+def test_stale_count_after_apply():
+    # one source sent the record's first sample and the other did not
+    assert stale_after_apply((0, 0), (True, False), False) == (0, 1)
+    assert stale_after_apply((0, 0), (False, True), False) == (1, 0)
+    # both, neither, or a slot that had started owe nothing more
+    assert stale_after_apply((0, 1), (True, True), False) == (0, 1)
+    assert stale_after_apply((0, 1), (False, False), False) == (0, 1)
+    assert stale_after_apply((0, 0), (True, False), True) == (0, 0)
+    # repeated applies add up to the limit
+    assert stale_after_apply((0, 2), (True, False), False) == (0, 3)
+    assert stale_after_apply((0, 3), (True, False), False) == (0, 3)
+
+
+def test_late_source_record():
+    # record A reached the slot on source 0 only, then the slot was applied again (record B)
+    record_a = tagged([2000] * 6)
+    record_b = tagged([100] * 6)
+    outputs = run_slot(config(op=OP_DIFFERENCE), IDENTITY, record_b, record_a + record_b,
+                       stale=stale_after_apply((0, 0), (True, False), False))
+    assert data(outputs) == [0] * 6
+    shifted = run_slot(config(op=OP_DIFFERENCE), IDENTITY, record_b, record_a + record_b)
+    assert data(shifted) == [16 * (100 - 2000)] * 6
 
 
 # deskew

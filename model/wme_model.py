@@ -175,12 +175,33 @@ def output_round(y):
 
 
 # input side
-def start_samples(stream):
-    """Signed samples of a stream of port words, from its first start-tagged word on."""
+STALE_LIMIT = 3
+
+
+def start_samples(stream, stale=0):
+    """Signed samples of a stream of port words, from its start-tagged word on.
+
+    The first `stale` tagged words are first samples of older records that the source still owed
+    the slot when it was applied, and they are dropped with the rest of their records."""
     for index, word in enumerate(stream):
         if word & START_TAG:
-            return [to_signed(word, 12) for word in stream[index:]]
+            if stale == 0:
+                return [to_signed(word, 12) for word in stream[index:]]
+            stale -= 1
     return []
+
+
+def stale_after_apply(stale, delivered, started):
+    """First samples that each source owes a slot after an apply ends its record.
+
+    delivered[n] tells whether source n had sent the record's first sample, and started whether
+    the slot had taken its first step. A source owes one more when the other source alone had sent
+    its first sample, up to STALE_LIMIT."""
+    owed = []
+    for n in range(2):
+        behind = not started and delivered[1 - n] and not delivered[n]
+        owed.append(min(stale[n] + int(behind), STALE_LIMIT))
+    return tuple(owed)
 
 
 def tagged(values):
@@ -223,15 +244,17 @@ def consumption(config, steps):
     return channel.consumed
 
 
-def run_slot(config, table, stream0, stream1, taps=6):
-    """Outputs of one slot until the first step whose sample is missing."""
+def run_slot(config, table, stream0, stream1, taps=6, stale=(0, 0)):
+    """Outputs of one slot until the first step whose sample is missing.
+
+    stale gives the first samples of older records that each source owes the slot at the apply."""
     if not config.enable:
         return []
 
     coefficients = phase_coefficients(table, taps)
     channels = [
-        SourceChannel(config.src0, start_samples(stream0), taps),
-        SourceChannel(config.src1, start_samples(stream1), taps),
+        SourceChannel(config.src0, start_samples(stream0, stale[0]), taps),
+        SourceChannel(config.src1, start_samples(stream1, stale[1]), taps),
     ]
     biquad = Biquad(config.b0, config.b1, config.b2, config.a1, config.a2)
     outputs = []

@@ -80,6 +80,8 @@ module wme_slot_ctrl
   logic [1:0]  need      [2];
   logic [7:0]  phase     [2][2];
   logic [1:0]  started;
+  logic [1:0][1:0][1:0] stale_count;
+  logic [1:0]  stale     [2];
 
   assign src0_ready = ready[0];
   assign src1_ready = ready[1];
@@ -96,11 +98,12 @@ module wme_slot_ctrl
   assign upcoming = !turn;
 
   // Accept of a valid sample for each pair of tags, indexed {slot, start}
+  // A tagged sample that a source still owes from an older record is dropped like an untagged one.
   always_comb begin
     for (int n = 0; n < 2; n++) begin
       for (int tags = 0; tags < 4; tags++) begin
         accept_by_tags[n][tags] = requested[n][upcoming] && (tags[1] == upcoming) && enable[upcoming]
-                                  && (started[upcoming] || tags[0]);
+                                  && (started[upcoming] || (tags[0] && !stale[upcoming][n]));
       end
     end
   end
@@ -240,9 +243,30 @@ module wme_slot_ctrl
     end
   end
 
-  // Phase accumulators and held samples, gated per slot
-  // The phase gate opens on step_ready in the slot's turn, which covers every step, and the
-  // next-state logic below still picks the cycles that load.
+  // First samples owed by a late source
+  // The reader keeps a sample until it is transferred, so when a slot is applied again after one
+  // source has sent the first sample of its record and the other has not, the late source still
+  // sends that older first sample later. The clear counts it for the late source, and each tagged
+  // transfer for the slot counts one off while the count is not zero, in every mode of the slot.
+  // A running slot has no count, because it started only after both sources sent a first sample.
+  logic [1:0] behind     [2];
+  logic [1:0] stale_drop [2];
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      behind[k][0] = !started[k] && hold_full[k] == 2'b10;
+      behind[k][1] = !started[k] && hold_full[k] == 2'b01;
+      for (int n = 0; n < 2; n++) begin
+        stale[k][n]      = stale_count[k][n] != 2'd0;
+        stale_drop[k][n] = transfer[n] && upcoming == 1'(k) && source_start[n] && stale[k][n];
+      end
+    end
+  end
+
+  // Phase accumulators, stale counts and held samples, gated per slot
+  // The phase gate opens on step_ready in the slot's turn, which covers every step, on the clear,
+  // and while a stale count is not zero, and the next-state logic below still picks the cycles that
+  // load.
   // The held samples open only for an enabled slot, because a disabled slot requests on every turn
   // and would hold its gate open through a whole table load. hold_data is a packed array because
   // Yosys takes an unpacked one written on two clocks for a memory that it cannot map, and it is
@@ -253,7 +277,7 @@ module wme_slot_ctrl
   logic [1:0] hold_clk;
 
   for (genvar k = 0; k < 2; k++) begin : g_slot
-    assign phase_load[k] = slot_clear[k] | (step_ready & (turn == 1'(k)));
+    assign phase_load[k] = slot_clear[k] | (step_ready & (turn == 1'(k))) | (|stale[k]);
     assign hold_load[k]  = enable[k] & (requested[0][k] | requested[1][k]);
 
     wme_clock_gate u_phase_gate (
@@ -281,6 +305,24 @@ module wme_slot_ctrl
       end else if (stepping[k]) begin
         for (int n = 0; n < 2; n++) begin
           phase[k][n] <= advanced[k][n];
+        end
+      end
+    end
+
+    // The count stops at three, the most that the reader duties allow a source to fall behind.
+    always_ff @(posedge phase_clk[k] or negedge rst_n) begin
+      if (!rst_n) begin
+        stale_count[k][0] <= 2'd0;
+        stale_count[k][1] <= 2'd0;
+      end else begin
+        for (int n = 0; n < 2; n++) begin
+          if (slot_clear[k]) begin
+            if (behind[k][n] && stale_count[k][n] != 2'd3) begin
+              stale_count[k][n] <= stale_count[k][n] + 2'd1;
+            end
+          end else if (stale_drop[k][n]) begin
+            stale_count[k][n] <= stale_count[k][n] - 2'd1;
+          end
         end
       end
     end

@@ -1262,6 +1262,8 @@ module wme_tb;
     int single0 = make_program("single", 0);
     int single1 = make_program("single", 1);
     int work1 = make_program("workload", 1);
+    int one_behind = make_program("late_source", 0);
+    int two_behind = make_program("late_source", 1);
     start_up();
     reader_full();
     decoys = 1;
@@ -1292,6 +1294,16 @@ module wme_tb;
     write_slot(1, work1);
     apply_slots(2'b10, -1, work1, 0, 6, 1);
     wait_done();
+    expect_status(3'b111, "status");
+
+    // source 1 owes slot 0 one first sample: applied again, then disabled and enabled before or
+    // after that sample comes
+    behind_records(one_behind, 1, 0, 0, 1);
+    behind_records(one_behind, 1, 1, 0, 0);
+    behind_records(one_behind, 1, 1, 1, 0);
+
+    // source 0 owes two, after two further applies
+    behind_records(two_behind, 0, 0, 0, 0);
     expect_status(3'b111, "status");
   endtask
 
@@ -1787,6 +1799,145 @@ module wme_tb;
     // a running slot switched from the sum to op 3 and back while the other slot runs
     switch_operation(0, long, sum, alone);
     switch_operation(1, long, sum, alone);
+  endtask
+
+  // Records that a late source still owes
+  // Slot 0 is applied again after one source has sent the first sample of its record and the other
+  // has not. The reader keeps the late source's samples, so those older first samples still arrive,
+  // and the slot must drop them and start both sources from the newest record. The older records
+  // carry values of their own, so a shifted start shows in every output.
+  function automatic int record_count(int p, int n);
+    int count = 0;
+    for (int i = 0; i < program_stream_length[p][n]; i++)
+      if (program_stream[p][n][i][12]) count++;
+    return count;
+  endfunction
+
+  // words of the record that begins at tagged word number r of the stream
+  function automatic void record_bounds(int p, int n, int r, output int first, output int last);
+    int tags = 0;
+    first = -1;
+    last = program_stream_length[p][n];
+    for (int i = 0; i < program_stream_length[p][n]; i++) begin
+      if (program_stream[p][n][i][12]) begin
+        if (tags == r) first = i;
+        if (tags == r + 1) begin
+          last = i;
+          break;
+        end
+        tags++;
+      end
+    end
+    if (first < 0) fatal("case_file", $sformatf("%s: stream %0d has no record %0d", program_name[p], n, r));
+  endfunction
+
+  // an older record of the late source's stream, queued on source n with its start tag and not counted
+  function automatic void queue_older(int k, int p, int late, int n, int r);
+    int first;
+    int last;
+    record_bounds(p, late, r, first, last);
+    for (int i = first; i < last; i++)
+      reader_queue[n][k].push_back(make_entry(program_stream[p][late][i], 0, 0));
+  endfunction
+
+  // the newest record, counted from its first sample
+  function automatic void queue_newest(int k, int p, int n);
+    int first;
+    int last;
+    record_bounds(p, n, record_count(p, n) - 1, first, last);
+    for (int i = first; i < last; i++)
+      reader_queue[n][k].push_back(make_entry(program_stream[p][n][i], 1, i - first));
+  endfunction
+
+  // the reader forgets what is left of an older record, except a sample that it offers right now
+  function automatic void flush_queue(int k, int n);
+    int limit = drive_from_queue[n] && int'(drive_slot[n]) == k ? 1 : 0;
+    while (reader_queue[n][k].size() > limit) void'(reader_queue[n][k].pop_back());
+  endfunction
+
+  function automatic void expect_record(int k, int p);
+    active_program[k] = program_enabled(p) ? p : -1;
+    next_output[k] = 0;
+    for (int n = 0; n < 2; n++) begin
+      consumed[k][n] = 0;
+      for (int i = 0; i < MAX_SAMPLES; i++) transfer_cycle[k][n][i] = -1;
+    end
+  endfunction
+
+  task automatic apply_alone(int k, string check);
+    logic [31:0] rdata;
+    apb_result_e result;
+    disabled_known[k] = 0;
+    apb_transfer(1, ADDR_APPLY, 32'(1 << k), rdata, result);
+    if (result != APB_OKAY) fail(check, $sformatf("APPLY of slot %0d ended %s", k, result_name(result)));
+  endtask
+
+  task automatic expect_waiting(int k, string check);
+    logic [31:0] data;
+    reg_read(ADDR_STATUS, data, check);
+    if (!data[1 + k] || data[3 + k])
+      fail(check, $sformatf("STATUS reads %h, slot %0d should be enabled and not running", data, k));
+  endtask
+
+  // Program p has the newest record on both streams, and on the late source's stream the older
+  // records that it owes before it. Each older record starts in slot 0 and reaches the slot on the
+  // early source only, which sends a copy of the late source's samples. With switch_off set, the APPLY after the last of them disables the slot and a
+  // further one enables it again, and with send_disabled the late source sends its older records
+  // while the slot is disabled. With flush, the reader drops the early source's rest of an older
+  // record at each APPLY, as the input of the specification's example does.
+  task automatic behind_records(int p, int late, bit switch_off, bit send_disabled, bit flush);
+    int early = 1 - late;
+    int owed = record_count(p, late) - 1;
+    int left;
+    int waited;
+    logic [31:0] control = program_regs[p][0];
+    string check = $sformatf("%s, source %0d %0d records behind%s", program_name[p], late, owed,
+                             switch_off ? (send_disabled ? ", sent while disabled" : ", disabled between") : "");
+    if (record_count(p, early) != 1) fatal("case_file", $sformatf("%s: early stream holds older records", program_name[p]));
+    source_idle[late] = 1;
+    write_slot(0, p);
+    for (int r = 0; r < owed; r++) begin
+      apply_alone(0, check);
+      expect_record(0, p);
+      active_program[0] = -1;
+      if (flush) flush_queue(0, early);
+      left = reader_queue[early][0].size();
+      queue_older(0, p, late, early, r);
+      left = reader_queue[early][0].size() - left - 1;
+      queue_older(0, p, late, late, r);
+      waited = 0;
+      while (reader_queue[early][0].size() > left) begin
+        @(posedge clk_core);
+        waited++;
+        if (waited > 200) fatal(check, "the early source's first sample of an older record was never transferred");
+      end
+      repeat (40) @(posedge clk_core);
+      expect_waiting(0, check);
+    end
+
+    if (switch_off) begin
+      reg_write(slot_address(0, 0), control & ~32'h1, "slot_config");
+      apply_alone(0, check);
+      active_program[0] = -1;
+      disabled_known[0] = 1;
+      disabled_since[0] = cycle;
+      if (send_disabled) begin
+        source_idle[late] = 0;
+        wait_queues_empty(0, 2000, check);
+        source_idle[late] = 1;
+      end
+      repeat (40) @(posedge clk_core);
+      reg_write(slot_address(0, 0), control, "slot_config");
+    end
+
+    apply_alone(0, check);
+    expect_record(0, p);
+    if (flush) flush_queue(0, early);
+    queue_newest(0, p, early);
+    queue_newest(0, p, late);
+    source_idle[late] = 0;
+    wait_done();
+    wait_queues_empty(0, 2000, check);
   endtask
 
   `include "wme_tb_reset.svh"

@@ -115,6 +115,50 @@ module miter_slot_ctrl
     end
   end
 
+  // Records that a source owes
+  // The working tree drops a tagged sample that a source still owes from an older record, which
+  // release 1.2 took as a first sample. Only a clear after one source alone sent the record's first
+  // sample, with the slot not yet started, makes such a debt, so the comparison excludes that clear.
+  // The bench's late_source run covers the debts.
+  logic [1:0] requested [2];
+  logic [1:0] delivered [2];
+  logic [1:0] started;
+  logic [1:0] source_valid;
+  logic [1:0] source_slot;
+  logic [1:0] source_start;
+
+  assign source_valid = {src1_valid, src0_valid};
+  assign source_slot  = {src1_slot, src0_slot};
+  assign source_start = {src1_start, src0_start};
+
+  always_ff @(posedge clk) begin
+    requested[0] <= first ? 2'b00 : old_ports.src0_ready;
+    requested[1] <= first ? 2'b00 : old_ports.src1_ready;
+    for (int k = 0; k < 2; k++) begin
+      if (first || slot_clear[k]) begin
+        started[k]   <= 1'b0;
+        delivered[k] <= 2'b00;
+      end else begin
+        if (old_ports.step_valid && old_ports.step_slot == 1'(k)) begin
+          started[k] <= 1'b1;
+        end
+        for (int n = 0; n < 2; n++) begin
+          if (source_valid[n] && source_start[n] && source_slot[n] == 1'(k) && requested[n][k]) begin
+            delivered[k][n] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      if (!first && slot_clear[k]) begin
+        assume (started[k] || delivered[k][0] == delivered[k][1]);
+      end
+    end
+  end
+
   // Ports compared
   always_comb begin
     if (!first) begin
