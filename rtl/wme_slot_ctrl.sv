@@ -263,10 +263,42 @@ module wme_slot_ctrl
     end
   end
 
-  // Phase accumulators, stale counts and held samples, gated per slot
-  // The phase gate opens on step_ready in the slot's turn, which covers every step, on the clear,
-  // and while a stale count is not zero, and the next-state logic below still picks the cycles that
-  // load.
+  // The stale counts of both slots have a gate of their own, because their next state takes the
+  // source ports and places them at the west edge, far from the phase accumulators.
+  logic stale_load;
+  logic stale_clk;
+
+  assign stale_load = (|slot_clear) | (|stale_count);
+
+  wme_clock_gate u_stale_gate (
+    .clk     (clk),
+    .enable  (stale_load),
+    .scan_en (scan_en),
+    .gclk    (stale_clk)
+  );
+
+  // The count stops at three, the most that the reader duties allow a source to fall behind.
+  always_ff @(posedge stale_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stale_count <= '0;
+    end else begin
+      for (int k = 0; k < 2; k++) begin
+        for (int n = 0; n < 2; n++) begin
+          if (slot_clear[k]) begin
+            if (behind[k][n] && stale_count[k][n] != 2'd3) begin
+              stale_count[k][n] <= stale_count[k][n] + 2'd1;
+            end
+          end else if (stale_drop[k][n]) begin
+            stale_count[k][n] <= stale_count[k][n] - 2'd1;
+          end
+        end
+      end
+    end
+  end
+
+  // Phase accumulators and held samples, gated per slot
+  // The phase gate opens on step_ready in the slot's turn, which covers every step, and the
+  // next-state logic below still picks the cycles that load.
   // The held samples open only for an enabled slot, because a disabled slot requests on every turn
   // and would hold its gate open through a whole table load. hold_data is a packed array because
   // Yosys takes an unpacked one written on two clocks for a memory that it cannot map, and it is
@@ -277,7 +309,7 @@ module wme_slot_ctrl
   logic [1:0] hold_clk;
 
   for (genvar k = 0; k < 2; k++) begin : g_slot
-    assign phase_load[k] = slot_clear[k] | (step_ready & (turn == 1'(k))) | (|stale[k]);
+    assign phase_load[k] = slot_clear[k] | (step_ready & (turn == 1'(k)));
     assign hold_load[k]  = enable[k] & (requested[0][k] | requested[1][k]);
 
     wme_clock_gate u_phase_gate (
@@ -305,24 +337,6 @@ module wme_slot_ctrl
       end else if (stepping[k]) begin
         for (int n = 0; n < 2; n++) begin
           phase[k][n] <= advanced[k][n];
-        end
-      end
-    end
-
-    // The count stops at three, the most that the reader duties allow a source to fall behind.
-    always_ff @(posedge phase_clk[k] or negedge rst_n) begin
-      if (!rst_n) begin
-        stale_count[k][0] <= 2'd0;
-        stale_count[k][1] <= 2'd0;
-      end else begin
-        for (int n = 0; n < 2; n++) begin
-          if (slot_clear[k]) begin
-            if (behind[k][n] && stale_count[k][n] != 2'd3) begin
-              stale_count[k][n] <= stale_count[k][n] + 2'd1;
-            end
-          end else if (stale_drop[k][n]) begin
-            stale_count[k][n] <= stale_count[k][n] - 2'd1;
-          end
         end
       end
     end
