@@ -1298,12 +1298,14 @@ module wme_tb;
 
     // source 1 owes slot 0 one first sample: applied again, then disabled and enabled before or
     // after that sample comes
-    behind_records(one_behind, 1, 0, 0, 1);
-    behind_records(one_behind, 1, 1, 0, 0);
-    behind_records(one_behind, 1, 1, 1, 0);
+    behind_records(0, one_behind, 1, 0, 0, 1);
+    behind_records(0, one_behind, 1, 1, 0, 0);
+    behind_records(0, one_behind, 1, 1, 1, 0);
 
-    // source 0 owes two, after two further applies
-    behind_records(two_behind, 0, 0, 0, 0);
+    // source 0 owes two, after two further applies, and the same in slot 1
+    behind_records(0, two_behind, 0, 0, 0, 0);
+    behind_records(1, one_behind, 1, 0, 0, 0);
+    behind_records(1, two_behind, 0, 1, 1, 0);
     expect_status(3'b111, "status");
   endtask
 
@@ -1880,64 +1882,64 @@ module wme_tb;
   endtask
 
   // Program p has the newest record on both streams, and on the late source's stream the older
-  // records that it owes before it. Each older record starts in slot 0 and reaches the slot on the
+  // records that it owes before it. Each older record starts in slot k and reaches the slot on the
   // early source only, which sends a copy of the late source's samples. With switch_off set, the APPLY after the last of them disables the slot and a
   // further one enables it again, and with send_disabled the late source sends its older records
   // while the slot is disabled. With flush, the reader drops the early source's rest of an older
   // record at each APPLY, as the input of the specification's example does.
-  task automatic behind_records(int p, int late, bit switch_off, bit send_disabled, bit flush);
+  task automatic behind_records(int k, int p, int late, bit switch_off, bit send_disabled, bit flush);
     int early = 1 - late;
     int owed = record_count(p, late) - 1;
     int left;
     int waited;
     logic [31:0] control = program_regs[p][0];
-    string check = $sformatf("%s, source %0d %0d records behind%s", program_name[p], late, owed,
+    string check = $sformatf("%s in slot %0d, source %0d %0d records behind%s", program_name[p], k, late, owed,
                              switch_off ? (send_disabled ? ", sent while disabled" : ", disabled between") : "");
     if (record_count(p, early) != 1) fatal("case_file", $sformatf("%s: early stream holds older records", program_name[p]));
     source_idle[late] = 1;
-    write_slot(0, p);
+    write_slot(k, p);
     for (int r = 0; r < owed; r++) begin
-      apply_alone(0, check);
-      expect_record(0, p);
-      active_program[0] = -1;
-      if (flush) flush_queue(0, early);
-      left = reader_queue[early][0].size();
-      queue_older(0, p, late, early, r);
-      left = reader_queue[early][0].size() - left - 1;
-      queue_older(0, p, late, late, r);
+      apply_alone(k, check);
+      expect_record(k, p);
+      active_program[k] = -1;
+      if (flush) flush_queue(k, early);
+      left = reader_queue[early][k].size();
+      queue_older(k, p, late, early, r);
+      left = reader_queue[early][k].size() - left - 1;
+      queue_older(k, p, late, late, r);
       waited = 0;
-      while (reader_queue[early][0].size() > left) begin
+      while (reader_queue[early][k].size() > left) begin
         @(posedge clk_core);
         waited++;
         if (waited > 200) fatal(check, "the early source's first sample of an older record was never transferred");
       end
       repeat (40) @(posedge clk_core);
-      expect_waiting(0, check);
+      expect_waiting(k, check);
     end
 
     if (switch_off) begin
-      reg_write(slot_address(0, 0), control & ~32'h1, "slot_config");
-      apply_alone(0, check);
-      active_program[0] = -1;
-      disabled_known[0] = 1;
-      disabled_since[0] = cycle;
+      reg_write(slot_address(k, 0), control & ~32'h1, "slot_config");
+      apply_alone(k, check);
+      active_program[k] = -1;
+      disabled_known[k] = 1;
+      disabled_since[k] = cycle;
       if (send_disabled) begin
         source_idle[late] = 0;
-        wait_queues_empty(0, 2000, check);
+        wait_queues_empty(k, 2000, check);
         source_idle[late] = 1;
       end
       repeat (40) @(posedge clk_core);
-      reg_write(slot_address(0, 0), control, "slot_config");
+      reg_write(slot_address(k, 0), control, "slot_config");
     end
 
-    apply_alone(0, check);
-    expect_record(0, p);
-    if (flush) flush_queue(0, early);
-    queue_newest(0, p, early);
-    queue_newest(0, p, late);
+    apply_alone(k, check);
+    expect_record(k, p);
+    if (flush) flush_queue(k, early);
+    queue_newest(k, p, early);
+    queue_newest(k, p, late);
     source_idle[late] = 0;
     wait_done();
-    wait_queues_empty(0, 2000, check);
+    wait_queues_empty(k, 2000, check);
   endtask
 
   `include "wme_tb_reset.svh"
