@@ -80,7 +80,6 @@ module wme_slot_ctrl
   logic [1:0]  need      [2];
   logic [7:0]  phase     [2][2];
   logic [1:0]  started;
-  logic [1:0][1:0][1:0] stale_count;
   logic [1:0]  stale     [2];
 
   assign src0_ready = ready[0];
@@ -249,48 +248,41 @@ module wme_slot_ctrl
   // sends that older first sample later. The clear counts it for the late source, and each tagged
   // transfer for the slot counts one off while the count is not zero, in every mode of the slot.
   // A running slot has no count, because it started only after both sources sent a first sample.
-  logic [1:0] behind     [2];
-  logic [1:0] stale_drop [2];
+  // Each slot's counts have a gate of their own, because their next state takes the source ports
+  // and places them at the west edge, far from the phase accumulators. Four flops a gate also let
+  // the tree stage hang it one buffer deeper, level with the other gated registers.
+  for (genvar k = 0; k < 2; k++) begin : g_stale
+    logic stale_load;
+    logic stale_clk;
 
-  always_comb begin
-    for (int k = 0; k < 2; k++) begin
-      behind[k][0] = !started[k] && hold_full[k] == 2'b10;
-      behind[k][1] = !started[k] && hold_full[k] == 2'b01;
-      for (int n = 0; n < 2; n++) begin
-        stale[k][n]      = stale_count[k][n] != 2'd0;
-        stale_drop[k][n] = transfer[n] && upcoming == 1'(k) && source_start[n] && stale[k][n];
-      end
-    end
-  end
+    assign stale_load = slot_clear[k] | (|stale[k]);
 
-  // The stale counts of both slots have a gate of their own, because their next state takes the
-  // source ports and places them at the west edge, far from the phase accumulators.
-  logic stale_load;
-  logic stale_clk;
+    wme_clock_gate u_stale_gate (
+      .clk     (clk),
+      .enable  (stale_load),
+      .scan_en (scan_en),
+      .gclk    (stale_clk)
+    );
 
-  assign stale_load = (|slot_clear) | (|stale_count);
+    for (genvar n = 0; n < 2; n++) begin : g_source
+      logic [1:0] count;
+      logic       behind;
+      logic       drop;
 
-  wme_clock_gate u_stale_gate (
-    .clk     (clk),
-    .enable  (stale_load),
-    .scan_en (scan_en),
-    .gclk    (stale_clk)
-  );
+      assign behind      = !started[k] && hold_full[k][1 - n] && !hold_full[k][n];
+      assign drop        = transfer[n] && upcoming == 1'(k) && source_start[n] && stale[k][n];
+      assign stale[k][n] = count != 2'd0;
 
-  // The count stops at three, the most that the reader duties allow a source to fall behind.
-  always_ff @(posedge stale_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stale_count <= '0;
-    end else begin
-      for (int k = 0; k < 2; k++) begin
-        for (int n = 0; n < 2; n++) begin
-          if (slot_clear[k]) begin
-            if (behind[k][n] && stale_count[k][n] != 2'd3) begin
-              stale_count[k][n] <= stale_count[k][n] + 2'd1;
-            end
-          end else if (stale_drop[k][n]) begin
-            stale_count[k][n] <= stale_count[k][n] - 2'd1;
+      // The count stops at three, the most that the reader duties allow a source to fall behind.
+      always_ff @(posedge stale_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          count <= 2'd0;
+        end else if (slot_clear[k]) begin
+          if (behind && count != 2'd3) begin
+            count <= count + 2'd1;
           end
+        end else if (drop) begin
+          count <= count - 2'd1;
         end
       end
     end
