@@ -14,7 +14,8 @@ cases G4 and G5. Release 1.3 gates the datapath's clocks, and a review of its pl
 requirements, the 1.2 record, the RTL, the tree stage and the constraints found the cases H1 to H5.
 Release 1.4 adds spare cells and a metal-only change stage, and a review of its plan against the
 requirements, the 1.3 record, the floorplan, pin, grid, placement, tree, route and ECO scripts, the
-sign-off configurations and the technology LEF found the cases I1 to I5.
+sign-off configurations and the technology LEF found the cases I1 to I5. Release 1.5 mends the case
+J1, found in the released 1.4 design.
 The last column names the runs of
 the top-level testbench (selected by ``+test=``) and the implementation run records.
 
@@ -409,3 +410,15 @@ the top-level testbench (selected by ``+test=``) and the implementation run reco
      - sign-off's power and drop checks on the whole run and on the sustained window, in the run
        records *Release 1.4: spare cells and the metal-only change stage* and *Static drop in the
        sustained window*; both power bars are met (8.060 and 93.00 mW)
+   * - J1
+     - Slot 0 is applied, source 0 sends the tagged first sample of record A and source 1 sends
+       nothing. Slot 0 is applied again for record B, and the reader keeps source 1's samples, so
+       source 1 sends A's first sample ahead of B's. The waiting slot takes it as B's start, and
+       every output of B follows source 1's samples of A.
+     - serious
+     - The clear of an apply counts the first samples that a late source still owes the slot, up to
+       three a source, and a tagged sample that arrives while its source's count is not zero is
+       dropped and counted off in every mode. The reader drops a record that neither source has
+       started.
+     - ``apply`` (that input, the slot disabled by the second APPLY and enabled by a third with the
+       owed sample arriving before or after, and source 0 two records behind)

@@ -90,8 +90,8 @@ clock to make clk_core, it defines clk_core as a generated clock at the divider 
 stream ports against it, not against the controller's clock.
 
 pclk is asynchronous to clk_core, and the block makes every crossing between them internally.
-In the functional mode pclk must not run slower than the limit that section Release 1.2 derives
-from the core's quiet window after a reset.
+In the functional mode pclk must run no slower than the limit that section Release 1.2 derives
+from the core's quiet window after a reset, and no faster than 50 MHz.
 
 .. table:: Clock periods and test pins by mode
 
@@ -107,27 +107,40 @@ Setup uncertainty is 220 ps on clk_core and 600 ps on pclk, and hold uncertainty
 test_mode and scan_en are held static within a mode and carry no timing budget, so the tester must
 change scan_en between shift and capture only while both clocks are stopped.
 
-.. table:: Clock insertion and skew at the register clock pins (functional mode)
+.. list-table:: Clock figures of the release run of 3f7d9a5 (functional mode)
+   :header-rows: 1
+   :widths: 60 20 20
 
-   ========  ======  ============  =======
-   Clock     Corner  Insertion ns  Skew ns
-   ========  ======  ============  =======
-   clk_core  slow    1.316         0.428
-   clk_core  fast    0.565         0.186
-   pclk      slow    1.003         0.450
-   pclk      fast    0.404         0.180
-   ========  ======  ============  =======
+   * - Figure
+     - clk_core
+     - pclk
+   * - Insertion at the slow corner (ns)
+     - 1.384
+     - 1.120
+   * - Insertion at the fast corner (ns)
+     - 0.575
+     - 0.435
+   * - Skew at the slow corner (ns)
+     - 0.789
+     - 0.537
+   * - Skew at the fast corner (ns)
+     - 0.303
+     - 0.211
+   * - Port registers, largest distance from the mean arrival (ns)
+     - 0.086
+     - 0.149
+   * - SRAM clock lead over its own DOUT capture flops, slow corner (ns)
+     - 0.370 to 0.425
+     - \-
 
-The clock pins of the six SRAM macros arrive earlier on purpose, at a mean of 0.846 ns at the slow
-corner and 0.375 ns at the fast one, so that each macro's clock leads its own DOUT capture flops by
-0.3 to 0.5 ns.
+Insertion is the mean arrival at the register and macro clock pins, and skew the spread from the
+first to the last, as the clock report of the final database gives them. The skew of clk_core
+therefore includes the SRAM clocks and the spare flops, which both arrive early. The SRAM clocks do
+so on purpose, so that each macro's clock leads its own DOUT capture flops within the
+specification's window of 0.3 to 0.5 ns.
 
 The chip balances its clock tree to these insertion delays, which the Liberty models also give as
 clock tree arcs.
-
-The registers at the ports lie within 0.108 ns of the mean arrival of clk_core and within 0.173 ns
-of that of pclk (0.338 ns in release 1.3, where small clock gates drove the APB control registers
-directly).
 
 Resets
 ------
@@ -139,7 +152,8 @@ transition limit of data nets. The scan flop's minimum reset pulse in the kit's 
 is about 1.8 ns at that transition with the aging derate, and a shorter pulse can clear one flop of
 a reset synchroniser and not the other. The clocks must run for a release to take effect, two
 edges of the reset's own clock after the pin rises. In test_mode the pins drive the block's flops
-directly, and the same minimum applies.
+directly. The same minimum applies there, and the tester changes the pins only while both clocks are
+stopped, with the next clock edge at least 5 ns later.
 
 Either reset may be asserted alone at any time, with the effects below. The cycle counts are given
 in *Waveform math engine interface*, section Resets.
@@ -154,7 +168,8 @@ in *Waveform math engine interface*, section Resets.
    * - rst_core_n
      - Every sample in flight and both records are dropped, both slots are disabled, and src ready
        and math_valid stay low until the core is out of reset. APPLY and table accesses get PSLVERR
-       until STATUS.core_ready rises again, at the fifth to eighth pclk edge after rst_core_n rises.
+       until STATUS.core_ready rises again, at the fifth or sixth pclk edge after the core leaves
+       reset, which is the fifth to eighth after rst_core_n rises when clk_core runs at the release.
        Register accesses are served throughout.
      - coefficient table, staging registers, TABLE_MASK
    * - presetn

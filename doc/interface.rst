@@ -100,11 +100,26 @@ What happens to a transferred sample depends on the mode of its slot.
 ===========================  =====================================================  ========================================
 Slot mode                    Requests for the slot                                  Transferred sample
 ===========================  =====================================================  ========================================
-disabled                     in every turn of the slot, from both sources           dropped
+disabled                     in every turn of the slot, from both sources           dropped, and a tagged one counts off an owed first sample
 stopped (apply in progress)  none                                                   one that answers a request from before the stop is stored, then discarded when the apply ends
-waiting for start            from each source whose holding register is empty       dropped without a start tag, kept with one, and the slot starts when both sources hold a tagged sample
+waiting for start            from each source whose holding register is empty       dropped without a start tag, kept with one, and the slot starts when both sources hold a tagged sample; a tagged one is dropped and counted off while its source owes a first sample
 running                      for each step that needs a new sample from the source  consumed by the slot's next step, start tag ignored
 ===========================  =====================================================  ========================================
+
+A source owes the slot a first sample when an apply ends a record that the other source has
+started and it has not. The clear at the end of the APPLY counts one for source N when the slot has
+not taken step 0 of the record, source N's holding register is empty and the other source's holds
+a tagged sample. Each source's count stops at three, and only rst_core_n clears it. While the count
+is not zero, every tagged sample transferred for the slot is dropped and counts one off, whatever
+the mode. Untagged samples of the older record are dropped by the waiting slot as usual.
+
+For example, slot 0 is applied and source 0 sends the tagged first sample of record A, while the
+reader leaves source 1's requests unanswered. Slot 0 is then applied again for record B, so source
+1 owes one first sample. Source 0 sends record B, and source 1 sends the rest of record A, its first
+sample included, and then record B. The slot drops all of record A and starts both sources from
+record B's tagged samples. With the same settings and the slot disabled by the second APPLY and
+enabled by a third, record A's first sample on source 1 is counted off in whichever mode it
+arrives.
 
 Math stream
 -----------
@@ -228,7 +243,7 @@ before it uses that code.
    0     0      core_ready, the core is up and APPLY and table accesses are served
    1     0      slot0_enabled, slot 0 has the enable of the last apply that the core carried out
    2     0      slot1_enabled, the same for slot 1
-   3     0      slot0_running, slot 0 has started its record from its start tags and steps
+   3     0      slot0_running, slot 0 has started its record from its start tags and steps, set in the core at the end of the cycle after the turn in which the slot takes step 0
    4     0      slot1_running, the same for slot 1
    ====  =====  ========================================
 
@@ -314,7 +329,7 @@ version 0x01 operation 3 was reserved and behaved as the sum, with both interpol
    ====  =====  ========================================
    Bits  Reset  Meaning
    ====  =====  ========================================
-   17:0  0      offset, signed, added to the 18-bit arithmetic result
+   17:0  0      offset, signed, added to the arithmetic result before its 18-bit saturation
    ====  =====  ========================================
 
 .. table:: SLOTk_B0 (+ 0x14), B1 (+ 0x18), B2 (+ 0x1C), A1 (+ 0x20), A2 (+ 0x24), RW
@@ -371,22 +386,25 @@ the APB side are kept, and register accesses are served throughout.
 * STATUS.core_ready falls at the latest at the second pclk rising edge after rst_core_n falls (the
   third, if rst_core_n falls within the setup window of a pclk edge). The slot bits read 0 with it.
 * STATUS.core_ready rises when the core's own reset release has crossed to pclk. The core leaves
-  reset at the second clk_core rising edge after rst_core_n rises. When that edge comes before the
-  first pclk rising edge after rst_core_n rises, core_ready rises at the fifth pclk rising edge,
-  and otherwise at the sixth. At 150 and 50 MHz the core leaves reset 6.7 to 13.3 ns after
-  rst_core_n rises, so the sixth edge applies when a pclk edge follows rst_core_n within that time.
-  Each of two synchronisers can add one edge when it resolves late, the clk_core one when rst_core_n
-  rises within the recovery window of a clk_core edge, and the pclk one when the core leaves reset
-  within the recovery window of a pclk edge. core_ready therefore rises at the fifth edge at the
-  earliest and the eighth at the latest.
+  reset at the second clk_core rising edge after rst_core_n rises, and core_ready rises at the fifth
+  pclk rising edge after that. At 150 and 50 MHz the core leaves reset 6.7 to 13.3 ns after
+  rst_core_n rises when clk_core runs at the release, so core_ready then rises at the fifth pclk
+  rising edge after rst_core_n rises, or at the sixth when a pclk edge follows rst_core_n within
+  that time. Each of two synchronisers can add one edge when it resolves late, the clk_core one when
+  rst_core_n rises within the recovery window of a clk_core edge, and the pclk one when the core
+  leaves reset within the recovery window of a pclk edge. core_ready therefore rises at the fifth or
+  sixth pclk rising edge after the core leaves reset, and at the fifth to the eighth after
+  rst_core_n rises when clk_core runs at the release.
 * The time from the edge where core_ready falls to the edge where it rises is the PSLVERR window.
   An APPLY with a slot bit set or a table access whose setup phase ends after the edge where
   core_ready falls, up to and including the edge where it rises, completes with PSLVERR in its first
   access-phase cycle and has no effect. One that has not completed when the window begins completes
-  with PSLVERR, unless the core had already finished it.
+  with PSLVERR at the third pclk rising edge after the edge where core_ready falls, unless the core
+  had already finished it.
 * An access whose setup phase begins at or after the edge where core_ready rises is served. One that
-  begins at the fourth pclk rising edge after rst_core_n rises, or earlier, is always refused, and
-  one that begins at the eighth or later is always served.
+  begins at the fourth pclk rising edge after the core leaves reset, or earlier, is always refused,
+  and one that begins at the sixth or later is always served. With clk_core running at the release,
+  the same bounds counted from the rise of rst_core_n are the fourth and the eighth edge.
 * After its own reset the core's side of each channel stays busy for 15 clk_core cycles, until the
   eighteenth clk_core rising edge after rst_core_n rises (one later when rst_core_n rises within the
   recovery window of a clk_core edge), and ignores requests until then. The APB side raises a request

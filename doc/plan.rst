@@ -207,6 +207,15 @@ sources from those two samples. An apply can therefore never leave the two sourc
 against each other, however many samples were in flight when it began. Start tags are ignored while
 the slot runs.
 
+A source can still owe the slot the first sample of an older record. When an apply ends a record
+whose first sample one source has sent and the other has not, and the slot has not yet taken step
+0, the late source sends that tagged sample later, because the reader keeps every sample until it is
+transferred. The clear of the apply therefore counts one owed first sample for the late source, up
+to three a source, and each tagged sample that arrives for the slot while its source's count is not
+zero is dropped and counted off, in every mode. A running slot owes nothing, since it started only
+after both sources had sent their first samples. A record that neither source has started is
+dropped by the reader and needs no count.
+
 Slot modes
 ~~~~~~~~~~
 
@@ -224,7 +233,7 @@ sample that is transferred for it.
    * - disabled
      - active enable is 0, also after a core reset
      - in every turn of the slot, from both sources
-     - dropped
+     - dropped, and a tagged one counts off an owed first sample
    * - stopped
      - start of an apply, until its clear
      - none
@@ -232,7 +241,8 @@ sample that is transferred for it.
    * - waiting
      - enabled, after the clear that ends an apply
      - from each source whose holding register is empty
-     - dropped without a start tag, held with one
+     - dropped without a start tag, held with one, unless its source owes an older first sample,
+       which is dropped and counted off
    * - running
      - waiting slot with both holding registers full, on its turn (step 0)
      - from a source that the next step consumes from, when its holding register will be empty
@@ -486,12 +496,15 @@ slot never change in the same cycle and a read sees either the old mode or the n
 
 The quiet window of the core covers the time that the pclk side needs to notice a core reset. The
 core-up flag falls up to two pclk edges after rst_core_n, and until then the pclk side can still
-raise a request. It drops that request at the third edge and ends the access with PSLVERR. Without
-the window, the core would come out of a short reset, see the request low and then high, and serve
-it, so an APPLY could enable a slot behind an access that reported an error. The 15 cycles, less the
-two of the core's request synchroniser, hold three pclk periods as long as pclk runs faster than
-about 34.6 MHz (three periods of 28.9 ns within 13 cycles of 6.667 ns, where the 135 MHz releases
-allowed 31 MHz). The specification's 50 MHz meets this.
+raise a request. It drops that request at the third edge and raises apb_pready with apb_pslverr at
+the fourth, so the access completes with PSLVERR at the fifth (one edge later when rst_core_n falls
+within the setup window of a pclk edge). An APPLY or table access whose setup phase ends at the
+second edge ends the same way, after two wait states. Without the window, the core would come out
+of a short reset, see the request low and then high, and serve it, so an APPLY could enable a slot
+behind an access that reported an error. The 15 cycles, less the two of the core's request
+synchroniser, hold three pclk periods as long as pclk runs faster than about 34.6 MHz (three
+periods of 28.9 ns within 13 cycles of 6.667 ns, where the 135 MHz releases allowed 31 MHz). The
+specification's 50 MHz meets this.
 
 Resets
 ------
