@@ -73,6 +73,7 @@ module wme_slot_ctrl
 
   // State, by [slot][source] except the ready bits, which are by [source][slot] like the ports
   logic        turn;
+  logic        step_turn;
   logic [1:0]  ready     [2];
   logic [1:0]  requested [2];
   logic [1:0][1:0][11:0] hold_data;
@@ -116,13 +117,16 @@ module wme_slot_ctrl
 
   // Step token
   // Stop is applied here as well as in the prediction, because it can rise in the turn itself.
-  assign step_slot    = turn;
+  // The step's slot tag and selects come from step_turn, a second flop that always equals turn.
+  // The tag fans out over the whole pipeline, and on one flop the request logic waited behind
+  // that fanout's buffer tree.
+  assign step_slot    = step_turn;
   assign step_valid   = step_ready && !slot_stop[turn];
   assign step_consume = need[turn] & {2{step_valid}};
-  assign step_phase0  = phase[turn][0];
-  assign step_phase1  = phase[turn][1];
-  assign step_sample0 = turn ? hold_data[1][0] : hold_data[0][0];
-  assign step_sample1 = turn ? hold_data[1][1] : hold_data[0][1];
+  assign step_phase0  = phase[step_turn][0];
+  assign step_phase1  = phase[step_turn][1];
+  assign step_sample0 = step_turn ? hold_data[1][0] : hold_data[0][0];
+  assign step_sample1 = step_turn ? hold_data[1][1] : hold_data[0][1];
 
   // Next state of every slot
   logic [1:0] stepping;
@@ -199,6 +203,7 @@ module wme_slot_ctrl
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       turn       <= 1'b0;
+      step_turn  <= 1'b0;
       step_ready <= 1'b0;
       started    <= 2'b00;
       for (int n = 0; n < 2; n++) begin
@@ -211,6 +216,7 @@ module wme_slot_ctrl
       end
     end else begin
       turn       <= upcoming;
+      step_turn  <= !step_turn;
       step_ready <= upcoming_take;
 
       for (int n = 0; n < 2; n++) begin
