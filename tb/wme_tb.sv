@@ -1299,13 +1299,15 @@ module wme_tb;
     // source 1 owes slot 0 one first sample: applied again, then disabled and enabled before or
     // after that sample comes
     behind_records(0, one_behind, 1, 0, 0, 1);
-    behind_records(0, one_behind, 1, 1, 0, 0);
+    behind_records(0, one_behind, 1, 1, 0, 0, 1);
     behind_records(0, one_behind, 1, 1, 1, 0);
 
-    // source 0 owes two, after two further applies, and the same in slot 1
-    behind_records(0, two_behind, 0, 0, 0, 0);
-    behind_records(1, one_behind, 1, 0, 0, 0);
+    // source 0 owes two, after two further applies, and the same in slot 1, where the early
+    // source's newest first sample comes while the late source still owes
+    behind_records(0, two_behind, 0, 0, 0, 0, 1);
+    behind_records(1, one_behind, 1, 0, 0, 0, 1);
     behind_records(1, two_behind, 0, 1, 1, 0);
+    behind_records(1, two_behind, 0, 1, 0, 0, 1);
     expect_status(3'b111, "status");
   endtask
 
@@ -1886,8 +1888,11 @@ module wme_tb;
   // early source only, which sends a copy of the late source's samples. With switch_off set, the APPLY after the last of them disables the slot and a
   // further one enables it again, and with send_disabled the late source sends its older records
   // while the slot is disabled. With flush, the reader drops the early source's rest of an older
-  // record at each APPLY, as the input of the specification's example does.
-  task automatic behind_records(int k, int p, int late, bit switch_off, bit send_disabled, bit flush);
+  // record at each APPLY, as the input of the specification's example does. With early_first, the
+  // late source stays silent after the last APPLY until the early source's newest first sample is
+  // held, so that it arrives while the late source still owes.
+  task automatic behind_records(int k, int p, int late, bit switch_off, bit send_disabled, bit flush,
+                                bit early_first = 0);
     int early = 1 - late;
     int owed = record_count(p, late) - 1;
     int left;
@@ -1935,8 +1940,19 @@ module wme_tb;
     apply_alone(k, check);
     expect_record(k, p);
     if (flush) flush_queue(k, early);
+    left = reader_queue[early][k].size();
     queue_newest(k, p, early);
+    left = reader_queue[early][k].size() - left - 1;
     queue_newest(k, p, late);
+    if (early_first) begin
+      waited = 0;
+      while (reader_queue[early][k].size() > left) begin
+        @(posedge clk_core);
+        waited++;
+        if (waited > 200) fatal(check, "the early source's newest first sample was never transferred");
+      end
+      repeat (20) @(posedge clk_core);
+    end
     source_idle[late] = 0;
     wait_done();
     wait_queues_empty(k, 2000, check);
