@@ -346,5 +346,27 @@ close $file
 write_db $out_dir/${stage}_edit.odb
 
 exec env ROUTE_HELD_START=$out_dir/${stage}_edit.odb ROUTE_HELD_NETS=$out_dir/${stage}_nets.txt \
-  ROUTE_HELD_OUTPUT=$out_dir/$stage.odb ROUTE_HELD_STAGE=$stage \
+  ROUTE_HELD_OUTPUT=$out_dir/${stage}_routed.odb ROUTE_HELD_STAGE=$stage \
   openroad -threads $num_threads -no_init -exit flow/route_held.tcl >@ stdout 2>@ stderr
+
+# Antennas of the nets routed again
+# The held route cannot add cells, and a net routed again to an SRAM input of the first 1.5 build
+# reached a ratio of 207 against sign-off's 200. The metal-only change stage's antenna pass mends
+# such a miss with the nearest free spare diode and routes the net again, for up to three routes.
+# It works on its own file names, and writes this stage's database once no miss is left.
+file delete {*}[glob -nocomplain $out_dir/metal_change_edit*.odb $out_dir/metal_change_nets*.txt \
+  $out_dir/metal_change_routed*.odb] $out_dir/$stage.odb
+file rename $out_dir/${stage}_routed.odb $out_dir/metal_change_routed1.odb
+file copy $out_dir/${stage}_nets.txt $out_dir/metal_change_nets1.txt
+for {set round 1} {![file exists $out_dir/$stage.odb]} {incr round} {
+  exec env METAL_CHANGE_PASS=antennas METAL_CHANGE_ROUND=$round METAL_CHANGE_START=$input \
+    METAL_CHANGE_LIST=$out_dir/${stage}_nets.txt openroad -threads $num_threads -no_init -exit \
+    flow/metal_change.tcl >@ stdout 2>@ stderr
+  if {[file exists $out_dir/$stage.odb]} {
+    break
+  }
+  set next [expr {$round + 1}]
+  exec env ROUTE_HELD_START=$out_dir/metal_change_edit$next.odb ROUTE_HELD_NETS=$out_dir/metal_change_nets$next.txt \
+    ROUTE_HELD_OUTPUT=$out_dir/metal_change_routed$next.odb ROUTE_HELD_STAGE=${stage}_$next \
+    openroad -threads $num_threads -no_init -exit flow/route_held.tcl >@ stdout 2>@ stderr
+}
