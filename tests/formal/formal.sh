@@ -7,7 +7,9 @@ ROOT=$PWD
 HERE=$ROOT/tests/formal
 FORMAL_DIR=${FORMAL_DIR:-build/formal}
 JOBS=${JOBS:-3}
-TIMEOUT=${TIMEOUT:-300}
+# The bounded check of the source reached only 14 of its 20 frames in 313 s with the physical flow
+# running beside it, so each check gets 900 s.
+TIMEOUT=${TIMEOUT:-900}
 
 # Build commit of release 1.2, and the commit that reworked the slot control's ready logic
 RELEASE_1_2=3c6130c
