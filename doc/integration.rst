@@ -5,16 +5,16 @@ The waveform math engine is delivered as one hard block that sits between the ac
 reader and the display and measurement pipeline. These notes collect what the chip must provide
 around it and what it gets with it. Ports, registers and their behaviour are specified in *Waveform
 math engine interface*, and the outline, pin placement and power grid follow from *Waveform math
-engine specification*. The block is delivered as release 1.4, which runs clk_core at 150 MHz with
+engine specification*. The block is delivered as release 1.5, which runs clk_core at 150 MHz with
 the datapath's clocks gated, carries spare cells for metal-only changes and takes the place of
-release 1.3 in the chip (section Release 1.4 below). Implementation figures come from the release
-run in the run record *Release 1.4: spare cells and the metal-only change stage* unless they name
-another run.
+release 1.4 in the chip (section Release 1.5 below). Implementation figures come from the release
+run in the run record *Release 1.5: first samples owed by a late source* unless they name another
+run.
 
 Hand-off views
 --------------
 
-``make handoff`` writes every view of release 1.4 from the final database into
+``make handoff`` writes every view of release 1.5 from the final database into
 ``build/wme/handoff`` and reads each one back with the tool that consumes it, so a view that
 cannot be read stops the build.
 ``make signoff`` runs it after sign-off, and ``make handoff-bad`` checks that each read-back rejects
@@ -107,7 +107,7 @@ Setup uncertainty is 220 ps on clk_core and 600 ps on pclk, and hold uncertainty
 test_mode and scan_en are held static within a mode and carry no timing budget, so the tester must
 change scan_en between shift and capture only while both clocks are stopped.
 
-.. list-table:: Clock figures of the release run of 3f7d9a5 (functional mode)
+.. list-table:: Clock figures of the release run of 280b695 (functional mode)
    :header-rows: 1
    :widths: 60 20 20
 
@@ -115,22 +115,22 @@ change scan_en between shift and capture only while both clocks are stopped.
      - clk_core
      - pclk
    * - Insertion at the slow corner (ns)
-     - 1.384
-     - 1.120
+     - 1.398
+     - 1.132
    * - Insertion at the fast corner (ns)
-     - 0.575
-     - 0.435
+     - 0.581
+     - 0.442
    * - Skew at the slow corner (ns)
-     - 0.789
-     - 0.537
+     - 0.675
+     - 0.559
    * - Skew at the fast corner (ns)
-     - 0.303
-     - 0.211
+     - 0.286
+     - 0.217
    * - Port registers, largest distance from the mean arrival (ns)
-     - 0.086
-     - 0.149
+     - 0.126
+     - 0.162
    * - SRAM clock lead over its own DOUT capture flops, slow corner (ns)
-     - 0.370 to 0.425
+     - 0.380 to 0.443
      - \-
 
 Insertion is the mean arrival at the register and macro clock pins, and skew the spread from the
@@ -233,6 +233,42 @@ ordinary valid/ready handshake, so the reader must follow the duties below.
 
 The display and measurement pipeline must accept a math sample in every cycle, because the stream
 has no backpressure.
+
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4 with one fault of the slot control mended. A slot that was applied
+again after one source had sent the first sample of its record, and the other had not, could start
+the new record from the late source's older first sample, with the two sources shifted. The slot
+now counts the first samples that a late source owes and drops them (*Waveform math engine
+interface*, section The reader). The reader's duties gain two rules: a record that neither source
+has started when its slot is applied again is never sent, and a source holds at most three started
+records of a slot ahead of the newest. Register map, ID (version 0x02), the 18-cycle latency, the
+clock gating, the spare cells, clocks, modes, port budgets, die, macros and pins are those of
+release 1.4, so release 1.5 drops into the chip in place of 1.4 with the same LEF abstract
+(``make lef-compare``). Its Liberty models, SDC and power figures are new.
+
+.. list-table:: Release 1.5 against 1.4 at the chip
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4
+     - Release 1.5
+   * - Power, whole workload run (mW)
+     - 8.060
+     - 8.132
+   * - Power, sustained window (mW)
+     - 93.00
+     - 93.16
+   * - clk_core insertion at the slow corner (ns)
+     - 1.384
+     - 1.398
+   * - pclk insertion at the slow corner (ns)
+     - 1.120
+     - 1.132
+
+Both power figures lie above the bars of release 1.4 (8.06 and 93.03 mW), by 0.07 and 0.13 mW, and
+the chip's budget should use the figures above.
 
 Release 1.4
 -----------
@@ -421,8 +457,8 @@ VDD and on VSS alike.
 
 Sign-off measures the drop with each net fed over the whole length of all its straps, at two powers
 (section Release 1.3): that of the whole workload run, which is mostly the table load with both
-slots stopped, and that of the sustained window, with both slots at full rate. On releases 1.3 and
-1.4 it gave:
+slots stopped, and that of the sustained window, with both slots at full rate. On releases 1.3 to
+1.5 it gave:
 
 .. table:: Static drop, each net fed over all its straps
 
@@ -433,6 +469,8 @@ slots stopped, and that of the sustained window, with both slots at full rate. O
    1.3      Sustained window    92.73    0.097% (1.16 mV)  0.102% (1.23 mV)  south of source 0's delay macro
    1.4      Whole workload run  8.06     0.076% (0.91 mV)  0.074% (0.89 mV)  north gap
    1.4      Sustained window    93.00    0.139% (1.67 mV)  0.111% (1.33 mV)  west edge, south of the delay macros
+   1.5      Whole workload run  8.13     0.107% (1.29 mV)  0.072% (0.86 mV)  north gap
+   1.5      Sustained window    93.16    0.162% (1.94 mV)  0.123% (1.47 mV)  west edge, south of the delay macros
    =======  ==================  =======  ================  ================  ===================================
 
 The window draws twelve times the current of the whole run, but the drop on this model is local to

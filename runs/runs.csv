@@ -35,3 +35,7 @@ run,commit,stage,taps,wns_ns,tns_ns,hold_ns,overflow,drc,std_cell_area_um2,utili
 12_release_1_4,59b5a9b,final,5,0.256,0,0.106,0,0,670497,57.80,clean checkout; SIGNOFF PASS wme 28 checks; hold delays kept off the input ports' nets; 8.037 mW whole run and 93.056 mW window (bar 93.03); clock report failed on the SRAM lead of u_src0.u_coef_b (0.520 ns)
 12_release_1_4,0507309,final,5,0.337,0,0.084,0,0,667451,57.65,clean checkout; SIGNOFF PASS wme 28 checks; hold margin 0.06 ns at global route (630 hold cells against 816); 8.027 mW whole run and 92.98 mW window; clock report failed on the SRAM leads of u_src0.u_coef_a (0.506 ns) and u_src0.u_coef_b (0.519 ns)
 12_release_1_4,3f7d9a5,final,5,0.429,0,0.083,0,0,667801,57.67,clean checkout; release; SIGNOFF PASS wme 28 checks; second buffer in front of source 0's SRAM clocks (leads 0.370 to 0.425 ns); 8.0598 mW whole run and 93.002 mW window; every project script passes
+13_release_1_5,e3a62ba,cts,5,-0.208,-1.333,0.036,0,,663212,57.44,working tree of e3a62ba (same logic); stale counts under the phase gates; tree stage: their clock pins 0.197 ns slew at the typical corner (limit 0.150); stopped
+13_release_1_5,5b68521,grt,5,0.117,0,0.042,0,,661055,57.33,one gate over the eight stale counts; counts 0.270 ns ahead of the clk_core mean at the tree stage; final global route read; stopped in detailed routing to free the cores
+13_release_1_5,33fe9e0,final,5,0.051,0,0.065,0,0,669436,57.75,clean worktree; make signoff: SIGNOFF FAIL on one antenna miss (net14998 ratio 207) after the ECO; worst path from the turn flop through the slot tag's buffer tree; 8.133 mW whole run and 93.059 mW window
+13_release_1_5,280b695,final,5,0.133,0,0.081,0,0,671516,57.86,clean worktree; release; SIGNOFF PASS wme 28 checks; second turn flop and the ECO's antenna pass (no miss met); 8.132 mW whole run and 93.16 mW window (1.4 bars 8.06 and 93.03 missed); worst path src0_valid to a stale count
