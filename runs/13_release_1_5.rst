@@ -122,7 +122,15 @@ and the worktree moved to 280b695 before the ECO stage, so its ECO ran with the 
    SIGNOFF PASS wme: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
    scan_shift: PASS (8 chains, 4599 flops)
    xreset: PASS (3045 checks)
-   figures: power_mw=93.16 (the sustained window, goal at most 93.03)
+   clock_trunks: PASS, 163 trunk nets comply (718 leaf nets free)
+   handoff: every view was written and read back
+   lef_compare: PASS, build/wme/handoff/wme.lef matches tests/cases/abstract_release_1_1.txt: die 1752.48 x 1179.36 um, 159 pins, 215 pin shapes
+   fail power_mw: 93.16 (at most 93.03)
+
+The window's goal failed, and the target ended with exit 2, because the worktree's pending list
+was empty; the records add the row, and from the project's folder the window's configuration on
+the same build reads ``SIGNOFF PARTIAL wme_window: 2 passed; open: goals``. ``--release`` was not
+run on this build.
 
 The ECO stage sized or moved 14 cells for the paths into the stale counts and the holding
 registers' full flags (-0.213 ns on its own extraction), routed 50 nets again and found no antenna

@@ -50,8 +50,11 @@ stimulus and the run named workload are unchanged, so the power figures keep the
 `make signoff NUM_THREADS=4 SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record RELEASE=1.5` in a fresh worktree of
 commit 280b695 with an empty build folder rebuilt the block from synthesis to GDS and signed it off
 with `SIGNOFF PASS wme: 28 passed`, setup +0.133 ns, hold +0.081 ns and 8.132 mW on the whole
-workload run. The scan shift simulation through all eight chains
-and the four-state reset simulation passed on the final netlist. The sustained window's configuration gave 93.16 mW against its goal of
+workload run. The project's scripts passed: the scan shift and
+four-state reset simulations on the final netlist, clock-trunk compliance (163 trunk nets), the
+clock report with each SRAM's lead, the summary, the hand-off views read back by their tools and
+the abstract comparison with release 1.1. The target itself ended with exit 2 on its last step,
+because the worktree's pending list was still empty when the window's goal failed. The sustained window's configuration gave 93.16 mW against its goal of
 93.03 mW, which `tb/pending` lists, so from the project's folder it reads `SIGNOFF PARTIAL
 wme_window: 2 passed; open: goals`. Release 1.5 is named by the build commit 280b695; the commits
 after it change records, documents and the formal checks' time limit only. An earlier build of the
@@ -138,7 +141,7 @@ extraction. The one-page summary of derated timing and trunk compliance is `doc/
 | LVS, antenna | clean | clean | met |
 | Static IR drop, VDD and VSS | 2%, of which 1% for the block's grid | 0.107% (1.29 mV) at the whole-run power, 0.162% (1.94 mV) in the sustained window (grid fed over all its TopMetal1 straps) | met, with the assumption below |
 | Clock trunks on Metal4/Metal5, double width and spacing, 0.42 um to other nets | every trunk net | 163 trunk nets, nearest other net 0.430 um | met |
-| Die, macros and pins equal to releases 1.1 to 1.4 | abstract comparison | same die, 159 pins, 215 pin shapes (`make lef-compare`, 1.4) | met in 1.4; see the run record for 1.5 |
+| Die, macros and pins equal to releases 1.1 to 1.4 | abstract comparison | same die, 159 pins, 215 pin shapes (`make lef-compare`) | met |
 | Die area | at most 2,066,805 um2 | 2,066,805 um2 (1,752.48 x 1,179.36 um) | met |
 | Cells | planned 31,000; synthesized logic cells at most 1.5 times that (46,500) | 33,007 logic cells (37,430 synthesized with buffers and ties), 820 spare cells | met |
 | Outline, starting utilisation | 52% and 1.5:1 at the RTL freeze of 1.0 | frozen core 1,732.32 x 1,156.68 um; 54.09% with the spares on it | outline met; see below |
