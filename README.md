@@ -241,8 +241,8 @@ The test command:
 `bash .ci/run` runs it with the model's self-test, the formal checks (`make formal`), then the flow
 through placement with its checks (`make flow-ci`: floorplan and scan targets, scan shift
 simulation, four-state reset simulation, each with a self-test on a broken input) and
-`signoff run --early` on the placed database. A clean clone of commit ba1d7e2 passed it in 28 minutes
-with an empty HOME, while a build of the flow ran beside it on the same machine.
+`signoff run --early` on the placed database. A clean clone of commit a96ff39 passed it in 22 minutes
+with an empty HOME.
 
 `make signoff` rebuilds the block to GDS, runs the whole sign-off and the project's own scripts
 (scan shift and four-state simulations on the final netlist, clock-trunk compliance, clock figures
