@@ -398,7 +398,7 @@ summary-bad: $(OUT_DIR)/reports/clock_trunks.rpt $(OUT_DIR)/reports/clock_report
 .PHONY: signoff
 SIGNOFF_JOBS ?= $(NUM_THREADS)
 SIGNOFF_ARGS ?=
-RELEASE      ?= 1.5
+RELEASE      ?= 1.6
 
 signoff: gds $(OUT_DIR)/6_final.v
 	@status=0; \
@@ -424,19 +424,20 @@ signoff-window:
 	signoff run signoff/wme_window.toml -j $(SIGNOFF_JOBS) --only power,ir,goals -D build=$(WINDOW_BUILD) \
 	  --out $(WINDOW_OUT)
 
-# Releases 1.0 to 1.4, each rebuilt from its own commit in a worktree under build/ by its own
+# Releases 1.0 to 1.5, each rebuilt from its own commit in a worktree under build/ by its own
 # 'make signoff'. The 1.1 run rebuilds 1.0 first and then the ECO on it. Each commit named here is
-# the records commit that directly follows the build commit and carries the recorded figures that
-# the record check compares.
+# the records commit that follows the build commit and carries the recorded figures that the
+# record check compares.
 RELEASE_COMMIT_1.0 := 256a1bf
 RELEASE_COMMIT_1.1 := 0a6a34e
 RELEASE_COMMIT_1.2 := fc3c591
 RELEASE_COMMIT_1.3 := ecb0de6
 RELEASE_COMMIT_1.4 := 56535e8
+RELEASE_COMMIT_1.5 := a96ff39
 RELEASE_ROOT       ?= build/release
 
-.PHONY: release-1.0 release-1.1 release-1.2 release-1.3 release-1.4
-release-1.0 release-1.1 release-1.2 release-1.3 release-1.4: release-%:
+.PHONY: release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 release-1.5
+release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 release-1.5: release-%:
 	@mkdir -p $(RELEASE_ROOT)
 	@if [ ! -e $(RELEASE_ROOT)/$*/.git ]; then \
 	  git worktree add --detach $(RELEASE_ROOT)/$* $(RELEASE_COMMIT_$*); fi

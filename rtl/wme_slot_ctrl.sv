@@ -91,14 +91,17 @@ module wme_slot_ctrl
   // upcoming again. requested[n] therefore holds at most the upcoming slot's bit, and a transfer
   // never fills the slot in turn.
   logic       upcoming;
-  logic [3:0] accept_by_tags [2];
   logic [1:0] transfer;
   logic [1:0] accept;
+
+  (* keep *) logic [3:0] accept_by_tags [2];
 
   assign upcoming = !turn;
 
   // Accept of a valid sample for each pair of tags, indexed {slot, start}
   // A tagged sample that a source still owes from an older record is dropped like an untagged one.
+  // The four results are kept as nets, so that the late port bits only select one of them. Left
+  // free, synthesis took the start bit through five gates to the accept.
   always_comb begin
     for (int n = 0; n < 2; n++) begin
       for (int tags = 0; tags < 4; tags++) begin
@@ -254,9 +257,21 @@ module wme_slot_ctrl
   // sends that older first sample later. The clear counts it for the late source, and each tagged
   // transfer for the slot counts one off while the count is not zero, in every mode of the slot.
   // A running slot has no count, because it started only after both sources sent a first sample.
-  // Each slot's counts have a gate of their own, because their next state takes the source ports
-  // and places them at the west edge, far from the phase accumulators. Four flops a gate also let
-  // the tree stage hang it one buffer deeper, level with the other gated registers.
+  // The count-off is registered and taken in the slot's turn after the transfer, so that no port
+  // reaches a count in the cycle of its transfer. The count is read again only in the slot's next
+  // upcoming cycle, and a transfer comes at most two cycles into a stop, far ahead of its clear, so
+  // the late count-off never meets a clear. Four flops a gate let the tree stage hang each slot's
+  // gate one buffer deeper, level with the other gated registers.
+  logic [1:0] tagged_transfer;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tagged_transfer <= 2'b00;
+    end else begin
+      tagged_transfer <= transfer & source_start;
+    end
+  end
+
   for (genvar k = 0; k < 2; k++) begin : g_stale
     logic stale_load;
     logic stale_clk;
@@ -276,7 +291,7 @@ module wme_slot_ctrl
       logic       drop;
 
       assign behind      = !started[k] && hold_full[k][1 - n] && !hold_full[k][n];
-      assign drop        = transfer[n] && upcoming == 1'(k) && source_start[n] && stale[k][n];
+      assign drop        = tagged_transfer[n] && turn == 1'(k) && stale[k][n];
       assign stale[k][n] = count != 2'd0;
 
       // The count stops at three, the most that the reader duties allow a source to fall behind.

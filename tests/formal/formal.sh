@@ -11,15 +11,17 @@ JOBS=${JOBS:-3}
 # running beside it, so each check gets 900 s.
 TIMEOUT=${TIMEOUT:-900}
 
-# Build commit of release 1.2, and the commit that reworked the slot control's ready logic
+# Build commits of releases 1.2 and 1.5, and the commit that reworked the slot control's ready logic
 RELEASE_1_2=3c6130c
+RELEASE_1_5=280b695
 SLOT_CTRL_REWORK=55d17fa
 
 # Checks: name, unit, first and second RTL tree, method, depth, ports compared
 # Method bmc is bounded (abc bmc3) at a depth that covers two passes of the unit's pipeline after
 # the first clear, pdr is unbounded (abc pdr), and induction is k-induction with k = depth (smtbmc
 # with yices). A comparison by induction also proves the register lemmas in registers/UNIT.txt.
-# "control" compares valid, slot and table ports only, "all" adds data and overflow.
+# "control" compares valid, slot and table ports only, "all" adds data and overflow, and "owed"
+# compares all ports with the clears that make an owed count included.
 CHECKS="
 slot_ctrl           wme_slot_ctrl  release_1_2    working_tree  bmc        24  all
 source              wme_source     release_1_2    working_tree  bmc        20  control
@@ -29,6 +31,7 @@ biquad              wme_biquad     release_1_2    working_tree  bmc        16  c
 biquad_data         wme_biquad     release_1_2    working_tree  induction  4   all
 output              wme_output     release_1_2    working_tree  bmc        10  all
 slot_ctrl_rework    wme_slot_ctrl  before_rework  release_1_2   pdr        -   all
+slot_ctrl_1_5       wme_slot_ctrl  release_1_5    working_tree  pdr        -   owed
 biquad_selects_1_2  wme_biquad     -              release_1_2   induction  8   all
 biquad_selects      wme_biquad     -              working_tree  induction  8   all
 "
@@ -44,17 +47,24 @@ FORMAL_DIR=$(cd "$FORMAL_DIR" && pwd)
 # Release 1.2 comes from its build commit. A commit that cannot be read fails the run.
 prepare_trees() {
   rm -rf "$FORMAL_DIR/trees"
-  mkdir -p "$FORMAL_DIR/trees/release_1_2" "$FORMAL_DIR/trees/working_tree" "$FORMAL_DIR/trees/before_rework"
+  mkdir -p "$FORMAL_DIR/trees/release_1_2" "$FORMAL_DIR/trees/release_1_5" "$FORMAL_DIR/trees/working_tree" \
+    "$FORMAL_DIR/trees/before_rework"
   git archive "$RELEASE_1_2" rtl | tar -x -C "$FORMAL_DIR/trees/release_1_2"
+  git archive "$RELEASE_1_5" rtl | tar -x -C "$FORMAL_DIR/trees/release_1_5"
   cp -r rtl "$FORMAL_DIR/trees/working_tree/"
   cp -r "$FORMAL_DIR/trees/release_1_2/rtl" "$FORMAL_DIR/trees/before_rework/"
   git show "$SLOT_CTRL_REWORK^:rtl/wme_slot_ctrl.sv" > "$FORMAL_DIR/trees/before_rework/rtl/wme_slot_ctrl.sv"
 }
 
 # One design of a comparison, flattened, with its clock gates turned into register enables, the
-# unit renamed to TAG_UNIT and a port stub for the comparison top
+# unit renamed to TAG_UNIT and a port stub for the comparison top. The slot control's step_ready
+# port only keeps its register's name in the netlist, and some releases lack it, so it is taken in.
 prepare_design() {
   local tree=$1 unit=$2 tag=$3 out=$4
+  local internal=""
+  if [ "$unit" = wme_slot_ctrl ]; then
+    internal="delete -port $unit/step_ready"
+  fi
   yosys -q -l "$out/${tag}_prepare.log" -p "
     read_slang --top $unit $tree/rtl/*.sv $HERE/macros.sv
     delete a:anyseq %ci1 t:\$buf %i
@@ -66,6 +76,7 @@ prepare_design() {
     formalff -declockgate
     opt_clean
     select -assert-none t:\$dlatch t:\$adlatch t:\$dlatchsr
+    $internal
     rename $unit ${tag}_$unit
     write_rtlil $out/${tag}_$unit.il
     blackbox =*
@@ -114,6 +125,8 @@ run_check() {
   local start status parameters=""
   if [ "$compare" = control ]; then
     parameters="-G COMPARE_DATA=0"
+  elif [ "$compare" = owed ]; then
+    parameters="-G OWED=1"
   fi
   start=$(date +%s)
   rm -rf "$work"

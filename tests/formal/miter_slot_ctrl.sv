@@ -1,6 +1,10 @@
 // Slot control of one release against another, from reset
 module miter_slot_ctrl
   import wme_pkg::*;
+#(
+  // 1 when both designs count owed first samples, so that no clear is left out
+  parameter bit OWED = 0
+)
 (
   input  logic        clk,
   input  slot_cfg_t   cfg0,
@@ -32,7 +36,6 @@ module miter_slot_ctrl
 
   logic   rst_n;
   logic   scan_en;
-  logic   step_ready;
   ports_t old_ports;
   ports_t new_ports;
 
@@ -70,9 +73,10 @@ module miter_slot_ctrl
   // reset in the first cycle, functional mode
   assign rst_n   = !first;
   assign scan_en = 1'b0;
-  logic      stop_before [2];
-  logic      clear_before [2];
-  slot_cfg_t last_cfg [2];
+  logic       stop_before [2];
+  logic       clear_before [2];
+  logic [1:0] stop_cycles [2];
+  slot_cfg_t  last_cfg [2];
 
   always_ff @(posedge clk) begin
     first    <= 1'b0;
@@ -80,6 +84,11 @@ module miter_slot_ctrl
     for (int k = 0; k < 2; k++) begin
       stop_before[k]  <= slot_stop[k];
       clear_before[k] <= slot_clear[k];
+      if (first || !slot_stop[k]) begin
+        stop_cycles[k] <= 2'd0;
+      end else if (stop_cycles[k] != 2'd3) begin
+        stop_cycles[k] <= stop_cycles[k] + 2'd1;
+      end
     end
   end
 
@@ -111,6 +120,17 @@ module miter_slot_ctrl
       end
       if (!first && stop_before[k] && !clear_before[k]) begin
         assume (slot_stop[k]);
+      end
+    end
+  end
+
+  // The working tree counts an owed sample off one cycle after its transfer, and a transfer can
+  // come in the first two cycles of a stop. The core control clears DRAIN_CYCLES after the stop,
+  // so the comparison with counts lets the clear come from the stop's fourth cycle on.
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      if (OWED && slot_clear[k]) begin
+        assume (stop_cycles[k] == 2'd3);
       end
     end
   end
@@ -153,7 +173,7 @@ module miter_slot_ctrl
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
-      if (!first && slot_clear[k]) begin
+      if (!OWED && !first && slot_clear[k]) begin
         assume (started[k] || delivered[k][0] == delivered[k][1]);
       end
     end
