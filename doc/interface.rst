@@ -101,15 +101,15 @@ What happens to a transferred sample depends on the mode of its slot.
 Slot mode                    Requests for the slot                                  Transferred sample
 ===========================  =====================================================  ========================================
 disabled                     in every turn of the slot, from both sources           dropped, and a tagged one counts off an owed first sample
-stopped (apply in progress)  none                                                   one that answers a request from before the stop is stored, then discarded when the apply ends
+stopped (apply in progress)  none                                                   one that answers a request from before the stop is taken as in the slot's mode before the stop, and what is held is discarded when the apply ends
 waiting for start            from each source whose holding register is empty       dropped without a start tag, kept with one, and the slot starts when both sources hold a tagged sample; a tagged one is dropped and counted off while its source owes a first sample
 running                      for each step that needs a new sample from the source  consumed by the slot's next step, start tag ignored
 ===========================  =====================================================  ========================================
 
 A source owes the slot a first sample when an apply ends a record that the other source has
 started and it has not. The clear at the end of the APPLY counts one for source N when the slot has
-not taken step 0 of the record, source N's holding register is empty and the other source's holds
-a tagged sample. Each source's count stops at three, and only rst_core_n clears it. While the count
+not taken step 0 of the record, source N's holding register holds no tagged sample and the other
+source's holds one. Each source's count stops at three, and only rst_core_n clears it. While the count
 is not zero, every tagged sample transferred for the slot is dropped and counts one off, whatever
 the mode. Untagged samples of the older record are dropped by the waiting slot as usual.
 

@@ -237,7 +237,8 @@ sample that is transferred for it.
    * - stopped
      - start of an apply, until its clear
      - none
-     - stored if it answers a request made before the stop, then discarded by the clear
+     - taken as in the mode before the stop if it answers a request made before the stop, and
+       what is held is discarded by the clear
    * - waiting
      - enabled, after the clear that ends an apply
      - from each source whose holding register is empty
