@@ -183,7 +183,9 @@ take a transfer in a cycle, because a request is raised in its slot's own turn a
 next. The slot control therefore computes the next state of the request bits and of the step
 decision from registers for each of the four patterns of the two sources' accepts, and valid, slot
 tag and start tag only form the accepts and select among the four results in the last gates before
-the flops. Each source's accept gates, its ready flops with their selects and its request flops are
+the flops. Each accept is likewise one of four results from registers, selected by the slot and start
+tags. The owed-sample counts take no port: a tagged transfer is registered and counted off in the
+slot's turn that follows, which is still before the slot's next transfer. Each source's accept gates, its ready flops with their selects and its request flops are
 placed in the rows beside its own pins and held there through global placement, and the step flop,
 which takes both accepts too, stands with source 0. Only the accepts then pass between the two
 sources, each through a buffer of its own, down the routing channel west of the delay macros

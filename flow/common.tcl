@@ -188,3 +188,36 @@ proc write_layout_image {path} {
   }
   save_image -resolution 3.5 {*}$options $path
 }
+
+# Input ports out of hold repair
+# The nets from each input port through its port buffer to the first gates are kept out of the
+# hold repair. A delay there slows every path from the port: one of 0.7 ns on src0_valid, for the
+# hold of its own slot's hold registers, took the path to src1_ready to +0.124 ns, and kept off the
+# port's own net it went onto the port buffer's output. Kept out of both, the delay goes after the
+# first gate, on the branch of the registers that need it.
+# The list is taken again at each call, because the repairs between the calls may replace a net.
+proc hold_port_nets {kept} {
+  set count 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net isDoNotTouch] != !$kept} {
+      continue
+    }
+    set loads [$net getITerms]
+    if {[llength $loads] != 1} {
+      continue
+    }
+    set buffer [[lindex $loads 0] getInst]
+    if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+      continue
+    }
+    set output [[$buffer findITerm X] getNet]
+    if {$output eq "NULL" || [$output getSigType] eq "CLOCK"} {
+      continue
+    }
+    $net setDoNotTouch $kept
+    $output setDoNotTouch $kept
+    incr count
+  }
+  return $count
+}

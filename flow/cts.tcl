@@ -845,6 +845,8 @@ if {$chain ne {}} {
 }
 puts "rebuffer chains: [llength $chain] buffers removed"
 
+# Input ports out of the hold repair (hold_port_nets)
+hold_port_nets 1
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 -verbose
 
 # The hold repair drives the SRAM inputs through slow delay cells, and each write data and mask
@@ -852,8 +854,11 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 -verbose
 # this placement estimate (0.95 ns against the macros' own limit of 0.6 ns), so slews are repaired
 # again with a margin of 40% and no wire longer than 300 um. The faster edges undo some hold
 # repair (-0.41 ns at the slow corner), which a second hold pass puts right.
+hold_port_nets 0
 repair_design -slew_margin 40 -cap_margin 20 -max_wire_length 300
+hold_port_nets 1
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 -verbose
+puts "input ports whose nets and port buffer outputs are kept out of the hold repair: [hold_port_nets 0]"
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -186,7 +186,9 @@ close $file
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_removal -skip_gate_cloning \
   -verbose
+hold_port_nets 1
 repair_timing -hold -hold_margin $hold_margin -verbose
+hold_port_nets 0
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED" && [lindex [dict get $before [$inst getName]] 0] ne [[$inst getMaster] getName]} {
     $inst setPlacementStatus PLACED

@@ -478,36 +478,7 @@ log_timing "timing at global route"
 # sign-off, while the 483 cells of this repair and the tree stage's 333 took 0.37 mW in the
 # sustained window. With 0.06 ns this repair inserts 297 cells.
 # The nets from each input port through its port buffer to the first gates are kept out of the
-# hold repair. A delay there slows every path from the port: one of 0.7 ns on src0_valid, for the
-# hold of its own slot's hold registers, took the path to src1_ready to +0.124 ns, and kept off the
-# port's own net it went onto the port buffer's output. Kept out of both, the delay goes after the
-# first gate, on the branch of the registers that need it.
-# The list is taken again at each call, because the repairs between the calls may replace a net.
-proc hold_port_nets {kept} {
-  set count 0
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    set net [$bterm getNet]
-    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net isDoNotTouch] != !$kept} {
-      continue
-    }
-    set loads [$net getITerms]
-    if {[llength $loads] != 1} {
-      continue
-    }
-    set buffer [[lindex $loads 0] getInst]
-    if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
-      continue
-    }
-    set output [[$buffer findITerm X] getNet]
-    if {$output eq "NULL" || [$output getSigType] eq "CLOCK"} {
-      continue
-    }
-    $net setDoNotTouch $kept
-    $output setDoNotTouch $kept
-    incr count
-  }
-  return $count
-}
+# hold repair, as in the tree stage (hold_port_nets in flow/common.tcl).
 set hold_margin 0.06
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
