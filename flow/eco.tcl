@@ -140,6 +140,76 @@ foreach net [$block getNets] {
   }
 }
 
+# Hold cells that setup paths pay for and hold no longer needs
+# The route stage's hold repair can put a delay on a net that setup-critical paths share, and the
+# repairs after it can leave that delay unneeded. In the first build of release 1.6 a dlygate4sd3_1
+# of 0.71 ns stood on source 0's accept, which feeds its ready, step and full-flag flops, with 0.38 ns
+# of hold slack through it at the fast corner. A hold cell on a path with less than 0.5 ns of setup
+# slack is taken out when every path through it keeps the hold margin without the cell's own delay,
+# at both corners. The hold repair below puts back any delay that is still needed.
+proc through_delay {name scene} {
+  sta::redirect_string_begin
+  report_checks -path_delay min -through [get_pins $name/X] -scenes $scene -format full -digits 4
+  set text [sta::redirect_string_end]
+  if {![regexp "(\[0-9.\]+)\\s+\[0-9.\]+ \[v^\] $name/X " $text -> delay]} {
+    error "no delay of $name at the $scene corner"
+  }
+  return $delay
+}
+set unneeded {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match hold* $name] || [$inst isDoNotTouch] || [$inst findITerm X] eq "NULL"} {
+    continue
+  }
+  set pin [get_pins $name/X]
+  set paths [find_timing_paths -path_delay max -through $pin -scenes slow]
+  if {$paths eq {} || [[lindex $paths 0] slack] * 1e9 >= 0.5} {
+    continue
+  }
+  set setup [expr {[[lindex $paths 0] slack] * 1e9}]
+  set spare_hold {}
+  foreach scene {slow fast} {
+    set paths [find_timing_paths -path_delay min -through $pin -scenes $scene]
+    if {$paths eq {}} {
+      set spare_hold {}
+      break
+    }
+    lappend spare_hold [expr {[[lindex $paths 0] slack] * 1e9 - [through_delay $name $scene]}]
+  }
+  if {[llength $spare_hold] == 2 && [tcl::mathfunc::min {*}$spare_hold] > $hold_margin} {
+    lappend unneeded $name
+    set file [open $report a]
+    puts $file [format "hold cell %s (%s) taken out: setup %+.3f ns through it, hold without it %+.3f slow, %+.3f fast" \
+      $name [[$inst getMaster] getName] $setup {*}$spare_hold]
+    close $file
+  }
+}
+
+# The resizer refuses to remove a delay cell (RSZ-0097), so each one's loads go back to its input net
+foreach name $unneeded {
+  set inst [$block findInst $name]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+# The estimator takes no netlist change on top of read parasitics (EST-0104), so both are set up
+# again. A joined net keeps its extracted wires up to the old pins until the held route.
+if {$unneeded ne {}} {
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $out_dir/$stage.$corner.spef
+  }
+}
+
 # Repair on the extracted parasitics
 # On a routed database repair_timing re-estimates the nets it changes with the incremental global
 # router, and with none in the session it crashed (GlobalRouter::getPinGridPositions). So the nets
