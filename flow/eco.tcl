@@ -5,8 +5,12 @@ source flow/layout.tcl
 set stage 5_4_eco
 set report $report_dir/$stage.rpt
 set mode [lindex $timing_modes 0]
-set setup_margin 0.02
 set hold_margin 0.02
+
+# Once started, the setup repair works up to the release bar of +0.2 ns and a little over, because
+# sizing alone is cheap here. With 0.02 ns it left the reset tree from presetn at +0.14 ns in capture
+# mode, a chain of ten buf_1 that placement built.
+set setup_margin 0.25
 
 # Test margins
 # To try the stage on a database that meets timing, ECO_TEST_SETUP_MARGIN and ECO_TEST_HOLD_MARGIN
