@@ -236,26 +236,46 @@ foreach net [$block getNets] {
 global_route
 global_route -start_incremental
 
-# Slew misses at macro pins
+# Slew misses on the extracted wires
 # A hold delay cell can stand far from the SRAM input that it drives, and it has no larger size.
 # repair_design judges the net on its global route, where such a miss did not show, so each macro
-# pin over its limit on the extracted wires gets a buffer beside it.
+# pin over its limit on the extracted wires gets a buffer beside it. For the same reason it left an
+# o21ai_1 driving 144 um of wire at 1.044 ns in the first ECO of release 1.6, so a gate output over
+# the limit gets a buffer beside it that drives the whole net.
 set slew_buffers 0
+set driver_buffers 0
 foreach line [split $slew_report "\n"] {
   if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> pin_name]} {
     continue
   }
   set split [string last / $pin_name]
   set inst [$block findInst [string range $pin_name 0 $split-1]]
-  if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
+  if {$inst eq "NULL"} {
     continue
   }
-  lassign [[$inst findITerm [string range $pin_name $split+1 end]] getAvgXY] found x y
-  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $pin_name] \
-    -location [list [microns $x] [microns $y]] -buffer_name eco_slew_buffer[incr slew_buffers]
+  set iterm [$inst findITerm [string range $pin_name $split+1 end]]
+  lassign [$iterm getAvgXY] found x y
+  if {[[$inst getMaster] isBlock]} {
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $pin_name] \
+      -location [list [microns $x] [microns $y]] -buffer_name eco_slew_buffer[incr slew_buffers]
+    continue
+  }
+  set net [$iterm getNet]
+  if {![$iterm isOutputSignal] || $net eq "NULL" || [$net isDoNotTouch] || [$inst isDoNotTouch]} {
+    continue
+  }
+  set loads {}
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal]} {
+      lappend loads "[[$load getInst] getName]/[[$load getMTerm] getName]"
+    }
+  }
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] -load_pins [get_pins $loads] \
+    -location [list [microns $x] [microns $y]] -buffer_name eco_driver_buffer[incr driver_buffers]
 }
 set file [open $report a]
 puts $file "\nbuffers beside macro pins over their slew limit: $slew_buffers"
+puts $file "buffers beside gate outputs over their slew limit: $driver_buffers"
 close $file
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_removal -skip_gate_cloning \
