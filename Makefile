@@ -202,6 +202,14 @@ placed-paths: $(OUT_DIR)/5_1_cts.odb
 	@mkdir -p $(LOGS)
 	$(OPENROAD) -threads $(NUM_THREADS) -no_init -exit scripts/placed_paths.tcl 2>&1 | tee $(LOGS)/placed_paths.log
 
+# Setup paths from the source ports of PATHS_STAGE (5_place, 5_1_cts, or 5_3_route with PATHS_SPEF)
+.PHONY: port-paths
+PATHS_STAGE ?= 5_1_cts
+port-paths:
+	@mkdir -p $(LOGS)
+	PATHS_STAGE=$(PATHS_STAGE) $(OPENROAD) -threads $(NUM_THREADS) -no_init -exit scripts/port_paths.tcl 2>&1 | \
+	  tee $(LOGS)/port_paths.log
+
 # Placed layout picture for the run records
 layout-image: $(OUT_DIR)/5_place.odb
 	@mkdir -p $(dir $(IMAGE))

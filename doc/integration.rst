@@ -5,16 +5,16 @@ The waveform math engine is delivered as one hard block that sits between the ac
 reader and the display and measurement pipeline. These notes collect what the chip must provide
 around it and what it gets with it. Ports, registers and their behaviour are specified in *Waveform
 math engine interface*, and the outline, pin placement and power grid follow from *Waveform math
-engine specification*. The block is delivered as release 1.5, which runs clk_core at 150 MHz with
+engine specification*. The block is delivered as release 1.6, which runs clk_core at 150 MHz with
 the datapath's clocks gated, carries spare cells for metal-only changes and takes the place of
-release 1.4 in the chip (section Release 1.5 below). Implementation figures come from the release
-run in the run record *Release 1.5: first samples owed by a late source* unless they name another
+release 1.5 in the chip (section Release 1.6 below). Implementation figures come from the release
+run in the run record *Release 1.6: owed counts off the source ports* unless they name another
 run.
 
 Hand-off views
 --------------
 
-``make handoff`` writes every view of release 1.5 from the final database into
+``make handoff`` writes every view of release 1.6 from the final database into
 ``build/wme/handoff`` and reads each one back with the tool that consumes it, so a view that
 cannot be read stops the build.
 ``make signoff`` runs it after sign-off, and ``make handoff-bad`` checks that each read-back rejects
@@ -107,7 +107,7 @@ Setup uncertainty is 220 ps on clk_core and 600 ps on pclk, and hold uncertainty
 test_mode and scan_en are held static within a mode and carry no timing budget, so the tester must
 change scan_en between shift and capture only while both clocks are stopped.
 
-.. list-table:: Clock figures of the release run of 280b695 (functional mode)
+.. list-table:: Clock figures of the release run of 6269f06 (functional mode)
    :header-rows: 1
    :widths: 60 20 20
 
@@ -115,22 +115,22 @@ change scan_en between shift and capture only while both clocks are stopped.
      - clk_core
      - pclk
    * - Insertion at the slow corner (ns)
-     - 1.398
-     - 1.132
+     - 1.387
+     - 1.143
    * - Insertion at the fast corner (ns)
-     - 0.581
-     - 0.442
+     - 0.580
+     - 0.453
    * - Skew at the slow corner (ns)
-     - 0.675
-     - 0.559
+     - 0.783
+     - 0.508
    * - Skew at the fast corner (ns)
-     - 0.286
-     - 0.217
+     - 0.344
+     - 0.204
    * - Port registers, largest distance from the mean arrival (ns)
-     - 0.126
-     - 0.162
+     - 0.242
+     - 0.134
    * - SRAM clock lead over its own DOUT capture flops, slow corner (ns)
-     - 0.380 to 0.443
+     - 0.341 to 0.427
      - \-
 
 Insertion is the mean arrival at the register and macro clock pins, and skew the spread from the
@@ -234,6 +234,39 @@ ordinary valid/ready handshake, so the reader must follow the duties below.
 The display and measurement pipeline must accept a math sample in every cycle, because the stream
 has no backpressure.
 
+Release 1.6
+-----------
+
+Release 1.6 is release 1.5 with its timing restored. The slot control counts off an owed first
+sample one cycle after its transfer, from a register, so that no source port reaches the counts,
+and the flow's tree and ECO stages keep hold delays off the source ports and off the paths that
+only needed them before routing. Function, register map, ID (version 0x02), the 18-cycle latency,
+the clock gating, the spare cells, clocks, modes, port budgets, die, macros and pins are those of
+release 1.5, so release 1.6 drops into the chip in place of 1.5 with the same LEF abstract (``make
+lef-compare``). Its Liberty models, SDC and power figures are new.
+
+.. list-table:: Release 1.6 against 1.5 at the chip
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.5
+     - Release 1.6
+   * - Power, whole workload run (mW)
+     - 8.132
+     - 8.078
+   * - Power, sustained window (mW)
+     - 93.16
+     - 93.236
+   * - clk_core insertion at the slow corner (ns)
+     - 1.398
+     - 1.387
+   * - pclk insertion at the slow corner (ns)
+     - 1.132
+     - 1.143
+
+Both power figures lie above the bars of release 1.4 (8.06 and 93.03 mW), by 0.02 and 0.21 mW, and
+the chip's budget should use the figures above.
+
 Release 1.5
 -----------
 
@@ -267,8 +300,7 @@ release 1.4, so release 1.5 drops into the chip in place of 1.4 with the same LE
      - 1.120
      - 1.132
 
-Both power figures lie above the bars of release 1.4 (8.06 and 93.03 mW), by 0.07 and 0.13 mW, and
-the chip's budget should use the figures above.
+Both power figures lie above the bars of release 1.4 (8.06 and 93.03 mW), by 0.07 and 0.13 mW.
 
 Release 1.4
 -----------
@@ -458,7 +490,7 @@ VDD and on VSS alike.
 Sign-off measures the drop with each net fed over the whole length of all its straps, at two powers
 (section Release 1.3): that of the whole workload run, which is mostly the table load with both
 slots stopped, and that of the sustained window, with both slots at full rate. On releases 1.3 to
-1.5 it gave:
+1.6 it gave:
 
 .. table:: Static drop, each net fed over all its straps
 
@@ -471,6 +503,8 @@ slots stopped, and that of the sustained window, with both slots at full rate. O
    1.4      Sustained window    93.00    0.139% (1.67 mV)  0.111% (1.33 mV)  west edge, south of the delay macros
    1.5      Whole workload run  8.13     0.107% (1.29 mV)  0.072% (0.86 mV)  north gap
    1.5      Sustained window    93.16    0.162% (1.94 mV)  0.123% (1.47 mV)  west edge, south of the delay macros
+   1.6      Whole workload run  8.08     0.118% (1.42 mV)  0.084% (1.00 mV)  west edge, by source 1's pins
+   1.6      Sustained window    93.24    0.197% (2.36 mV)  0.117% (1.41 mV)  west edge, by source 1's pins
    =======  ==================  =======  ================  ================  ===================================
 
 The window draws twelve times the current of the whole run, but the drop on this model is local to

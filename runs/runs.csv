@@ -39,3 +39,7 @@ run,commit,stage,taps,wns_ns,tns_ns,hold_ns,overflow,drc,std_cell_area_um2,utili
 13_release_1_5,5b68521,grt,5,0.117,0,0.042,0,,661055,57.33,one gate over the eight stale counts; counts 0.270 ns ahead of the clk_core mean at the tree stage; final global route read; stopped in detailed routing to free the cores
 13_release_1_5,33fe9e0,final,5,0.051,0,0.065,0,0,669436,57.75,clean worktree; make signoff: SIGNOFF FAIL on one antenna miss (net14998 ratio 207) after the ECO; worst path from the turn flop through the slot tag's buffer tree; 8.133 mW whole run and 93.059 mW window
 13_release_1_5,280b695,final,5,0.133,0,0.081,0,0,671516,57.86,clean worktree; release; SIGNOFF PASS wme 28 checks; second turn flop and the ECO's antenna pass (no miss met); 8.132 mW whole run and 93.16 mW window (1.4 bars 8.06 and 93.03 missed); worst path src0_valid to a stale count
+14_release_1_6,974db2f,cts,5,-0.207,,,0,,,,registered count-off and kept accepts; tree stage (make port-paths reading): a 0.666 ns hold delay on the src0_start port net; stopped in detailed routing
+14_release_1_6,d8ea50d,final,5,0.141,0,0.039,0,,670069,57.78,input ports kept out of the tree stage's hold repair; tree stage +0.37; a 0.711 ns hold delay on source 0's accept after routing (ECO extraction -0.219); sign-off timing +0.212 func and +0.141 capture (presetn reset tree); electrical failed on one slew of 1.044 ns; stopped
+14_release_1_6,0599fe6,final,5,0.373,0,0.039,0,,,,ECO from the routed database of d8ea50d: five unneeded hold cells taken out and setup repaired to 0.25 ns; sign-off timing +0.445 func and +0.373 capture; electrical failed on the same slew; stopped
+14_release_1_6,6269f06,final,5,0.375,0,0.039,0,0,670020,57.78,release; stages to route from d8ea50d (same inputs); SIGNOFF PASS wme 28 checks; ECO took out five hold cells and buffered one gate output over its slew limit; +0.445 func and +0.375 capture; 8.078 mW whole run and 93.236 mW window

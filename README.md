@@ -8,64 +8,83 @@ sum, difference or product with gain and offset, or takes source 0 alone, and a 
 filters the result. One 16-bit math sample leaves every cycle at full load, with the same latency
 for every setting. The block is one flat level, `wme`, on IHP SG13G2 under the long-life grade
 (aging derate, lower transition limits, clock trunks on Metal4 and Metal5 at double width and
-spacing), with six SRAM macros and 32,911 logic cells in the synthesized netlist.
+spacing), with six SRAM macros and 33,081 logic cells in the synthesized netlist.
 
-This is release 1.5, which mends a fault of release 1.4's slot control: a source that fell whole
-records behind could start a slot's new record with the first sample of an older one. It has the
-register map, ID (version 0x02), 18-cycle latency, clock gating, spare cells, die, macros and pins of
-1.4, so the chip can put it in place of 1.4 with new timing and power views. It is signed off (`SIGNOFF PASS wme: 28 passed`)
-but misses three bars that release 1.4 met: both power bars, by 0.07 and 0.13 mW, and the plan's
-setup bar of +0.2 ns, at +0.133 ns (see What is closed and what is open).
+This is release 1.6, which restores the timing that release 1.5 lost to its mend of the slot
+control: the counts of first samples that a late source owes are now taken off one cycle after the
+transfer, from a register, so no source port reaches them. Function, register map, ID (version
+0x02), 18-cycle latency, clock gating, spare cells, die, macros and pins are those of 1.5, so the
+chip can put it in place of 1.5 with new timing and power views. It is signed off (`SIGNOFF
+PASS wme: 28 passed`) with setup at +0.445 ns in func mode and +0.375 ns in capture mode, over the
+plan's release bar of +0.2 ns. Both power bars of release 1.4 are still missed, by 0.018 mW on the
+whole workload run and 0.21 mW in the sustained window (see What is closed and what is open).
 
-![Routed layout](runs/wme_1_5_route.png)
+![Routed layout](runs/wme_1_6_route.png)
 
-Routed layout of release 1.5 (the release run of commit 280b695): source 0's coefficient macros
+Routed layout of release 1.6 (the release run of commit 6269f06): source 0's coefficient macros
 along the south edge, source 1's along the north edge under the pin channel, the two delay macros
 back to back at the west end, 20 um in from the core edge, and the logic in the middle band.
 Metal4 is drawn green and Metal5 red. The die is 1,752.48 x 1,179.36 um. The clock trunks alone
-are in `runs/wme_1_5_trunks.png`, the crossing of the ready path in `runs/wme_1_4_ready_path.png`
-(release run of 34fa8d8), and the pictures of releases 1.0 to 1.4 in `runs/wme_route.png`,
-`runs/wme_eco1_route.png`, `runs/wme_1_2_route.png`, `runs/wme_1_3_route.png` and
-`runs/wme_1_4_route.png`.
+are in `runs/wme_1_6_trunks.png`, the crossing of the ready path in `runs/wme_1_4_ready_path.png`
+(release run of 34fa8d8), and the pictures of releases 1.0 to 1.5 in `runs/wme_route.png`,
+`runs/wme_eco1_route.png`, `runs/wme_1_2_route.png`, `runs/wme_1_3_route.png`,
+`runs/wme_1_4_route.png` and `runs/wme_1_5_route.png`.
 
-## Release 1.5
+## Release 1.6
 
-Release 1.5 mends the slot control of release 1.4. When a slot was applied again after one source
-had sent the first sample of its record and the other had not, the late source still sent that
-older first sample, since the reader keeps every sample until it is transferred, and the waiting
-slot took it as the start of the new record. The two sources then ran shifted, and every output of
-the record was wrong. The clear that ends an apply now counts the first samples that a late source
-still owes the slot, up to three a source, and a tagged sample that arrives while its source's
-count is not zero is dropped and counted off, whatever the slot's mode (*Waveform math engine
-specification*, sections Start tags and Slot modes). The reader drops a record that neither source
-has started (*Waveform math engine interface*, section The reader). Function otherwise, register
-map, ID (version 0x02), 18-cycle latency, clock gating, spare cells, die, macros and pins are
-those of 1.4, so the chip can put 1.5 in place of 1.4 with new timing and power views.
+Release 1.5 took the source ports through the count-off of its owed-sample counts into the count
+flops, and its setup fell from the +0.429 ns of 1.4 to +0.133 ns, under the plan's release bar of
++0.2 ns. Release 1.6 mends the cause and three flow faults that the builds showed
+(`runs/14_release_1_6.rst`):
 
-The testbench is no longer locked. Its apply run adds seven sequences of a source that falls one or
-two records behind, in both slots, with the slot applied again, or disabled and enabled, before or
-after the owed first sample arrives; the run fails on the slot control of 1.4. The locked workload
-stimulus and the run named workload are unchanged, so the power figures keep their meaning.
+* Slot control. Each source registers its tagged transfer, and an owed count is taken off in the
+  slot's turn after the transfer, still before the slot's next transfer. The four accept results of
+  each source are kept as nets, so the start and slot bits only select one. The formal check
+  `slot_ctrl_1_5` proves the slot control equal to 1.5's at every port from reset, the clears that
+  make a count included (*Waveform math engine specification*, section Turns and holding
+  registers).
+* Tree stage. The input ports' nets and their port buffers' outputs are kept out of its hold
+  repair, as they already were at global route; it had put a 0.666 ns delay on `src0_start` itself.
+* ECO stage. Before its repairs it takes out hold cells on paths with less than 0.5 ns of setup
+  slack that hold no longer needs at either corner (five, among them a 0.711 ns delay on source 0's
+  accept), its setup repair works to 0.25 ns, and a gate output over its slew limit on the
+  extracted wires gets a buffer beside it.
 
-`make signoff NUM_THREADS=4 SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record RELEASE=1.5` in a fresh worktree of
-commit 280b695 with an empty build folder rebuilt the block from synthesis to GDS and signed it off
-with `SIGNOFF PASS wme: 28 passed`, setup +0.133 ns, hold +0.081 ns and 8.132 mW on the whole
-workload run. The project's scripts passed: the scan shift and
-four-state reset simulations on the final netlist, clock-trunk compliance (163 trunk nets), the
-clock report with each SRAM's lead, the summary, the hand-off views read back by their tools and
-the abstract comparison with release 1.1. The target itself ended with exit 2 on its last step,
-because the worktree's pending list was still empty when the window's goal failed. The sustained window's configuration gave 93.16 mW against its goal of
-93.03 mW, which `tb/pending` lists, so from the project's folder it reads `SIGNOFF PARTIAL
-wme_window: 2 passed; open: goals`. Release 1.5 is named by the build commit 280b695; the commits
-after it change records, documents and the formal checks' time limit only. An earlier build of the
-mend (33fe9e0) failed sign-off on one antenna miss that its timing ECO made, and the ECO stage now
-mends such a miss with a spare diode (`runs/13_release_1_5.rst`).
+`make signoff NUM_THREADS=4 SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record` on commit 6269f06, in a worktree
+outside the project's folder whose stages up to the route stage had been built at d8ea50d with the
+same inputs, redid the ECO, final and GDS stages and signed the block off with `SIGNOFF PASS wme: 28
+passed`, setup +0.375 ns (capture and shift, the reset tree from `presetn`; +0.445 ns in func mode),
+hold +0.039 ns and 8.078 mW on the whole workload run. The project's scripts passed: the scan shift
+and four-state reset simulations on the final netlist, clock-trunk compliance (161 trunk nets), the
+clock report with each SRAM's lead, the summary, the hand-off views read back by their tools and the
+abstract comparison with release 1.1. The sustained window's configuration gave 93.236 mW against
+its goal of 93.03 mW, which `tb/pending` lists, so it reads `SIGNOFF PARTIAL wme_window: 2 passed; open: goals`, and the target
+ended with exit 0. Release 1.6 is named by the build commit
+6269f06; the commits after it change records, documents and the path-reading target `make
+port-paths` only.
+
+## What release 1.5 added
+
+Release 1.5 (build commit 280b695, records commit a96ff39) mends the slot control of release 1.4.
+When a slot was applied again after one source had sent the first sample of its record and the
+other had not, the late source still sent that older first sample, since the reader keeps every
+sample until it is transferred, and the waiting slot took it as the start of the new record. The
+clear that ends an apply now counts the first samples that a late source still owes the slot, up
+to three a source, and a tagged sample that arrives while its source's count is not zero is
+dropped and counted off, whatever the slot's mode (*Waveform math engine specification*, sections
+Start tags and Slot modes). The reader drops a record that neither source has started
+(*Waveform math engine interface*, section The reader). The testbench is no longer locked. Its
+apply run has seven sequences of a source that falls one or two records behind, in both slots,
+and fails on the slot control of 1.4. The locked workload stimulus and the run named workload are
+unchanged, so the power figures keep their meaning. Release 1.5 signed off with `SIGNOFF PASS wme:
+28 passed`, setup +0.133 ns, 8.132 mW on the whole run and 93.16 mW in the window
+(`runs/13_release_1_5.rst`).
 
 ## What release 1.4 added
 
 Release 1.4 (build commit 3f7d9a5, records commit 56535e8) signed off with `SIGNOFF PASS wme: 28
 passed` and `--release` 30 passed, and met both of its power bars (8.0598 and 93.00 mW). Its
-additions stay in 1.5. What changed from 1.3, each with its figures in the run records `runs/12_release_1_4.rst`,
+additions stay in 1.6. What changed from 1.3, each with its figures in the run records `runs/12_release_1_4.rst`,
 `runs/12_spare_cells.rst`, `runs/12_ready_path.rst` and `runs/11a_window_drop.rst`:
 
 * Spare cells. The floorplan stage places 41 clusters of 20 cells (two scan flops behind a spare
@@ -105,10 +124,11 @@ Releases 1.0 (build commit ee9a9b7, records commit 256a1bf) and 1.1 (build commi
 commit 0a6a34e), both at 135 MHz, and releases 1.2 (build commit 3c6130c, records commit fc3c591)
 and 1.3 (build commit 70aea3b, records commit ecb0de6) at 150 MHz keep their figures in
 `runs/08_release_1_0.rst` to `runs/11_release_1_3.rst`, and release 1.4 (build commit 3f7d9a5,
-records commit 56535e8) in `runs/12_release_1_4.rst`. `make release-1.0` to `make release-1.4`
+records commit 56535e8) in `runs/12_release_1_4.rst`, and release 1.5 (build commit 280b695,
+records commit a96ff39) in `runs/13_release_1_5.rst`. `make release-1.0` to `make release-1.5`
 each check out a records commit as a worktree under `build/release/` and run its own
-`make signoff`; the 1.1 target rebuilds 1.0 and then the ECO on it. `make release-1.4` has not
-been run.
+`make signoff`; the 1.1 target rebuilds 1.0 and then the ECO on it. `make release-1.4` and
+`make release-1.5` have not been run.
 `make release-1.3 NUM_THREADS=4 SIGNOFF_JOBS=4` ran once on a fresh clone of commit 5b02b40 and
 ended with `SIGNOFF PASS wme: 29 passed` after 55 minutes, all 15 figures of release 1.3's
 `runs/signoff.csv` equal and every project script passing. `make release-1.2` ran once in release
@@ -117,97 +137,104 @@ ended with `SIGNOFF PASS wme: 29 passed` after 55 minutes, all 15 figures of rel
 
 ## Targets and results
 
-The figures come from `make signoff` in a fresh worktree of commit 280b695 with an empty build
-folder (the run record *Release 1.5: first samples owed by a late source* in
-`runs/13_release_1_5.rst`, and `runs/signoff.csv`); the formal checks are those of `bash .ci/run`
-on commit ba1d7e2. Timing is at the slow corner (1.08 V, 125 C)
+The figures come from `make signoff` on commit 6269f06 in a worktree outside the project's folder
+(the run record *Release 1.6: owed counts off the source ports* in `runs/14_release_1_6.rst`, and
+`runs/signoff.csv`); its stages up to the route stage were built at d8ea50d, whose inputs to them are
+the same. The formal checks are those of `make formal` on commit 974db2f, whose RTL and checks are
+those of 6269f06. Timing is at the slow corner (1.08 V, 125 C)
 with the 1.113 aging derate and OCV for setup, and at every corner for hold, on sign-off's own
 extraction. The one-page summary of derated timing and trunk compliance is `doc/summary.rst`.
 
-| Target | Limit | Release 1.5 (280b695) | Status |
+| Target | Limit | Release 1.6 (6269f06) | Status |
 |---|---|---|---|
-| Power, whole workload run (sign-off's, func, typical corner) | at most 15 mW; release bar 1.3's 7.76 mW plus 0.3 mW for the spares (8.06 mW) | 8.132 mW (1.4: 8.060) | 15 mW met; release bar missed by 0.072 mW, listed |
-| Power, sustained window (`signoff/wme_window.toml`) | 1.3's 92.73 mW plus 0.3 mW (93.03 mW) | 93.16 mW (1.4: 93.00) | missed by 0.13 mW, listed |
+| Power, whole workload run (sign-off's, func, typical corner) | at most 15 mW; release bar 1.3's 7.76 mW plus 0.3 mW for the spares (8.06 mW) | 8.078 mW (1.5: 8.132, 1.4: 8.060) | 15 mW met; release bar missed by 0.018 mW, listed |
+| Power, sustained window (`signoff/wme_window.toml`) | 1.3's 92.73 mW plus 0.3 mW (93.03 mW) | 93.236 mW (1.5: 93.16, 1.4: 93.00) | missed by 0.21 mW, listed |
 | Throughput at full load | 100% | 100% | met |
 | Latency, completing transfer to output | at most 22 cycles | 18 cycles at every rate, operation and filter setting | met |
-| clk_core 150 MHz setup, func and capture | slack at least 0; release bar +0.2 ns | +0.133 ns (1.4: +0.429) | sign-off met; release bar missed, listed |
-| Setup, shift mode (20 MHz) | slack at least 0 | +0.912 ns (bounded path delays; 1.4: +0.582) | met |
-| Hold, every mode and corner | slack at least 0 | +0.081 ns (fast corner) | met |
+| clk_core 150 MHz setup, func and capture | slack at least 0; release bar +0.2 ns | +0.445 ns func, +0.375 ns capture (reset tree from presetn, 5 ns bound); 1.5: +0.133 | met |
+| Setup, shift mode (20 MHz) | slack at least 0 | +0.375 ns (the same reset bound; 1.5: +0.912) | met |
+| Hold, every mode and corner | slack at least 0 | +0.039 ns (shift mode, fast corner; func +0.047; 1.5: +0.081) | met |
 | Transition 1.0 ns data, 0.5 ns clock, Liberty limits, fanout 8 | no miss | none | met |
-| Port budgets, skew at port registers | limits file; release bar about 0.15 ns on pclk | 0.162 ns pclk (1.4: 0.149), 0.126 ns clk_core (1.4: 0.086), sign-off bars 0.6 and 0.5 ns | met |
-| Clock-pin slew at the typical corner | at most 150 ps | 133 ps | met |
+| Port budgets, skew at port registers | limits file; release bar about 0.15 ns on pclk | 0.134 ns pclk (1.5: 0.162), 0.242 ns clk_core (1.5: 0.126), sign-off bars 0.6 and 0.5 ns | met |
+| Clock-pin slew at the typical corner | at most 150 ps | 127 ps | met |
 | Routing, router's rules | no marker | none | met |
 | DRC, KLayout deck of the kit | no marker | none | met |
 | LVS, antenna | clean | clean | met |
-| Static IR drop, VDD and VSS | 2%, of which 1% for the block's grid | 0.107% (1.29 mV) at the whole-run power, 0.162% (1.94 mV) in the sustained window (grid fed over all its TopMetal1 straps) | met, with the assumption below |
-| Clock trunks on Metal4/Metal5, double width and spacing, 0.42 um to other nets | every trunk net | 163 trunk nets, nearest other net 0.430 um | met |
-| Die, macros and pins equal to releases 1.1 to 1.4 | abstract comparison | same die, 159 pins, 215 pin shapes (`make lef-compare`) | met |
+| Static IR drop, VDD and VSS | 2%, of which 1% for the block's grid | 0.118% (1.42 mV) at the whole-run power, 0.197% (2.36 mV) in the sustained window (grid fed over all its TopMetal1 straps) | met, with the assumption below |
+| Clock trunks on Metal4/Metal5, double width and spacing, 0.42 um to other nets | every trunk net | 161 trunk nets, nearest other net 0.430 um | met |
+| Die, macros and pins equal to releases 1.1 to 1.5 | abstract comparison | same die, 159 pins, 215 pin shapes (`make lef-compare`) | met |
 | Die area | at most 2,066,805 um2 | 2,066,805 um2 (1,752.48 x 1,179.36 um) | met |
-| Cells | planned 31,000; synthesized logic cells at most 1.5 times that (46,500) | 33,007 logic cells (37,430 synthesized with buffers and ties), 820 spare cells | met |
+| Cells | planned 31,000; synthesized logic cells at most 1.5 times that (46,500) | 33,081 logic cells (37,504 synthesized with buffers and ties), 820 spare cells | met |
 | Outline, starting utilisation | 52% and 1.5:1 at the RTL freeze of 1.0 | frozen core 1,732.32 x 1,156.68 um; 54.09% with the spares on it | outline met; see below |
 | Scan | eight chains, one clock domain each | six clk_core chains of 628 or 629 flops, two pclk chains of 414 and 415, spare flops included; all shift | met |
 | Coverage | 90% of lines and branches | 100% and 100% | met |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | met |
-| Formal checks (`make formal`) | each passes and rejects its planted fault | 10 checks pass, 12 planted faults caught | met |
+| Formal checks (`make formal`) | each passes and rejects its planted fault | 11 checks pass, 13 planted faults caught | met |
 | Spare cells (plan) | about 40 clusters, about 840 cells, about 200 um apart | 41 clusters, 820 cells, 12,572 um2; farthest register 237 um from a cluster (placement of 1.4) | met |
-| Spare flops' mean arrival (plan) | within 0.05 ns of the gated mean | 0.41 ns early (0.998 against 1.406 ns) | missed, chosen for power (see below) |
-| Metal-only change trial | SIGNOFF PASS with frozen base layers, pins, outline and clock tree | not repeated on 1.5; 1.4: `SIGNOFF PASS wme_metal_trial: 29 passed`, 17 nets routed again | not run |
-| clk_core flops below a gate (plan) | about nine in ten | 3,564 of 3,690 (96.6%) | met |
-| Gated and free mean arrival (plan) | equal | 1.406 and 1.436 ns | met |
-| clk_core insertion and register skew at the slow corner (plan) | about 1.3 ns | 1.398 ns, register skew 0.648 ns with the spare flops | 0.10 ns above, recorded (one slew target at every level) |
-| Each SRAM clock ahead of its capture flops (plan) | 0.3 to 0.5 ns | 0.380 to 0.443 ns at the final database (clock report) | met |
+| Spare flops' mean arrival (plan) | within 0.05 ns of the gated mean | 0.41 ns early (0.982 against 1.393 ns) | missed, chosen for power (see below) |
+| Metal-only change trial | SIGNOFF PASS with frozen base layers, pins, outline and clock tree | not repeated on 1.5 or 1.6; 1.4: `SIGNOFF PASS wme_metal_trial: 29 passed`, 17 nets routed again | not run |
+| clk_core flops below a gate (plan) | about nine in ten | 3,564 of 3,692 (96.5%) | met |
+| Gated and free mean arrival (plan) | equal | 1.393 and 1.505 ns (1.5: 1.406 and 1.436) | free registers 0.11 ns late, recorded |
+| clk_core insertion and register skew at the slow corner (plan) | about 1.3 ns | 1.388 ns, register skew 0.739 ns with the spare flops | 0.09 ns above, recorded (one slew target at every level) |
+| Each SRAM clock ahead of its capture flops (plan) | 0.3 to 0.5 ns | 0.341 to 0.427 ns at the final database (clock report) | met |
 
 ## What is closed and what is open
 
-Closed: the mend of release 1.5 in the RTL, the reference model, the testbench (seven sequences in
-the apply run, both slots) and the documents; the build from synthesis to GDS with the flow of 1.4,
-the ECO stage's antenna repair by spare diode, the whole sign-off in every mode and corner
-(`SIGNOFF PASS wme: 28 passed`), the project's own scripts, the hand-off views read back by their tools and the
-abstract comparison with release 1.1 (the run record *Release 1.5: first samples owed by a late
-source*).
+Closed: the setup of release 1.6, at +0.445 ns in func mode and +0.375 ns in capture mode against
+the plan's release bar of +0.2 ns, with the count-off registered, the accepts from kept nets and the
+flow's hold and slew repairs mended; the formal comparison of the slot control with 1.5; the build to
+GDS, the whole sign-off in every mode and corner (`SIGNOFF PASS wme: 28 passed`), the project's own
+scripts, the hand-off views read back by their tools and the abstract comparison with release 1.1
+(the run record *Release 1.6: owed counts off the source ports*). The mend of 1.5, its tests and
+documents stand as they were.
 
-Open: three targets of release 1.4 that 1.5 misses, each a row of `tb/pending` with its figure.
+Open: the two power bars of release 1.4, each a row of `tb/pending` with its figure.
 
-* Setup at the slow corner is +0.133 ns against the plan's release bar of +0.2 ns (1.4: +0.429).
-  The worst path runs from `src0_valid` into a stale count of slot 0, source 0, one of the new
-  flops whose next state takes the source ports. Three builds of the mend read +0.051 (33fe9e0),
-  +0.133 (280b695) and, at the final global route, +0.117 ns (5b68521); the ready logic is held at
-  its pins, but the count flops and the holding registers' full flags are not.
-* The whole workload run takes 8.132 mW against the bar of 8.06 mW (1.3's 7.76 mW plus 0.3 mW for
-  the spares), within the specification's 15 mW, and the sustained window 93.16 mW against
-  93.03 mW. The mend adds eight gated flops with two gates and one free flop, a few microwatts. The
-  rest is the spread between builds, which the 1.4 builds already showed (8.03 to 8.13 mW on the
-  whole run): against the release build of 1.4 the other logic with its repair and hold cells takes
-  about 0.04 mW more, the flops, gates and macros 0.01 mW and the clock buffers 0.005 mW.
+* The whole workload run takes 8.078 mW against the bar of 8.06 mW (1.3's 7.76 mW plus 0.3 mW for
+  the spares), within the specification's 15 mW, and 0.054 mW less than 1.5 (clock buffers 0.020,
+  other logic 0.025 and hold cells 0.009 mW less). The sustained window takes 93.236 mW against 93.03 mW, 0.08 mW more than 1.5,
+  mostly in the other logic (0.115 mW more), with the clock buffers 0.034 mW less. The difference to 1.4 is the spread
+  between builds, which the 1.4 builds already showed (8.03 to 8.13 mW on the whole run). This
+  release asked for no power work.
 
 Weaknesses, listed rather than counted as misses:
 
 * A source may hold at most three started records of a slot ahead of the newest, because each
-  count stops at three. The reader duties state the limit. Sign-off's mutant 91 (the stop at three
+  count stops at three. The reader duties state the limit. Sign-off's mutant 90 (the stop at three
   held open) changes the design only beyond it, so it survives.
 * The formal comparison of the slot control with release 1.2 leaves out the clears that make a
-  count, and no formal check covers the counts themselves. They rest on the bench's apply run.
+  count. The comparison with release 1.5 includes them, so the counts of 1.6 equal those of 1.5,
+  but no formal check judges the counts against the specification. They rest on the bench's apply
+  run, and the comparison with 1.5 lets a clear come only from the fourth cycle of its stop, as the
+  core control's drain makes it.
+* The clk_core port registers spread 0.242 ns from their mean at the slow corner (1.5: 0.126, bar
+  0.5 ns): `math_valid` arrives at 1.63 ns. The free registers arrive 0.11 ns after the gated ones
+  (1.5: 0.03). Neither was worked on in this release.
+* Hold is +0.039 ns in shift mode at the fast corner (1.5: +0.081), the least margin of any
+  release at 150 MHz.
 * The spare flops arrive 0.41 ns ahead of the gated registers (0.998 against 1.406 ns), against the plan's 0.05 ns,
   because their gates hang on the feed buffers and drive them directly. A change that uses them is
   timed on its own database, where this shows like any other skew.
-* The ECO stage's antenna repair by spare diode ran on the database of 33fe9e0 only, where it took
-  a diode 210 um from the net's load; the release build's ECO met no antenna miss. The metal-only
-  change trial of 1.4 was not repeated on the 1.5 database.
+* The ECO stage's antenna repair by spare diode ran on the database of 33fe9e0 and in the ECO of
+  d8ea50d (two diodes, 30 and 224 um from their loads); the release build's ECO met no antenna miss. The metal-only change trial of 1.4 was not repeated on 1.5 or 1.6.
+* The ECO stage's removal of unneeded hold cells and its buffer beside a gate output over its slew
+  limit ran on the routed database of d8ea50d only, in the release run.
 * The formal data checks are k-induction proofs with hand-written register lemmas, and one planted
   fault (a write pointer gate without the clear) is caught only by an induction step, not by a trace
   from reset. A reset in mid-traffic is not covered by them.
 * The outline is the one frozen at the RTL freeze of 1.0, so the netlist starts at 54% on it
   (design review case G4).
 * The timing ECO stage's setup repair on a routed database is limited to sizing and pin swaps
-  (rebuffering stops with RSZ-0074).
+  (rebuffering stops with RSZ-0074), and the resizer refuses to remove a delay cell (RSZ-0097), so
+  the stage joins a removed cell's loads to its input net by odb.
 * The route stage puts back trunk wiring that the antenna repair after detailed routing destroys.
   Sign-off's DRC, LVS and routing checks passed on the result, but the cause inside the global
   router's repair is not known.
 * The testbench simulates clk_core at 6.668 ns, since its half period is rounded to whole
   picoseconds.
 * Three mutants survive. Mutant 31 (the decode of `table_capture`) only opens the table read data
-  register in more cycles, which still hold the row just read. Mutant 94 (the table channel's done
-  level) changes nothing at the ports at the specified 150 and 50 MHz. Mutant 91 is the count's
+  register in more cycles, which still hold the row just read. Mutant 93 (the table channel's done
+  level) changes nothing at the ports at the specified 150 and 50 MHz. Mutant 90 is the count's
   stop above.
 * The bound of the PSLVERR window after a core reset (eighth pclk edge at the latest, with a
   synchroniser resolving late) cannot be simulated and is untested.
@@ -250,11 +277,12 @@ with each SRAM's lead, each with its self-test), writes the one-page summary and
 with `make handoff`, each read back by the tool that consumes it, compares the abstract with
 release 1.1's, and runs `make signoff-window`. Single stages: `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `eco`,
 `final`, `gds`. `make placed-paths` reads the paths that gating puts at risk on the tree stage's
-database. `make signoff-window` measures the sustained window's power and static drop on the final
+database, and `make port-paths PATHS_STAGE=STAGE` the setup paths from the source ports on one
+stage's database. `make signoff-window` measures the sustained window's power and static drop on the final
 database (`WINDOW_BUILD=FOLDER` for another build). `make eco-test` runs the ECO stage with test
 margins on a copy of the routed database, and `make clock-images` draws the layout pictures.
 `make metal-change` applies the list `METAL_CHANGE_LIST` (by default the trial's,
 `tests/cases/metal_change_trial.txt`) to `METAL_CHANGE_START` in `build/wme_metal`, and
 `make metal-change-bad` must see the stage refuse every line of a bad list; sign-off then judges
-the result with `signoff/wme_metal_trial.toml`. `make release-1.0` to `make release-1.4` rebuild
+the result with `signoff/wme_metal_trial.toml`. `make release-1.0` to `make release-1.5` rebuild
 the earlier releases from their commits.
