@@ -192,9 +192,9 @@ Open: the two power bars of release 1.4, each a row of `tb/pending` with its fig
 
 * The whole workload run takes 8.078 mW against the bar of 8.06 mW (1.3's 7.76 mW plus 0.3 mW for
   the spares), within the specification's 15 mW, and 0.054 mW less than 1.5 (clock buffers 0.020,
-  other logic 0.025 and hold cells 0.009 mW less). The sustained window takes 93.236 mW against 93.03 mW, 0.08 mW more than 1.5,
-  mostly in the other logic (0.115 mW more), with the clock buffers 0.034 mW less. The difference to 1.4 is the spread
-  between builds, which the 1.4 builds already showed (8.03 to 8.13 mW on the whole run). This
+  other logic 0.025 and hold cells 0.009 mW less). The sustained window takes 93.236 mW against
+  93.03 mW, 0.08 mW more than 1.5, mostly in the other logic (0.115 mW more), with the clock
+  buffers 0.034 mW less. The difference to 1.4 is the spread between builds, which the 1.4 builds already showed (8.03 to 8.13 mW on the whole run). This
   release asked for no power work.
 
 Weaknesses, listed rather than counted as misses:
@@ -210,13 +210,15 @@ Weaknesses, listed rather than counted as misses:
 * The clk_core port registers spread 0.242 ns from their mean at the slow corner (1.5: 0.126, bar
   0.5 ns): `math_valid` arrives at 1.63 ns. The free registers arrive 0.11 ns after the gated ones
   (1.5: 0.03). Neither was worked on in this release.
-* Hold is +0.039 ns in shift mode at the fast corner (1.5: +0.081), the least margin of any
-  release at 150 MHz.
-* The spare flops arrive 0.41 ns ahead of the gated registers (0.998 against 1.406 ns), against the plan's 0.05 ns,
+* Hold is +0.039 ns in shift mode at the fast corner (1.5: +0.081). The flow's own hold margin is
+  0.05 to 0.06 ns on its estimates, and sign-off's bar of 0 is met.
+* The spare flops arrive 0.41 ns ahead of the gated registers (0.982 against 1.393 ns), against the
+  plan's 0.05 ns,
   because their gates hang on the feed buffers and drive them directly. A change that uses them is
   timed on its own database, where this shows like any other skew.
 * The ECO stage's antenna repair by spare diode ran on the database of 33fe9e0 and in the ECO of
-  d8ea50d (two diodes, 30 and 224 um from their loads); the release build's ECO met no antenna miss. The metal-only change trial of 1.4 was not repeated on 1.5 or 1.6.
+  d8ea50d (two diodes, 30 and 224 um from their loads); the release build's ECO met no antenna
+  miss. The metal-only change trial of 1.4 was not repeated on 1.5 or 1.6.
 * The ECO stage's removal of unneeded hold cells and its buffer beside a gate output over its slew
   limit ran on the routed database of d8ea50d only, in the release run.
 * The formal data checks are k-induction proofs with hand-written register lemmas, and one planted
