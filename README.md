@@ -271,7 +271,7 @@ The test command:
 through placement with its checks (`make flow-ci`: floorplan and scan targets, scan shift
 simulation, four-state reset simulation, each with a self-test on a broken input) and
 `signoff run --early` on the placed database. A clean clone of commit 6269f06 passed it in 25 minutes
-with an empty HOME, beside another sign-off run.
+with an empty HOME.
 
 `make signoff` rebuilds the block to GDS, runs the whole sign-off and the project's own scripts
 (scan shift and four-state simulations on the final netlist, clock-trunk compliance, clock figures
