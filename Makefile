@@ -298,8 +298,8 @@ clock-report-bad: $(OUT_DIR)/6_final.odb $(OUT_DIR)/2_floorplan.odb
 
 # The route and ECO stages and the trunk report also rerun when the layout procedures or the held
 # route change.
-$(OUT_DIR)/5_3_route.sha256: STAMP_INPUTS += flow/layout.tcl flow/trunk_keepout.tcl flow/spare_keepout.tcl
-$(OUT_DIR)/5_4_eco.sha256: STAMP_INPUTS += flow/layout.tcl flow/trunk_keepout.tcl flow/spare_keepout.tcl \
+$(OUT_DIR)/5_3_route.sha256: STAMP_INPUTS += flow/layout.tcl flow/trunk_keepout.tcl flow/spare_keepout.tcl flow/macro_diodes.tcl
+$(OUT_DIR)/5_4_eco.sha256: STAMP_INPUTS += flow/layout.tcl flow/trunk_keepout.tcl flow/spare_keepout.tcl flow/macro_diodes.tcl \
   flow/route_held.tcl
 $(OUT_DIR)/reports/clock_trunks.rpt: flow/layout.tcl
 
@@ -419,8 +419,21 @@ signoff: gds $(OUT_DIR)/6_final.v
 	$(PYTHON3) scripts/summary.py --signoff $(SIGNOFF_OUT)/report.json --self-test || status=1; \
 	{ $(MAKE) handoff && $(MAKE) handoff-bad; } || status=1; \
 	$(MAKE) lef-compare lef-compare-bad || status=1; \
+	$(MAKE) antenna-gds antenna-gds-bad || status=1; \
 	$(MAKE) signoff-window || status=1; \
 	exit $$status
+
+# Antenna ratios on the final GDS with the SRAMs' own metal and gates, which signoff's antenna check
+# reads only from the SRAM views. The kit's deck is made stricter at run time and takes about half
+# an hour.
+.PHONY: antenna-gds antenna-gds-bad
+antenna-gds: $(OUT_DIR)/6_final.gds
+	@mkdir -p $(OUT_DIR)/reports
+	$(PYTHON3) scripts/antenna_gds.py --gds $(OUT_DIR)/6_final.gds --top $(DESIGN) --out $(OUT_DIR)/antenna \
+	  --threads $(NUM_THREADS) | tee $(OUT_DIR)/reports/antenna_gds.rpt
+
+antenna-gds-bad:
+	$(PYTHON3) scripts/antenna_gds.py --self-test
 
 # Power and static drop in the workload's sustained window, on the final database of WINDOW_BUILD.
 # It builds nothing, so run it after make signoff or point WINDOW_BUILD at another build.

@@ -2,6 +2,7 @@
 
 source flow/common.tcl
 source flow/layout.tcl
+source flow/macro_diodes.tcl
 set stage 5_4_eco
 set report $report_dir/$stage.rpt
 set mode [lindex $timing_modes 0]
@@ -283,6 +284,13 @@ repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_re
 hold_port_nets 1
 repair_timing -hold -hold_margin $hold_margin -verbose
 hold_port_nets 0
+
+# A cell that the repair put at an SRAM pin takes the pin away from its diode
+set diodes [macro_diodes $block]
+global_connect
+set file [open $report a]
+puts $file "diodes at SRAM pins and their gates after the repair: $diodes"
+close $file
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED" && [lindex [dict get $before [$inst getName]] 0] ne [[$inst getMaster] getName]} {
     $inst setPlacementStatus PLACED

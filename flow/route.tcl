@@ -3,6 +3,7 @@
 source flow/common.tcl
 source flow/trunk_keepout.tcl
 source flow/spare_keepout.tcl
+source flow/macro_diodes.tcl
 set stage 5_3_route
 set report $report_dir/$stage.rpt
 set stage_start [clock seconds]
@@ -446,6 +447,14 @@ foreach {layer adjustment} $global_route_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Diodes at the SRAM pins, before any global route
+set diodes [macro_diodes [ord::get_db_block]]
+detailed_placement
+global_connect
+set file [open $report a]
+puts $file "diodes at SRAM pins and at the gates that SRAM outputs drive: $diodes"
+close $file
+
 # Pin access
 # The detailed router reads the nets and their rules once, at its first command in a session, and
 # keeps that copy. It must therefore meet the trunk rule in place. Read while the rule was set
@@ -493,7 +502,14 @@ repair_design -slew_margin 40 -cap_margin 20 -max_wire_length 300
 hold_port_nets 1
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 -verbose
 puts "input ports whose nets and port buffer outputs are kept out of the hold repair: [hold_port_nets 0]"
+
+# A hold cell that the repair put at an SRAM pin takes the pin away from its diode
+set diodes [macro_diodes $block]
 detailed_placement
+global_connect
+set file [open $report a]
+puts $file "diodes at SRAM pins and their gates after the repair at global route: $diodes"
+close $file
 global_route -end_incremental
 estimate_parasitics -global_routing
 log_timing "timing after repair at global route"
