@@ -451,6 +451,16 @@ macro pins. Pins that are tied (BIST inputs inactive, A_DLY and B_DLY at 1, the 
 need none. The flops that drive macro inputs have no reset, so a reset edge near a clock edge cannot
 write a wrong word.
 
+The SRAM views state only part of the metal and gate area behind each pin, so a route into or out
+of a macro can break the antenna rule in the GDS while the router's antenna check passes. Before
+the first global route, the route stage therefore puts an antenna diode just outside the halo in
+front of every macro input that logic drives, and one beside every gate that a macro output drives.
+A delay or slew cell that a later repair puts at a pin gets its own diode in the same way. Inputs
+held by a tie cell need none, because the tie cell stands beside the pin. ``make antenna-gds``
+judges the final GDS, macros included, with the kit's antenna deck made stricter at run time, so
+that a diode counts only from the metal that joins it to the gate. Its ratio is an upper bound, and
+a ratio of up to 220 against the limit of 200 is listed but allowed to stand.
+
 Control and configuration
 -------------------------
 
