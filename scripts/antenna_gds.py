@@ -113,7 +113,8 @@ def judge(items):
 
 
 def run(args):
-    out_dir = Path(args.out)
+    # KLayout takes a relative report path from the GDS's folder
+    out_dir = Path(args.out).resolve()
     out_dir.mkdir(parents=True, exist_ok=True)
     kit_deck = Path(os.environ.get("PDK_ROOT", "")) / "ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc"
     if not kit_deck.is_file():
@@ -127,7 +128,7 @@ def run(args):
     report = out_dir / "antenna.lyrdb"
     report.unlink(missing_ok=True)
     with open(out_dir / "antenna.log", "w") as log:
-        result = subprocess.run(["klayout", "-b", "-r", str(deck), "-rd", f"input={args.gds}", "-rd",
+        result = subprocess.run(["klayout", "-b", "-r", str(deck), "-rd", f"input={Path(args.gds).resolve()}", "-rd",
                                  f"topcell={args.top}", "-rd", f"report={report}", "-rd", f"threads={args.threads}"],
                                 stdout=log, stderr=subprocess.STDOUT)
     if result.returncode != 0:
