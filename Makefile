@@ -406,7 +406,7 @@ summary-bad: $(OUT_DIR)/reports/clock_trunks.rpt $(OUT_DIR)/reports/clock_report
 .PHONY: signoff
 SIGNOFF_JOBS ?= $(NUM_THREADS)
 SIGNOFF_ARGS ?=
-RELEASE      ?= 1.6
+RELEASE      ?= 1.7
 
 signoff: gds $(OUT_DIR)/6_final.v
 	@status=0; \

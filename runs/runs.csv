@@ -43,3 +43,4 @@ run,commit,stage,taps,wns_ns,tns_ns,hold_ns,overflow,drc,std_cell_area_um2,utili
 14_release_1_6,d8ea50d,final,5,0.141,0,0.039,0,,670069,57.78,input ports kept out of the tree stage's hold repair; tree stage +0.37; a 0.711 ns hold delay on source 0's accept after routing (ECO extraction -0.219); sign-off timing +0.212 func and +0.141 capture (presetn reset tree); electrical failed on one slew of 1.044 ns; stopped
 14_release_1_6,0599fe6,final,5,0.373,0,0.039,0,,,,ECO from the routed database of d8ea50d: five unneeded hold cells taken out and setup repaired to 0.25 ns; sign-off timing +0.445 func and +0.373 capture; electrical failed on the same slew; stopped
 14_release_1_6,6269f06,final,5,0.375,0,0.039,0,0,670020,57.78,release; stages to route from d8ea50d (same inputs); SIGNOFF PASS wme 28 checks; ECO took out five hold cells and buffered one gate output over its slew limit; +0.445 func and +0.375 capture; 8.078 mW whole run and 93.236 mW window
+15_release_1_7,6d7eb58,final,5,0.358,0,0.038,0,0,675024,,release; 915 antenna diodes at SRAM pins and the gates that SRAM outputs drive; SIGNOFF PASS wme 29 checks; +0.358 func and capture; 8.092 mW whole run and 93.274 mW window; clock report failed on an SRAM lead of 0.291 ns; antenna on the GDS no ratio over 200

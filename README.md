@@ -10,27 +10,51 @@ for every setting. The block is one flat level, `wme`, on IHP SG13G2 under the l
 (aging derate, lower transition limits, clock trunks on Metal4 and Metal5 at double width and
 spacing), with six SRAM macros and 33,081 logic cells in the synthesized netlist.
 
-This is release 1.6, which restores the timing that release 1.5 lost to its mend of the slot
-control: the counts of first samples that a late source owes are now taken off one cycle after the
-transfer, from a register, so no source port reaches them. Function, register map, ID (version
-0x02), 18-cycle latency, clock gating, spare cells, die, macros and pins are those of 1.5, so the
-chip can put it in place of 1.5 with new timing and power views. It is signed off (`SIGNOFF
-PASS wme: 28 passed`) with setup at +0.445 ns in func mode and +0.375 ns in capture mode, over the
-plan's release bar of +0.2 ns. Both power bars of release 1.4 are still missed, by 0.018 mW on the
-whole workload run and 0.21 mW in the sustained window (see What is closed and what is open).
+This is release 1.7, release 1.6 with an antenna diode at every SRAM pin that logic drives and
+beside every gate that an SRAM output drives, because routes into the SRAMs broke the antenna rule
+in the GDS while sign-off's antenna check, which reads an SRAM only from its view, passed them.
+Function, register map, ID (version 0x02), 18-cycle latency, clock gating, spare cells, die, macros
+and pins are those of 1.6. Sign-off passes (`SIGNOFF PASS wme: 29 passed`) with setup at +0.358 ns
+in func and capture mode, over the plan's release bar of +0.2 ns. Open are both power bars of
+release 1.4, the clock lead of one SRAM (0.291 ns against the plan's 0.3 to 0.5 ns) and the
+antenna check on the GDS, which the project's own script judges in place of sign-off (see What is
+closed and what is open).
 
-![Routed layout](runs/wme_1_6_route.png)
+![Routed layout](runs/wme_1_7_route.png)
 
-Routed layout of release 1.6 (the release run of commit 6269f06): source 0's coefficient macros
+Routed layout of release 1.7 (the release run of commit 6d7eb58): source 0's coefficient macros
 along the south edge, source 1's along the north edge under the pin channel, the two delay macros
 back to back at the west end, 20 um in from the core edge, and the logic in the middle band.
 Metal4 is drawn green and Metal5 red. The die is 1,752.48 x 1,179.36 um. The clock trunks alone
-are in `runs/wme_1_6_trunks.png`, the crossing of the ready path in `runs/wme_1_4_ready_path.png`
+are in `runs/wme_1_7_trunks.png`, the crossing of the ready path in `runs/wme_1_4_ready_path.png`
 (release run of 34fa8d8), and the pictures of releases 1.0 to 1.5 in `runs/wme_route.png`,
 `runs/wme_eco1_route.png`, `runs/wme_1_2_route.png`, `runs/wme_1_3_route.png`,
-`runs/wme_1_4_route.png` and `runs/wme_1_5_route.png`.
+`runs/wme_1_4_route.png`, `runs/wme_1_5_route.png` and `runs/wme_1_6_route.png`.
 
-## Release 1.6
+## Release 1.7
+
+The SRAM views state only part of the metal and gate area behind each pin. Measured on the GDS with
+the metal and gates inside the macros, and with a diode counted only from the metal that joins it
+to the gate, the 1.6 route to `u_src0.u_delay.u_macro/A_ADDR[6]` reached a ratio of 262 on Metal4
+against 200. The route stage now puts a diode just outside the halo in front of every SRAM input
+that logic drives and beside every gate that an SRAM output drives, before its first global route,
+and the route and ECO stages add one again wherever a repair put a cell at a pin: 915 diodes in the
+release build. `make antenna-gds` runs the kit's antenna deck, made stricter at run time, on the
+final GDS (*Waveform math engine specification*, section Memories, and `runs/15_release_1_7.rst`).
+
+`make signoff NUM_THREADS=4 SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record` on commit 6d7eb58, from an empty
+build folder, signed the block off with `SIGNOFF PASS wme: 29 passed`, setup +0.358 ns, hold
++0.038 ns, 8.092 mW on the whole workload run and 93.274 mW in the sustained window. The scan
+shift and four-state reset simulations, clock-trunk compliance (161 trunk nets), the hand-off
+read-backs and the abstract comparison with release 1.1 passed. `make clock-report` failed on the
+clock lead of source 0's delay macro, and the one-page summary, which reads that report, was not
+written again, so `doc/summary.rst` is still release 1.6's. The antenna check stopped in that run
+on a path fault of its script. Run again by its script alone with absolute paths (9d3e301), it
+found no ratio over 200 on the release GDS, with the macros' metal and gates read from the GDS.
+Release 1.7 is named by the build commit 6d7eb58. The commits after it change records, documents,
+the antenna script's paths, the release name that the summary prints, and CI only.
+
+## What release 1.6 added
 
 Release 1.5 took the source ports through the count-off of its owed-sample counts into the count
 flops, and its setup fell from the +0.429 ns of 1.4 to +0.133 ns, under the plan's release bar of
@@ -125,7 +149,8 @@ commit 0a6a34e), both at 135 MHz, and releases 1.2 (build commit 3c6130c, record
 and 1.3 (build commit 70aea3b, records commit ecb0de6) at 150 MHz keep their figures in
 `runs/08_release_1_0.rst` to `runs/11_release_1_3.rst`, and release 1.4 (build commit 3f7d9a5,
 records commit 56535e8) in `runs/12_release_1_4.rst`, and release 1.5 (build commit 280b695,
-records commit a96ff39) in `runs/13_release_1_5.rst`. `make release-1.0` to `make release-1.5`
+records commit a96ff39) in `runs/13_release_1_5.rst`, and release 1.6 (build commit 6269f06,
+records commit 9f9b391) in `runs/14_release_1_6.rst`. `make release-1.0` to `make release-1.5`
 each check out a records commit as a worktree under `build/release/` and run its own
 `make signoff`; the 1.1 target rebuilds 1.0 and then the ECO on it. `make release-1.4` and
 `make release-1.5` have not been run.
@@ -137,30 +162,32 @@ ended with `SIGNOFF PASS wme: 29 passed` after 55 minutes, all 15 figures of rel
 
 ## Targets and results
 
-The figures come from `make signoff` on commit 6269f06 in a worktree outside the project's folder
-(the run record *Release 1.6: owed counts off the source ports* in `runs/14_release_1_6.rst`, and
-`runs/signoff.csv`); its stages up to the route stage were built at d8ea50d, whose inputs to them are
-the same. The formal checks are those of `make formal` on commit 974db2f, whose RTL and checks are
-those of 6269f06. Timing is at the slow corner (1.08 V, 125 C)
+The figures come from `make signoff` on commit 6d7eb58 from an empty build folder (the run record
+*Release 1.7: antenna diodes at the SRAM pins* in `runs/15_release_1_7.rst`, and
+`runs/signoff.csv`), except the rows from the clock report, which stopped at its first miss in that
+run and keep release 1.6's figures (commit 6269f06, `runs/14_release_1_6.rst`), marked as such. The
+formal checks are those of `make formal` on commit 974db2f, whose RTL and checks are those of 1.6
+and 1.7. Timing is at the slow corner (1.08 V, 125 C)
 with the 1.113 aging derate and OCV for setup, and at every corner for hold, on sign-off's own
-extraction. The one-page summary of derated timing and trunk compliance is `doc/summary.rst`.
+extraction. The one-page summary of derated timing and trunk compliance, `doc/summary.rst`, is still release 1.6's.
 
-| Target | Limit | Release 1.6 (6269f06) | Status |
+| Target | Limit | Release 1.7 (6d7eb58) | Status |
 |---|---|---|---|
-| Power, whole workload run (sign-off's, func, typical corner) | at most 15 mW; release bar 1.3's 7.76 mW plus 0.3 mW for the spares (8.06 mW) | 8.078 mW (1.5: 8.132, 1.4: 8.060) | 15 mW met; release bar missed by 0.018 mW, listed |
-| Power, sustained window (`signoff/wme_window.toml`) | 1.3's 92.73 mW plus 0.3 mW (93.03 mW) | 93.236 mW (1.5: 93.16, 1.4: 93.00) | missed by 0.21 mW, listed |
+| Power, whole workload run (sign-off's, func, typical corner) | at most 15 mW; release bar 1.3's 7.76 mW plus 0.3 mW for the spares (8.06 mW) | 8.092 mW (1.6: 8.078, 1.5: 8.132, 1.4: 8.060) | 15 mW met; release bar missed by 0.032 mW, listed |
+| Power, sustained window (`signoff/wme_window.toml`) | 1.3's 92.73 mW plus 0.3 mW (93.03 mW) | 93.274 mW (1.6: 93.236, 1.5: 93.16, 1.4: 93.00) | missed by 0.24 mW, listed |
 | Throughput at full load | 100% | 100% | met |
 | Latency, completing transfer to output | at most 22 cycles | 18 cycles at every rate, operation and filter setting | met |
-| clk_core 150 MHz setup, func and capture | slack at least 0; release bar +0.2 ns | +0.445 ns func, +0.375 ns capture (reset tree from presetn, 5 ns bound); 1.5: +0.133 | met |
-| Setup, shift mode (20 MHz) | slack at least 0 | +0.375 ns (the same reset bound; 1.5: +0.912) | met |
-| Hold, every mode and corner | slack at least 0 | +0.039 ns (shift mode, fast corner; func +0.047; 1.5: +0.081) | met |
+| clk_core 150 MHz setup, func and capture | slack at least 0; release bar +0.2 ns | +0.358 ns func and capture; 1.6: +0.445 func, +0.375 capture | met |
+| Setup, shift mode (20 MHz) | slack at least 0 | +0.473 ns (1.6: +0.375) | met |
+| Hold, every mode and corner | slack at least 0 | +0.038 ns (shift mode, fast corner; func +0.048; 1.6: +0.039) | met |
 | Transition 1.0 ns data, 0.5 ns clock, Liberty limits, fanout 8 | no miss | none | met |
-| Port budgets, skew at port registers | limits file; release bar about 0.15 ns on pclk | 0.134 ns pclk (1.5: 0.162), 0.242 ns clk_core (1.5: 0.126), sign-off bars 0.6 and 0.5 ns | met |
-| Clock-pin slew at the typical corner | at most 150 ps | 127 ps | met |
+| Port budgets, skew at port registers | limits file; release bar about 0.15 ns on pclk | 0.138 ns pclk (1.6: 0.134), 0.234 ns clk_core (1.6: 0.242), sign-off bars 0.6 and 0.5 ns | met |
+| Clock-pin slew at the typical corner | at most 150 ps | 129 ps | met |
 | Routing, router's rules | no marker | none | met |
 | DRC, KLayout deck of the kit | no marker | none | met |
-| LVS, antenna | clean | clean | met |
-| Static IR drop, VDD and VSS | 2%, of which 1% for the block's grid | 0.118% (1.42 mV) at the whole-run power, 0.197% (2.36 mV) in the sustained window (grid fed over all its TopMetal1 straps) | met, with the assumption below |
+| LVS, sign-off's antenna check (SRAMs read from their views) | clean | clean | met |
+| Antenna on the GDS with the SRAMs' own metal (`make antenna-gds`) | ratio 200 (up to 220 may stand) | no ratio over 200 | met by the project's check; open as a tool row, since sign-off does not judge it |
+| Static IR drop, VDD and VSS | 2%, of which 1% for the block's grid | 0.088% (1.06 mV) at the whole-run power, 0.180% (2.16 mV) in the sustained window (grid fed over all its TopMetal1 straps) | met, with the assumption below |
 | Clock trunks on Metal4/Metal5, double width and spacing, 0.42 um to other nets | every trunk net | 161 trunk nets, nearest other net 0.430 um | met |
 | Die, macros and pins equal to releases 1.1 to 1.5 | abstract comparison | same die, 159 pins, 215 pin shapes (`make lef-compare`) | met |
 | Die area | at most 2,066,805 um2 | 2,066,805 um2 (1,752.48 x 1,179.36 um) | met |
@@ -171,31 +198,37 @@ extraction. The one-page summary of derated timing and trunk compliance is `doc/
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | met |
 | Formal checks (`make formal`) | each passes and rejects its planted fault | 11 checks pass, 13 planted faults caught | met |
 | Spare cells (plan) | about 40 clusters, about 840 cells, about 200 um apart | 41 clusters, 820 cells, 12,572 um2; farthest register 237 um from a cluster (placement of 1.4) | met |
-| Spare flops' mean arrival (plan) | within 0.05 ns of the gated mean | 0.41 ns early (0.982 against 1.393 ns) | missed, chosen for power (see below) |
+| Spare flops' mean arrival (plan) | within 0.05 ns of the gated mean | 1.6: 0.41 ns early (0.982 against 1.393 ns); not read on 1.7 | missed, chosen for power (see below) |
 | Metal-only change trial | SIGNOFF PASS with frozen base layers, pins, outline and clock tree | not repeated on 1.5 or 1.6; 1.4: `SIGNOFF PASS wme_metal_trial: 29 passed`, 17 nets routed again | not run |
-| clk_core flops below a gate (plan) | about nine in ten | 3,564 of 3,692 (96.5%) | met |
-| Gated and free mean arrival (plan) | equal | 1.393 and 1.505 ns (1.5: 1.406 and 1.436) | free registers 0.11 ns late, recorded |
-| clk_core insertion and register skew at the slow corner (plan) | about 1.3 ns | 1.388 ns, register skew 0.739 ns with the spare flops | 0.09 ns above, recorded (one slew target at every level) |
-| Each SRAM clock ahead of its capture flops (plan) | 0.3 to 0.5 ns | 0.341 to 0.427 ns at the final database (clock report) | met |
+| clk_core flops below a gate (plan) | about nine in ten | 1.6: 3,564 of 3,692 (96.5%); not read on 1.7 | met on 1.6 |
+| Gated and free mean arrival (plan) | equal | 1.6: 1.393 and 1.505 ns; not read on 1.7 | free registers 0.11 ns late on 1.6, recorded |
+| clk_core insertion and register skew at the slow corner (plan) | about 1.3 ns | 1.6: 1.388 ns; 1.7: register skew 0.739 ns with the spare flops (sign-off) | 0.09 ns above, recorded (one slew target at every level) |
+| Each SRAM clock ahead of its capture flops (plan) | 0.3 to 0.5 ns | 0.291 ns at source 0's delay macro (clock report, which stopped there); 1.6: 0.341 to 0.427 ns | missed by 0.009 ns, listed |
 
 ## What is closed and what is open
 
-Closed: the setup of release 1.6, at +0.445 ns in func mode and +0.375 ns in capture mode against
-the plan's release bar of +0.2 ns, with the count-off registered, the accepts from kept nets and the
-flow's hold and slew repairs mended; the formal comparison of the slot control with 1.5; the build to
-GDS, the whole sign-off in every mode and corner (`SIGNOFF PASS wme: 28 passed`), the project's own
-scripts, the hand-off views read back by their tools and the abstract comparison with release 1.1
-(the run record *Release 1.6: owed counts off the source ports*). The mend of 1.5, its tests and
-documents stand as they were.
+Closed: the antenna diodes at the SRAM pins and the build of release 1.7 to GDS, with the whole
+sign-off in every mode and corner (`SIGNOFF PASS wme: 29 passed`), setup +0.358 ns against the
+plan's release bar of +0.2 ns, the scan shift and four-state simulations, clock-trunk compliance,
+the hand-off views read back by their tools, the abstract comparison with release 1.1, and the
+antenna check on the GDS (the run record *Release 1.7: antenna diodes at the SRAM pins*). The
+mends of 1.5 and 1.6, their tests and documents stand as they were.
 
-Open: the two power bars of release 1.4, each a row of `tb/pending` with its figure.
+Open, each a row of `tb/pending` with its figure:
 
-* The whole workload run takes 8.078 mW against the bar of 8.06 mW (1.3's 7.76 mW plus 0.3 mW for
-  the spares), within the specification's 15 mW, and 0.054 mW less than 1.5 (clock buffers 0.020,
-  other logic 0.025 and hold cells 0.009 mW less). The sustained window takes 93.236 mW against
-  93.03 mW, 0.08 mW more than 1.5, mostly in the other logic (0.115 mW more), with the clock
-  buffers 0.034 mW less. The difference to 1.4 is the spread between builds, which the 1.4 builds already showed (8.03 to 8.13 mW on the whole run). This
-  release asked for no power work.
+* The two power bars of release 1.4. The whole workload run takes 8.092 mW against the bar of
+  8.06 mW (1.3's 7.76 mW plus 0.3 mW for the spares), within the specification's 15 mW, and the
+  sustained window 93.274 mW against 93.03 mW. Release 1.6 took 8.078 and 93.236 mW, and the 1.4
+  builds already spread from 8.03 to 8.13 mW on the whole run. No power work was done.
+* The clock of source 0's delay macro leads its capture flops by 0.291 ns, under the plan's 0.3 to
+  0.5 ns, because the tree stage sets the lead before the route stage puts the diode at the SRAM's
+  clock pins. Sign-off's setup and hold pass on that macro's paths. `make clock-report` stops at
+  its first miss, so the other SRAM leads, the gated and free arrivals and the insertion of 1.7
+  were not read, and `doc/summary.rst`, which reads that report, is still release 1.6's.
+* The antenna rule on the GDS, with the SRAMs' own metal and gates, as a `tool:` row: sign-off's
+  antenna check reads an SRAM only from its view and does not judge it. `make antenna-gds` stands
+  in and found no ratio over 200 on the release GDS. Its self-test rejects a planted ratio of 262,
+  but the stricter deck was not run on the 1.6 GDS here.
 
 Weaknesses, listed rather than counted as misses:
 
@@ -207,11 +240,11 @@ Weaknesses, listed rather than counted as misses:
   but no formal check judges the counts against the specification. They rest on the bench's apply
   run, and the comparison with 1.5 lets a clear come only from the fourth cycle of its stop, as the
   core control's drain makes it.
-* The clk_core port registers spread 0.242 ns from their mean at the slow corner (1.5: 0.126, bar
-  0.5 ns): `math_valid` arrives at 1.63 ns. The free registers arrive 0.11 ns after the gated ones
-  (1.5: 0.03). Neither was worked on in this release.
-* Hold is +0.039 ns in shift mode at the fast corner (1.5: +0.081). The flow's own hold margin is
-  0.05 to 0.06 ns on its estimates, and sign-off's bar of 0 is met.
+* The clk_core port registers spread 0.234 ns from their mean at the slow corner in release 1.7
+  (bar 0.5 ns), with `src1_ready[0]` at 1.627 ns. On 1.6 the free registers arrived 0.11 ns after
+  the gated ones. Neither was worked on.
+* Hold is +0.038 ns in shift mode at the fast corner. The flow's own hold margin is 0.05 to 0.06 ns
+  on its estimates, and sign-off's bar of 0 is met.
 * The spare flops arrive 0.41 ns ahead of the gated registers (0.982 against 1.393 ns), against the
   plan's 0.05 ns,
   because their gates hang on the feed buffers and drive them directly. A change that uses them is
@@ -270,14 +303,15 @@ The test command:
 `bash .ci/run` runs it with the model's self-test, the formal checks (`make formal`), then the flow
 through placement with its checks (`make flow-ci`: floorplan and scan targets, scan shift
 simulation, four-state reset simulation, each with a self-test on a broken input) and
-`signoff run --early` on the placed database. A clean clone of commit 6269f06 passed it in 25 minutes
-with an empty HOME.
+`signoff run --early` on the placed database, and the antenna check's self-test. A clean clone of commit 9d3e301 passed it in 32 minutes with an
+empty HOME.
 
 `make signoff` rebuilds the block to GDS, runs the whole sign-off and the project's own scripts
 (scan shift and four-state simulations on the final netlist, clock-trunk compliance, clock figures
 with each SRAM's lead, each with its self-test), writes the one-page summary and the hand-off views
 with `make handoff`, each read back by the tool that consumes it, compares the abstract with
-release 1.1's, and runs `make signoff-window`. Single stages: `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `eco`,
+release 1.1's, runs `make antenna-gds` (the kit's antenna deck, made stricter, on the final GDS with
+its macros, and its self-test `make antenna-gds-bad`) and runs `make signoff-window`. Single stages: `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `eco`,
 `final`, `gds`. `make placed-paths` reads the paths that gating puts at risk on the tree stage's
 database, and `make port-paths PATHS_STAGE=STAGE` the setup paths from the source ports on one
 stage's database. `make signoff-window` measures the sustained window's power and static drop on the final
