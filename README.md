@@ -303,8 +303,8 @@ The test command:
 `bash .ci/run` runs it with the model's self-test, the formal checks (`make formal`), then the flow
 through placement with its checks (`make flow-ci`: floorplan and scan targets, scan shift
 simulation, four-state reset simulation, each with a self-test on a broken input) and
-`signoff run --early` on the placed database, and the antenna check's self-test. A clean clone of commit 9d3e301 passed it in 32 minutes with an
-empty HOME.
+`signoff run --early` on the placed database, and the antenna check's self-test. A clean clone of
+commit 9d3e301 passed it in 32 minutes with an empty HOME.
 
 `make signoff` rebuilds the block to GDS, runs the whole sign-off and the project's own scripts
 (scan shift and four-state simulations on the final netlist, clock-trunk compliance, clock figures
