@@ -221,8 +221,9 @@ layout-image: $(OUT_DIR)/5_place.odb
 include flow/backend.mk
 
 # Clock trunks, clock figures and the hand-off summary, on the final database
-# The trunk report is written even when the rule is broken, so that the summary can quote it, and
-# clock-trunks then fails on it. Exit 2 (missing file, no routed clock wires) stops the build.
+# Both reports are written even when a rule is broken, so that every figure can be read, and
+# clock-trunks and clock-report then fail on them. Exit 2 (missing file, no routed clock wires, a
+# corner session that failed) stops the build.
 PYTHON3 ?= python3
 
 $(OUT_DIR)/reports/clock_trunks.rpt: $(OUT_DIR)/6_final.odb scripts/clock_trunks.tcl flow/config.tcl
@@ -233,13 +234,16 @@ $(OUT_DIR)/reports/clock_trunks.rpt: $(OUT_DIR)/6_final.odb scripts/clock_trunks
 $(OUT_DIR)/reports/clock_report.rpt: $(OUT_DIR)/6_final.odb $(OUT_DIR)/2_floorplan.odb scripts/clock_report.tcl \
   $(FLOW) $(CONSTRAINTS)
 	@mkdir -p $(LOGS)
-	$(OPENROAD) -threads $(NUM_THREADS) -no_init -exit scripts/clock_report.tcl 2>&1 | tee $(LOGS)/clock_report.log
+	$(OPENROAD) -threads $(NUM_THREADS) -no_init -exit scripts/clock_report.tcl > $(LOGS)/clock_report.log 2>&1 || test $$? -eq 1
+	@tail -1 $(LOGS)/clock_report.log
+	@test -s $@
 
 .PHONY: clock-trunks clock-trunks-bad clock-report clock-report-bad clock-images summary summary-bad
 clock-trunks: $(OUT_DIR)/reports/clock_trunks.rpt
 	@grep -q '^clock_trunks: PASS' $< || { grep -m 20 '^FAIL' $<; tail -1 $<; exit 1; }
 
 clock-report: $(OUT_DIR)/reports/clock_report.rpt
+	@test -s $< && ! grep '^ERROR' $<
 
 # Pictures of the final database: the clock trunks alone (trunk wires on Metal4 and Metal5 over the
 # outline and macros) and the whole routed layout. Leaf nets are shown as signals and every
@@ -298,8 +302,8 @@ clock-report-bad: $(OUT_DIR)/6_final.odb $(OUT_DIR)/2_floorplan.odb
 
 # The route and ECO stages and the trunk report also rerun when the layout procedures or the held
 # route change.
-$(OUT_DIR)/5_3_route.sha256: STAMP_INPUTS += flow/layout.tcl flow/trunk_keepout.tcl flow/spare_keepout.tcl flow/macro_diodes.tcl
-$(OUT_DIR)/5_4_eco.sha256: STAMP_INPUTS += flow/layout.tcl flow/trunk_keepout.tcl flow/spare_keepout.tcl flow/macro_diodes.tcl \
+$(OUT_DIR)/5_3_route.sha256: STAMP_INPUTS += flow/layout.tcl flow/trunk_keepout.tcl flow/spare_keepout.tcl flow/diodes.tcl
+$(OUT_DIR)/5_4_eco.sha256: STAMP_INPUTS += flow/layout.tcl flow/trunk_keepout.tcl flow/spare_keepout.tcl flow/diodes.tcl \
   flow/route_held.tcl
 $(OUT_DIR)/reports/clock_trunks.rpt: flow/layout.tcl
 

@@ -10,7 +10,7 @@ eco: $(OUT_DIR)/5_4_eco.odb
 final: $(OUT_DIR)/6_final.odb
 gds: $(OUT_DIR)/6_final.gds
 
-$(OUT_DIR)/5_1_cts.sha256: STAMP_INPUTS = $(OUT_DIR)/5_place.odb $(FLOW) flow/cts.tcl $(CONSTRAINTS)
+$(OUT_DIR)/5_1_cts.sha256: STAMP_INPUTS = $(OUT_DIR)/5_place.odb $(FLOW) flow/cts.tcl flow/diodes.tcl $(CONSTRAINTS)
 $(OUT_DIR)/5_1_cts.sha256: STAMP_SETTINGS = NUM_THREADS=$(NUM_THREADS)
 $(OUT_DIR)/5_1_cts.sha256: $(OUT_DIR)/5_place.odb FORCE
 	$(stamp)

@@ -1,6 +1,7 @@
 # Clock trees of clk_core and pclk, SRAM clock lead, trunk rule and timing repair at both corners
 
 source flow/common.tcl
+source flow/diodes.tcl
 set stage 5_1_cts
 set report $report_dir/$stage.rpt
 
@@ -72,6 +73,22 @@ proc clock_nets {} {
       set inst [$iterm getInst]
       if {![$iterm isOutputSignal] && [is_clock_cell $inst] && [clock_output_net $inst] ne "NULL"} {
         lappend pending [clock_output_net $inst]
+      }
+    }
+  }
+  return $nets
+}
+
+# Clock nets that drive a buffer or gate of the tree. The others feed register and macro clock
+# pins alone and are leaves.
+proc trunk_nets {} {
+  set nets {}
+  foreach net [clock_nets] {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isOutputSignal] && [is_clock_cell $inst] && [clock_output_net $inst] ne "NULL"} {
+        lappend nets $net
+        break
       }
     }
   }
@@ -478,7 +495,22 @@ set sram_macros {}
 foreach port $clock_ports {
   set sram_macros [dict merge $sram_macros [build_clock_tree $port]]
 }
+
+# Antenna diodes on the clock nets
+# Every SRAM input gets a diode in front of it and every register clock pin of a trunk net one
+# beside it (flow/diodes.tcl). On the clock nets they go in here, so that every size and lead below
+# is timed with their load. The two diodes at a delay macro's clock pins slow its clock by about
+# 0.04 ns, a fifth of the lead window.
+set sram_clock_diodes 0
+dict for {macro entry} $sram_macros {
+  foreach pin [dict get $entry pins] {
+    incr sram_clock_diodes [pin_diode $block $pin]
+  }
+}
+set trunk_diodes [clock_pin_diodes $block [trunk_nets]]
+puts "antenna diodes: $sram_clock_diodes at SRAM clock pins, $trunk_diodes at register clock pins of trunk nets"
 detailed_placement
+global_connect
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -572,7 +604,7 @@ proc tree_registers {net} {
     set inst [$iterm getInst]
     if {[is_clock_cell $inst] && [clock_output_net $inst] ne "NULL"} {
       lappend found {*}[tree_registers [clock_output_net $inst]]
-    } elseif {![[$inst getMaster] isBlock]} {
+    } elseif {![[$inst getMaster] isBlock] && ![is_diode $inst]} {
       lappend found $iterm
     }
   }
@@ -599,7 +631,7 @@ proc gated_split {port} {
         lappend gated {*}[tree_registers [clock_output_net $inst]]
       } elseif {[is_clock_cell $inst] && [clock_output_net $inst] ne "NULL"} {
         lappend pending [clock_output_net $inst]
-      } elseif {![[$inst getMaster] isBlock]} {
+      } elseif {![[$inst getMaster] isBlock] && ![is_diode $inst]} {
         lappend ungated $iterm
       }
     }
@@ -901,6 +933,7 @@ foreach inst [$block getInsts] {
 }
 set file [open $report a]
 puts $file "\n== spare cells: $spare_count, and [dict size $spare_nets] nets among them, set dont_touch but the spare flops and gates"
+puts $file "antenna diodes: $sram_clock_diodes at SRAM clock pins, $trunk_diodes at register clock pins of trunk nets"
 close $file
 
 # Trunk rule
@@ -917,24 +950,15 @@ foreach name $clock_trunk_layers {
 }
 create_ndr -name clock_trunk -width $widths -spacing $spacings
 
-set trunk 0
-set leaves 0
+set trunks [trunk_nets]
 foreach net [clock_nets] {
   $net setSigType CLOCK
-  set carries 0
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isOutputSignal] && [is_clock_cell $inst] && [clock_output_net $inst] ne "NULL"} {
-      set carries 1
-    }
-  }
-  if {$carries} {
-    assign_ndr -ndr clock_trunk -net [$net getName]
-    incr trunk
-  } else {
-    incr leaves
-  }
 }
+foreach net $trunks {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+set trunk [llength $trunks]
+set leaves [expr {[llength [clock_nets]] - $trunk}]
 puts "trunk rule on $trunk clock nets, $leaves leaf nets free"
 
 # Stage database, reports and SDC
@@ -1068,6 +1092,7 @@ foreach port $clock_ports {
   set single {}
   set cells {}
   set arrivals {free {} gated {} spare {}}
+  set diodes 0
   set pending [list [list [[$block findBTerm $port] getNet] 0 free]]
   while {$pending ne {}} {
     set pending [lassign $pending entry]
@@ -1077,8 +1102,12 @@ foreach port $clock_ports {
       if {[$iterm isOutputSignal]} {
         continue
       }
-      incr loads
       set inst [$iterm getInst]
+      if {[is_diode $inst]} {
+        incr diodes
+        continue
+      }
+      incr loads
       if {[is_clock_cell $inst] && [clock_output_net $inst] ne "NULL"} {
         set below [expr {$branch ne "free" ? $branch : [is_spare_gate $inst] ? "spare" : [is_clock_gate $inst] ? "gated" : "free"}]
         lappend pending [list [clock_output_net $inst] [expr {$level + 1}] $below]
@@ -1098,7 +1127,7 @@ foreach port $clock_ports {
     set macros_only 1
     set reach 0.0
     foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} {
+      if {![$iterm isOutputSignal] && ![is_diode [$iterm getInst]]} {
         set macros_only [expr {$macros_only && [[[$iterm getInst] getMaster] isBlock]}]
         lassign [$iterm getAvgXY] found x y
         set reach [expr {max($reach, [microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]])}]
@@ -1144,6 +1173,7 @@ foreach port $clock_ports {
     }
   }
   puts $file "drivers of a single load: [llength $single] [lsort $single]"
+  puts $file "antenna diodes on the tree, not counted as loads above: $diodes"
   foreach {branch label} {free "registers without a clock gate" gated "registers below clock gates" spare "spare flops below spare gates"} {
     set values [dict get $arrivals $branch]
     if {$values ne {}} {

@@ -2,7 +2,7 @@
 
 source flow/common.tcl
 source flow/layout.tcl
-source flow/macro_diodes.tcl
+source flow/diodes.tcl
 set stage 5_4_eco
 set report $report_dir/$stage.rpt
 set mode [lindex $timing_modes 0]

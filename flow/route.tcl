@@ -3,7 +3,7 @@
 source flow/common.tcl
 source flow/trunk_keepout.tcl
 source flow/spare_keepout.tcl
-source flow/macro_diodes.tcl
+source flow/diodes.tcl
 set stage 5_3_route
 set report $report_dir/$stage.rpt
 set stage_start [clock seconds]
@@ -448,6 +448,7 @@ foreach {layer adjustment} $global_route_adjustment {
 }
 
 # Diodes at the SRAM pins, before any global route
+# The SRAM clock pins have theirs from the tree stage, which timed the leads with them.
 set diodes [macro_diodes [ord::get_db_block]]
 detailed_placement
 global_connect
@@ -523,35 +524,10 @@ log_congestion "global route with the trunk rule" $route_log
 
 # Antennas
 # The kit's SRAM views carry antenna areas, so check_antennas also judges the nets into the macros.
+# Register clock pins of trunk nets have their diodes from the tree stage.
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
-
-# A trunk wire reaches a register's small clock gate over a long run of Metal4, and two such pins
-# broke the antenna rule once routed (ratios 317 and 428 against 200). Routed trunk wiring is fixed
-# and takes no diode afterwards, so every register clock pin on a trunk net gets one now.
-set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-set diodes 0
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] eq "NULL"} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isOutputSignal] || ![[$inst getMaster] isSequential]} {
-      continue
-    }
-    set diode [odb::dbInst_create $block $diode_master trunk_diode_$diodes]
-    $diode setOrient [$inst getOrient]
-    $diode setLocation {*}[$inst getLocation]
-    $diode setPlacementStatus PLACED
-    [$diode findITerm A] connect $net
-    incr diodes
-  }
-}
 detailed_placement
 global_connect
-set file [open $report a]
-puts $file "diodes at register clock pins of trunk nets: $diodes"
-close $file
 check_placement -verbose
 check_antennas -report_file $report_dir/${stage}_antenna_global.rpt
 
