@@ -410,7 +410,7 @@ summary-bad: $(OUT_DIR)/reports/clock_trunks.rpt $(OUT_DIR)/reports/clock_report
 .PHONY: signoff
 SIGNOFF_JOBS ?= $(NUM_THREADS)
 SIGNOFF_ARGS ?=
-RELEASE      ?= 1.7
+RELEASE      ?= 1.8
 
 signoff: gds $(OUT_DIR)/6_final.v
 	@status=0; \

@@ -452,10 +452,12 @@ need none. The flops that drive macro inputs have no reset, so a reset edge near
 write a wrong word.
 
 The SRAM views state only part of the metal and gate area behind each pin, so a route into or out
-of a macro can break the antenna rule in the GDS while the router's antenna check passes. Before
-the first global route, the route stage therefore puts an antenna diode just outside the halo in
-front of every macro input that logic drives, and one beside every gate that a macro output drives.
-A delay or slew cell that a later repair puts at a pin gets its own diode in the same way. Inputs
+of a macro can break the antenna rule in the GDS while the router's antenna check passes. An
+antenna diode therefore stands just outside the halo in front of every macro input that logic
+drives, and one beside every gate that a macro output drives. The clock pins get theirs in the tree
+stage, which times each macro's clock with that load (section Clock), and the other pins before the
+first global route. A delay or slew cell that a later repair puts at a pin gets its own diode in the
+same way. Inputs
 held by a tie cell need none, because the tie cell stands beside the pin. ``make antenna-gds``
 judges the final GDS, macros included, with the kit's antenna deck made stricter at run time, so
 that a diode counts only from the metal that joins it to the gate. Its ratio is an upper bound, and
@@ -748,7 +750,8 @@ so the few registers that no gate serves hang on a branch of their own, one buff
 upper buffers take the sizes that bring their mean arrival nearest the gated registers' mean. The
 stage reports both means.
 
-Each SRAM macro's clock pins get a buffer beside the macro. The stage times the tree, computes the
+Each SRAM macro's clock pins get a buffer beside the macro, and each clock pin an antenna diode in
+front of it (section Memories). The stage times the tree, computes the
 mean arrival at that macro's DOUT capture flops, and keeps the buffer size whose clock arrives
 nearest 0.4 ns ahead of them, within the planned 0.3 to 0.5 ns. The size moves the macro clock by
 0.03 ns at most, so where the lead stays above 0.5 ns the stage puts up to two more buffers in front
@@ -768,8 +771,10 @@ Metal4 it may have only the via stack and its landing pad at each of its pins, w
 feeds register and macro clock pins alone is a leaf net and is routed freely. The flow routes the
 trunk nets first and by themselves, with Metal2 and Metal3 open only around their pins, and then
 routes every other net around them. Every register clock pin on a trunk net gets an antenna diode
-before routing, because the long Metal4 runs to these small gates can break the antenna rule and
-the fixed trunk wiring cannot take a diode afterwards.
+beside it when the tree is built, because the long Metal4 runs to these small gates can break the
+antenna rule and the fixed trunk wiring cannot take a diode afterwards. The tree stage sizes its
+buffers and the SRAM leads with all these diodes in place. After it, only the router's own antenna
+repair can still add a diode to a clock net, where a routed wire breaks the rule.
 
 The rule's spacing applies to every shape of a trunk net on Metal4 and Metal5. That includes the
 Metal4 and Metal5 pads of the via stack at each pin and the small patches that the router adds, not
