@@ -449,8 +449,11 @@ foreach name [lsort [dict keys $touched]] {
 close $file
 write_db $out_dir/${stage}_edit.odb
 
+# Routed again with every other wire held, a net can detour on Metal2, and one ran 337 um up the west
+# edge that way to a gate beyond the reach of any spare diode, at a ratio of 323 against 200. The
+# global router therefore lifts such runs to a higher layer by a jumper before detailed routing.
 exec env ROUTE_HELD_START=$out_dir/${stage}_edit.odb ROUTE_HELD_NETS=$out_dir/${stage}_nets.txt \
-  ROUTE_HELD_OUTPUT=$out_dir/${stage}_routed.odb ROUTE_HELD_STAGE=$stage \
+  ROUTE_HELD_OUTPUT=$out_dir/${stage}_routed.odb ROUTE_HELD_STAGE=$stage ROUTE_HELD_JUMPERS=1 \
   openroad -threads $num_threads -no_init -exit flow/route_held.tcl >@ stdout 2>@ stderr
 
 # Antennas of the nets routed again
@@ -471,6 +474,6 @@ for {set round 1} {![file exists $out_dir/$stage.odb]} {incr round} {
   }
   set next [expr {$round + 1}]
   exec env ROUTE_HELD_START=$out_dir/metal_change_edit$next.odb ROUTE_HELD_NETS=$out_dir/metal_change_nets$next.txt \
-    ROUTE_HELD_OUTPUT=$out_dir/metal_change_routed$next.odb ROUTE_HELD_STAGE=${stage}_$next \
+    ROUTE_HELD_OUTPUT=$out_dir/metal_change_routed$next.odb ROUTE_HELD_STAGE=${stage}_$next ROUTE_HELD_JUMPERS=1 \
     openroad -threads $num_threads -no_init -exit flow/route_held.tcl >@ stdout 2>@ stderr
 }
