@@ -5,16 +5,16 @@ The waveform math engine is delivered as one hard block that sits between the ac
 reader and the display and measurement pipeline. These notes collect what the chip must provide
 around it and what it gets with it. Ports, registers and their behaviour are specified in *Waveform
 math engine interface*, and the outline, pin placement and power grid follow from *Waveform math
-engine specification*. The block is delivered as release 1.6, which runs clk_core at 150 MHz with
-the datapath's clocks gated, carries spare cells for metal-only changes and takes the place of
-release 1.5 in the chip (section Release 1.6 below). Implementation figures come from the release
-run in the run record *Release 1.6: owed counts off the source ports* unless they name another
-run.
+engine specification*. The block is delivered as release 1.8, which runs clk_core at 150 MHz with
+the datapath's clocks gated, carries spare cells for metal-only changes and antenna diodes at its
+SRAM pins, and takes the place of release 1.6 or 1.7 in the chip (section Release 1.8 below).
+Implementation figures come from the release run in the run record *Release 1.8: SRAM clock leads
+with the antenna diodes* unless they name another run.
 
 Hand-off views
 --------------
 
-``make handoff`` writes every view of release 1.6 from the final database into
+``make handoff`` writes every view of release 1.8 from the final database into
 ``build/wme/handoff`` and reads each one back with the tool that consumes it, so a view that
 cannot be read stops the build.
 ``make signoff`` runs it after sign-off, and ``make handoff-bad`` checks that each read-back rejects
@@ -107,7 +107,7 @@ Setup uncertainty is 220 ps on clk_core and 600 ps on pclk, and hold uncertainty
 test_mode and scan_en are held static within a mode and carry no timing budget, so the tester must
 change scan_en between shift and capture only while both clocks are stopped.
 
-.. list-table:: Clock figures of the release run of 6269f06 (functional mode)
+.. list-table:: Clock figures of the release run of 3f3d894 (functional mode)
    :header-rows: 1
    :widths: 60 20 20
 
@@ -115,22 +115,22 @@ change scan_en between shift and capture only while both clocks are stopped.
      - clk_core
      - pclk
    * - Insertion at the slow corner (ns)
-     - 1.387
-     - 1.143
+     - 1.382
+     - 1.153
    * - Insertion at the fast corner (ns)
-     - 0.580
-     - 0.453
+     - 0.589
+     - 0.459
    * - Skew at the slow corner (ns)
-     - 0.783
-     - 0.508
+     - 0.683
+     - 0.524
    * - Skew at the fast corner (ns)
-     - 0.344
-     - 0.204
+     - 0.301
+     - 0.212
    * - Port registers, largest distance from the mean arrival (ns)
-     - 0.242
+     - 0.158
      - 0.134
    * - SRAM clock lead over its own DOUT capture flops, slow corner (ns)
-     - 0.341 to 0.427
+     - 0.368 to 0.427
      - \-
 
 Insertion is the mean arrival at the register and macro clock pins, and skew the spread from the
@@ -233,6 +233,55 @@ ordinary valid/ready handshake, so the reader must follow the duties below.
 
 The display and measurement pipeline must accept a math sample in every cycle, because the stream
 has no backpressure.
+
+Release 1.8
+-----------
+
+Release 1.8 is release 1.6 with an antenna diode just outside the halo in front of every SRAM input
+that logic drives and one beside every gate that an SRAM output drives, as release 1.7 brought
+them, and with every SRAM clock timed with the diodes at its clock pins, so that each lead lies
+within the specification's 0.3 to 0.5 ns (1.7 gave 0.291 ns at source 0's delay macro). The diodes
+keep the routes into and out of the SRAMs within the antenna rule on the GDS, where the SRAMs' own
+metal and gates count. Function, register map, ID (version 0x02), the 18-cycle latency, the clock
+gating, the spare cells, clocks, modes, port budgets, die, macros and pins are those of release
+1.6, so release 1.8 drops into the chip in place of 1.6 or 1.7 with the same LEF abstract (``make
+lef-compare``). Its Liberty models, SDC, SPEF and power figures are new, and the chip balances its
+clock tree to the insertion delays of section Clocks.
+
+.. list-table:: Releases 1.6, 1.7 and 1.8 at the chip
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.6
+     - Release 1.7
+     - Release 1.8
+   * - Power, whole workload run (mW)
+     - 8.078
+     - 8.092
+     - 8.133
+   * - Power, sustained window (mW)
+     - 93.236
+     - 93.274
+     - 93.308
+   * - clk_core insertion at the slow corner (ns)
+     - 1.387
+     - 1.391
+     - 1.382
+   * - pclk insertion at the slow corner (ns)
+     - 1.143
+     - 1.141
+     - 1.153
+   * - SRAM clock lead at the slow corner (ns)
+     - 0.341 to 0.427
+     - 0.291 to 0.433
+     - 0.368 to 0.427
+   * - Antenna diodes at the SRAM pins and their gates
+     - none
+     - 915
+     - 918
+
+Both power figures lie above the bars of release 1.4 (8.06 and 93.03 mW), by 0.07 and 0.28 mW, and
+the chip's budget should use the figures above.
 
 Release 1.6
 -----------
@@ -490,7 +539,7 @@ VDD and on VSS alike.
 Sign-off measures the drop with each net fed over the whole length of all its straps, at two powers
 (section Release 1.3): that of the whole workload run, which is mostly the table load with both
 slots stopped, and that of the sustained window, with both slots at full rate. On releases 1.3 to
-1.6 it gave:
+1.6 and 1.8 it gave:
 
 .. table:: Static drop, each net fed over all its straps
 
@@ -505,6 +554,8 @@ slots stopped, and that of the sustained window, with both slots at full rate. O
    1.5      Sustained window    93.16    0.162% (1.94 mV)  0.123% (1.47 mV)  west edge, south of the delay macros
    1.6      Whole workload run  8.08     0.118% (1.42 mV)  0.084% (1.00 mV)  west edge, by source 1's pins
    1.6      Sustained window    93.24    0.197% (2.36 mV)  0.117% (1.41 mV)  west edge, by source 1's pins
+   1.8      Whole workload run  8.13     0.084% (1.01 mV)  0.086% (1.03 mV)  middle band, west of the die centre
+   1.8      Sustained window    93.308 0.165% (1.98 mV) 0.124% (1.49 mV) west edge, by the delay macros
    =======  ==================  =======  ================  ================  ===================================
 
 The window draws twelve times the current of the whole run, but the drop on this model is local to

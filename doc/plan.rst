@@ -1170,7 +1170,8 @@ pins and routes again the changed nets and every net whose Metal1, Via1 or Metal
 0.2 um of a pin of the change (Metal2 along the pin's column over the cell's height), with every
 other wire and the trunk keep-out held, as the timing ECO does. A trunk net over such a pin stops
 the stage, because trunk nets are never routed again. Antenna misses are mended by jumpers in the
-global route and then by the nearest free spare diode, never by a new cell. The final stage and
+global route and then by the nearest free spare diode, never by a new cell, and the timing ECO
+mends the misses of the nets that it routes again in the same way. The final stage and
 the GDS then run on the result, and sign-off judges it with a configuration of its own, whose
 ``[frozen]`` table keeps the base layers, ports, pins, outline and clock tree of the released
 database, and the logic too for a change that keeps the function.

@@ -44,3 +44,5 @@ run,commit,stage,taps,wns_ns,tns_ns,hold_ns,overflow,drc,std_cell_area_um2,utili
 14_release_1_6,0599fe6,final,5,0.373,0,0.039,0,,,,ECO from the routed database of d8ea50d: five unneeded hold cells taken out and setup repaired to 0.25 ns; sign-off timing +0.445 func and +0.373 capture; electrical failed on the same slew; stopped
 14_release_1_6,6269f06,final,5,0.375,0,0.039,0,0,670020,57.78,release; stages to route from d8ea50d (same inputs); SIGNOFF PASS wme 28 checks; ECO took out five hold cells and buffered one gate output over its slew limit; +0.445 func and +0.375 capture; 8.078 mW whole run and 93.236 mW window
 15_release_1_7,6d7eb58,final,5,0.358,0,0.038,0,0,675024,,release; 915 antenna diodes at SRAM pins and the gates that SRAM outputs drive; SIGNOFF PASS wme 29 checks; +0.358 func and capture; 8.092 mW whole run and 93.274 mW window; clock report failed on an SRAM lead of 0.291 ns; antenna on the GDS no ratio over 200
+16_release_1_8,02dd463,eco,5,,,,0,0,,,tree stage puts the diodes at SRAM clock pins (8) and register clock pins of trunk nets (154) before sizing; leads 0.367 to 0.409 ns after its repair; ECO stopped: _26073_ routed again on Metal2 at a ratio of 323 after three held routes
+16_release_1_8,3f3d894,final,5,0.327,0,0.044,0,0,674977,58.03,release; stages to route from 5b5557d and 02dd463 (same inputs); SIGNOFF PASS wme 29 checks; ECO held routes with jumpers (one); SRAM leads 0.368 to 0.427 ns; +0.417 func and +0.327 capture and shift; 8.133 mW whole run and 93.308 mW window; antenna on the GDS no ratio over 200

@@ -1,19 +1,19 @@
 name,figure,value
 wme,bench_latency_cycles,18
 wme,bench_throughput_pct,100
-wme,cell_area_um2,675024
+wme,cell_area_um2,674977
 wme,core_area_um2,2.00374e+06
 wme,die_area_um2,2.0668e+06
 wme,excepted_endpoints,6944
 wme,exceptions,10
-wme,hold_slack_ns,0.03845
+wme,hold_slack_ns,0.044013
 wme,max_delays_ns,70.667
 wme,period_ns,6.667
-wme,power_mw,8.09228
-wme,setup_slack_ns,0.357582
+wme,power_mw,8.13274
+wme,setup_slack_ns,0.32742
 wme,synth_cells,37504
 wme,timed_endpoints,33008
-wme,wire_length_um,2.00209e+06
+wme,wire_length_um,1.99984e+06
 wme_metal_trial,bench_latency_cycles,18
 wme_metal_trial,bench_throughput_pct,100
 wme_metal_trial,cell_area_um2,667801

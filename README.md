@@ -10,49 +10,58 @@ for every setting. The block is one flat level, `wme`, on IHP SG13G2 under the l
 (aging derate, lower transition limits, clock trunks on Metal4 and Metal5 at double width and
 spacing), with six SRAM macros and 33,081 logic cells in the synthesized netlist.
 
-This is release 1.7, release 1.6 with an antenna diode at every SRAM pin that logic drives and
-beside every gate that an SRAM output drives, because routes into the SRAMs broke the antenna rule
-in the GDS while sign-off's antenna check, which reads an SRAM only from its view, passed them.
-Function, register map, ID (version 0x02), 18-cycle latency, clock gating, spare cells, die, macros
-and pins are those of 1.6. Sign-off passes (`SIGNOFF PASS wme: 29 passed`) with setup at +0.358 ns
-in func and capture mode, over the plan's release bar of +0.2 ns. Open are both power bars of
-release 1.4, the clock lead of one SRAM (0.291 ns against the plan's 0.3 to 0.5 ns) and the
-antenna check on the GDS, which the project's own script judges in place of sign-off (see What is
-closed and what is open).
+This is release 1.8, release 1.6 with an antenna diode at every SRAM pin that logic drives and
+beside every gate that an SRAM output drives, as release 1.7 brought them, and with each SRAM clock
+timed with the diodes at its clock pins, so that every SRAM clock leads its capture flops by 0.3 to
+0.5 ns as planned. Function, register map, ID (version 0x02), 18-cycle latency, clock gating, spare
+cells, die, macros and pins are those of 1.6. Sign-off passes (`SIGNOFF PASS wme: 29 passed`) with
+setup at +0.417 ns in func mode and +0.327 ns in capture and shift mode (the reset tree from
+`presetn`), over the plan's release bar of +0.2 ns, and every script of the project passes. Open are both power bars of release 1.4
+and the antenna check on the GDS, which the project's own script judges in place of sign-off (see
+What is closed and what is open).
 
-![Routed layout](runs/wme_1_7_route.png)
+![Routed layout](runs/wme_1_8_route.png)
 
-Routed layout of release 1.7 (the release run of commit 6d7eb58): source 0's coefficient macros
+Routed layout of release 1.8 (the release run of commit 3f3d894): source 0's coefficient macros
 along the south edge, source 1's along the north edge under the pin channel, the two delay macros
 back to back at the west end, 20 um in from the core edge, and the logic in the middle band.
 Metal4 is drawn green and Metal5 red. The die is 1,752.48 x 1,179.36 um. The clock trunks alone
-are in `runs/wme_1_7_trunks.png`, the crossing of the ready path in `runs/wme_1_4_ready_path.png`
-(release run of 34fa8d8), and the pictures of releases 1.0 to 1.5 in `runs/wme_route.png`,
-`runs/wme_eco1_route.png`, `runs/wme_1_2_route.png`, `runs/wme_1_3_route.png`,
-`runs/wme_1_4_route.png`, `runs/wme_1_5_route.png` and `runs/wme_1_6_route.png`.
+are in `runs/wme_1_8_trunks.png`, the crossing of the ready path in `runs/wme_1_4_ready_path.png`
+(release run of 34fa8d8), and the pictures of releases 1.0 to 1.7 in `runs/wme_route.png`,
+`runs/wme_eco1_route.png` and `runs/wme_1_2_route.png` to `runs/wme_1_7_route.png`.
 
-## Release 1.7
+## Release 1.8
 
-The SRAM views state only part of the metal and gate area behind each pin. Measured on the GDS with
-the metal and gates inside the macros, and with a diode counted only from the metal that joins it
-to the gate, the 1.6 route to `u_src0.u_delay.u_macro/A_ADDR[6]` reached a ratio of 262 on Metal4
-against 200. The route stage now puts a diode just outside the halo in front of every SRAM input
-that logic drives and beside every gate that an SRAM output drives, before its first global route,
-and the route and ECO stages add one again wherever a repair put a cell at a pin: 915 diodes in the
-release build. `make antenna-gds` runs the kit's antenna deck, made stricter at run time, on the
-final GDS (*Waveform math engine specification*, section Memories, and `runs/15_release_1_7.rst`).
+The tree stage puts an antenna diode in front of each SRAM clock pin and beside each register clock
+pin of a trunk net right after it builds the trees (`flow/diodes.tcl`), so that every buffer size,
+the free branches' balance and each SRAM lead are timed with their load. The route stage finds the
+clock-pin diodes in place and puts the others in front of the SRAM inputs and beside the gates that
+SRAM outputs drive, as in 1.7. After the tree stage only the router's own antenna repair adds a
+diode to a clock net (five in the release build, none on an SRAM clock net). The ECO stage's held
+routes lift a long low-metal run to a higher layer by a jumper at global route, as the metal-only
+change stage's do. `make clock-report` keeps its report when it finds a miss, and fails on it
+(*Waveform math engine specification*, sections Memories and Clock, and `runs/16_release_1_8.rst`).
 
-`make signoff NUM_THREADS=4 SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record` on commit 6d7eb58, from an empty
-build folder, signed the block off with `SIGNOFF PASS wme: 29 passed`, setup +0.358 ns, hold
-+0.038 ns, 8.092 mW on the whole workload run and 93.274 mW in the sustained window. The scan
-shift and four-state reset simulations, clock-trunk compliance (161 trunk nets), the hand-off
-read-backs and the abstract comparison with release 1.1 passed. `make clock-report` failed on the
-clock lead of source 0's delay macro, and the one-page summary, which reads that report, was not
-written again, so `doc/summary.rst` is still release 1.6's. The antenna check stopped in that run
-on a path fault of its script. Run again by its script alone with absolute paths (9d3e301), it
-found no ratio over 200 on the release GDS, with the macros' metal and gates read from the GDS.
-Release 1.7 is named by the build commit 6d7eb58. The commits after it change records, documents,
-the antenna script's paths, the release name that the summary prints, and CI only.
+`make signoff NUM_THREADS=4 SIGNOFF_JOBS=10 SIGNOFF_ARGS=--record` on commit 3f3d894 signed the
+block off with `SIGNOFF PASS wme: 29 passed`, setup +0.327 ns, hold +0.044 ns, 8.133 mW on the
+whole workload run and 93.308 mW in the sustained window. Its stages up to the route stage had
+been built in the same folder, from an empty folder, at 5b5557d and 02dd463, whose inputs to those
+stages equal 3f3d894's. The clock report gave SRAM leads of 0.368 to 0.427 ns at the slow corner
+(1.7: 0.291 to 0.433 ns), and the scan shift and four-state reset simulations, clock-trunk
+compliance (161 trunk nets), the summary, the hand-off read-backs, the abstract comparison with
+release 1.1 and the antenna check on the GDS (no ratio over 200) passed. Release 1.8 is named by the
+build commit 3f3d894. The commits after it change records and documents only.
+
+## What release 1.7 added
+
+Release 1.7 (build commit 6d7eb58, records commit 9b3c987) put the antenna diodes at the SRAM
+pins, because the SRAM views state only part of the metal and gate area behind each pin. Measured
+on the GDS with the metal and gates inside the macros, and with a diode counted only from the metal
+that joins it to the gate, the 1.6 route to `u_src0.u_delay.u_macro/A_ADDR[6]` reached a ratio of
+262 on Metal4 against 200. `make antenna-gds` runs the kit's antenna deck, made stricter at run
+time, on the final GDS. Release 1.7 signed off with `SIGNOFF PASS wme: 29 passed`, setup
++0.358 ns, 8.092 mW on the whole run and 93.274 mW in the window, but its diodes at the SRAM clock
+pins took the lead of source 0's delay macro to 0.291 ns (`runs/15_release_1_7.rst`).
 
 ## What release 1.6 added
 
@@ -149,8 +158,9 @@ commit 0a6a34e), both at 135 MHz, and releases 1.2 (build commit 3c6130c, record
 and 1.3 (build commit 70aea3b, records commit ecb0de6) at 150 MHz keep their figures in
 `runs/08_release_1_0.rst` to `runs/11_release_1_3.rst`, and release 1.4 (build commit 3f7d9a5,
 records commit 56535e8) in `runs/12_release_1_4.rst`, and release 1.5 (build commit 280b695,
-records commit a96ff39) in `runs/13_release_1_5.rst`, and release 1.6 (build commit 6269f06,
-records commit 9f9b391) in `runs/14_release_1_6.rst`. `make release-1.0` to `make release-1.5`
+records commit a96ff39) in `runs/13_release_1_5.rst`, release 1.6 (build commit 6269f06,
+records commit 9f9b391) in `runs/14_release_1_6.rst`, and release 1.7 (build commit 6d7eb58,
+records commit 9b3c987) in `runs/15_release_1_7.rst`. `make release-1.0` to `make release-1.5`
 each check out a records commit as a worktree under `build/release/` and run its own
 `make signoff`; the 1.1 target rebuilds 1.0 and then the ECO on it. `make release-1.4` and
 `make release-1.5` have not been run.
@@ -162,73 +172,69 @@ ended with `SIGNOFF PASS wme: 29 passed` after 55 minutes, all 15 figures of rel
 
 ## Targets and results
 
-The figures come from `make signoff` on commit 6d7eb58 from an empty build folder (the run record
-*Release 1.7: antenna diodes at the SRAM pins* in `runs/15_release_1_7.rst`, and
-`runs/signoff.csv`), except the rows from the clock report, which stopped at its first miss in that
-run and keep release 1.6's figures (commit 6269f06, `runs/14_release_1_6.rst`), marked as such. The
-formal checks are those of `make formal` on commit 974db2f, whose RTL and checks are those of 1.6
-and 1.7. Timing is at the slow corner (1.08 V, 125 C)
-with the 1.113 aging derate and OCV for setup, and at every corner for hold, on sign-off's own
-extraction. The one-page summary of derated timing and trunk compliance, `doc/summary.rst`, is still release 1.6's.
+The figures come from `make signoff` on commit 3f3d894 (the run record *Release 1.8: SRAM clock
+leads with the antenna diodes* in `runs/16_release_1_8.rst`, `runs/signoff.csv`, and the clock
+report of its final database). The formal checks are those of `make formal` on commit 974db2f,
+whose RTL and checks are those of 1.6 to 1.8. Timing is at the slow corner (1.08 V, 125 C) with
+the 1.113 aging derate and OCV for setup, and at every corner for hold, on sign-off's own
+extraction. The one-page summary of derated timing and trunk compliance is `doc/summary.rst`,
+generated in that run.
 
-| Target | Limit | Release 1.7 (6d7eb58) | Status |
+| Target | Limit | Release 1.8 (3f3d894) | Status |
 |---|---|---|---|
-| Power, whole workload run (sign-off's, func, typical corner) | at most 15 mW; release bar 1.3's 7.76 mW plus 0.3 mW for the spares (8.06 mW) | 8.092 mW (1.6: 8.078, 1.5: 8.132, 1.4: 8.060) | 15 mW met; release bar missed by 0.032 mW, listed |
-| Power, sustained window (`signoff/wme_window.toml`) | 1.3's 92.73 mW plus 0.3 mW (93.03 mW) | 93.274 mW (1.6: 93.236, 1.5: 93.16, 1.4: 93.00) | missed by 0.24 mW, listed |
+| Power, whole workload run (sign-off's, func, typical corner) | at most 15 mW; release bar 1.3's 7.76 mW plus 0.3 mW for the spares (8.06 mW) | 8.133 mW (1.7: 8.092, 1.6: 8.078, 1.5: 8.132, 1.4: 8.060) | 15 mW met; release bar missed by 0.073 mW, listed |
+| Power, sustained window (`signoff/wme_window.toml`) | 1.3's 92.73 mW plus 0.3 mW (93.03 mW) | 93.308 mW (1.7: 93.274, 1.6: 93.236, 1.5: 93.16, 1.4: 93.00) | missed by 0.28 mW, listed |
 | Throughput at full load | 100% | 100% | met |
 | Latency, completing transfer to output | at most 22 cycles | 18 cycles at every rate, operation and filter setting | met |
-| clk_core 150 MHz setup, func and capture | slack at least 0; release bar +0.2 ns | +0.358 ns func and capture; 1.6: +0.445 func, +0.375 capture | met |
-| Setup, shift mode (20 MHz) | slack at least 0 | +0.473 ns (1.6: +0.375) | met |
-| Hold, every mode and corner | slack at least 0 | +0.038 ns (shift mode, fast corner; func +0.048; 1.6: +0.039) | met |
+| clk_core 150 MHz setup, func and capture | slack at least 0; release bar +0.2 ns | +0.417 ns func (`src0_start` to a holding-register flag), +0.327 ns capture (recovery of the reset tree from `presetn`); 1.7: +0.358 both | met |
+| Setup, shift mode (20 MHz) | slack at least 0 | +0.327 ns, the same recovery (1.7: +0.473) | met |
+| Hold, every mode and corner | slack at least 0 | +0.044 ns (shift mode, fast corner; func +0.049; 1.7: +0.038) | met |
 | Transition 1.0 ns data, 0.5 ns clock, Liberty limits, fanout 8 | no miss | none | met |
-| Port budgets, skew at port registers | limits file; release bar about 0.15 ns on pclk | 0.138 ns pclk (1.6: 0.134), 0.234 ns clk_core (1.6: 0.242), sign-off bars 0.6 and 0.5 ns | met |
-| Clock-pin slew at the typical corner | at most 150 ps | 129 ps | met |
+| Port budgets, skew at port registers | limits file; release bar about 0.15 ns on pclk | 0.134 ns pclk (1.7: 0.138), 0.158 ns clk_core (1.7: 0.234), sign-off bars 0.6 and 0.5 ns | met |
+| Clock-pin slew at the typical corner | at most 150 ps | 124 ps | met |
 | Routing, router's rules | no marker | none | met |
 | DRC, KLayout deck of the kit | no marker | none | met |
 | LVS, sign-off's antenna check (SRAMs read from their views) | clean | clean | met |
 | Antenna on the GDS with the SRAMs' own metal (`make antenna-gds`) | ratio 200 (up to 220 may stand) | no ratio over 200 | met by the project's check; open as a tool row, since sign-off does not judge it |
-| Static IR drop, VDD and VSS | 2%, of which 1% for the block's grid | 0.088% (1.06 mV) at the whole-run power, 0.180% (2.16 mV) in the sustained window (grid fed over all its TopMetal1 straps) | met, with the assumption below |
+| Static IR drop, VDD and VSS | 2%, of which 1% for the block's grid | 0.086% (1.035 mV) at the whole-run power, 0.165% (1.98 mV) in the sustained window (grid fed over all its TopMetal1 straps) | met, with the assumption below |
 | Clock trunks on Metal4/Metal5, double width and spacing, 0.42 um to other nets | every trunk net | 161 trunk nets, nearest other net 0.430 um | met |
-| Die, macros and pins equal to releases 1.1 to 1.5 | abstract comparison | same die, 159 pins, 215 pin shapes (`make lef-compare`) | met |
+| Die, macros and pins equal to releases 1.1 to 1.7 | abstract comparison | same die, 159 pins, 215 pin shapes (`make lef-compare`) | met |
 | Die area | at most 2,066,805 um2 | 2,066,805 um2 (1,752.48 x 1,179.36 um) | met |
 | Cells | planned 31,000; synthesized logic cells at most 1.5 times that (46,500) | 33,081 logic cells (37,504 synthesized with buffers and ties), 820 spare cells | met |
-| Outline, starting utilisation | 52% and 1.5:1 at the RTL freeze of 1.0 | frozen core 1,732.32 x 1,156.68 um; 54.09% with the spares on it | outline met; see below |
+| Outline, starting utilisation | 52% and 1.5:1 at the RTL freeze of 1.0 | frozen core 1,732.32 x 1,156.68 um; 54.10% with the spares on it | outline met; see below |
 | Scan | eight chains, one clock domain each | six clk_core chains of 628 or 629 flops, two pclk chains of 414 and 415, spare flops included; all shift | met |
 | Coverage | 90% of lines and branches | 100% and 100% | met |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | met |
 | Formal checks (`make formal`) | each passes and rejects its planted fault | 11 checks pass, 13 planted faults caught | met |
 | Spare cells (plan) | about 40 clusters, about 840 cells, about 200 um apart | 41 clusters, 820 cells, 12,572 um2; farthest register 237 um from a cluster (placement of 1.4) | met |
-| Spare flops' mean arrival (plan) | within 0.05 ns of the gated mean | 1.6: 0.41 ns early (0.982 against 1.393 ns); not read on 1.7 | missed, chosen for power (see below) |
-| Metal-only change trial | SIGNOFF PASS with frozen base layers, pins, outline and clock tree | not repeated on 1.5 or 1.6; 1.4: `SIGNOFF PASS wme_metal_trial: 29 passed`, 17 nets routed again | not run |
-| clk_core flops below a gate (plan) | about nine in ten | 1.6: 3,564 of 3,692 (96.5%); not read on 1.7 | met on 1.6 |
-| Gated and free mean arrival (plan) | equal | 1.6: 1.393 and 1.505 ns; not read on 1.7 | free registers 0.11 ns late on 1.6, recorded |
-| clk_core insertion and register skew at the slow corner (plan) | about 1.3 ns | 1.6: 1.388 ns; 1.7: register skew 0.739 ns with the spare flops (sign-off) | 0.09 ns above, recorded (one slew target at every level) |
-| Each SRAM clock ahead of its capture flops (plan) | 0.3 to 0.5 ns | 0.291 ns at source 0's delay macro (clock report, which stopped there); 1.6: 0.341 to 0.427 ns | missed by 0.009 ns, listed |
+| Spare flops' mean arrival (plan) | within 0.05 ns of the gated mean | 0.41 ns early (0.983 against 1.391 ns) | missed, chosen for power (see below) |
+| Metal-only change trial | SIGNOFF PASS with frozen base layers, pins, outline and clock tree | not repeated since 1.4: `SIGNOFF PASS wme_metal_trial: 29 passed`, 17 nets routed again | not run |
+| clk_core flops below a gate (plan) | about nine in ten | 3,564 of 3,692 (96.5%) | met |
+| Gated and free mean arrival (plan) | equal | 1.391 and 1.395 ns (1.7: 1.397 and 1.507 ns) | met within 0.004 ns |
+| clk_core insertion at the slow corner (plan) | about 1.3 ns | 1.382 ns, register skew 0.637 ns with the spare flops (sign-off) | 0.08 ns above, recorded (one slew target at every level) |
+| Each SRAM clock ahead of its capture flops (plan) | 0.3 to 0.5 ns | 0.368 to 0.427 ns (1.7: 0.291 to 0.433 ns) | met |
 
 ## What is closed and what is open
 
-Closed: the antenna diodes at the SRAM pins and the build of release 1.7 to GDS, with the whole
-sign-off in every mode and corner (`SIGNOFF PASS wme: 29 passed`), setup +0.358 ns against the
-plan's release bar of +0.2 ns, the scan shift and four-state simulations, clock-trunk compliance,
-the hand-off views read back by their tools, the abstract comparison with release 1.1, and the
-antenna check on the GDS (the run record *Release 1.7: antenna diodes at the SRAM pins*). The
-mends of 1.5 and 1.6, their tests and documents stand as they were.
+Closed: the SRAM clock leads with the antenna diodes at the SRAM clock pins, and the build of
+release 1.8 to GDS, with the whole sign-off in every mode and corner (`SIGNOFF PASS wme: 29
+passed`), setup +0.327 ns against the plan's release bar of +0.2 ns, every SRAM clock lead within
+0.3 to 0.5 ns, the scan shift and four-state simulations, clock-trunk compliance, the one-page
+summary, the hand-off views read back by their tools, the abstract comparison with release 1.1,
+and the antenna check on the GDS (the run record *Release 1.8: SRAM clock leads with the antenna
+diodes*). The diodes of 1.7 and the mends of 1.5 and 1.6, their tests and documents stand as they
+were.
 
 Open, each a row of `tb/pending` with its figure:
 
-* The two power bars of release 1.4. The whole workload run takes 8.092 mW against the bar of
+* The two power bars of release 1.4. The whole workload run takes 8.133 mW against the bar of
   8.06 mW (1.3's 7.76 mW plus 0.3 mW for the spares), within the specification's 15 mW, and the
-  sustained window 93.274 mW against 93.03 mW. Release 1.6 took 8.078 and 93.236 mW, and the 1.4
+  sustained window 93.308 mW against 93.03 mW. Release 1.7 took 8.092 and 93.274 mW, and the 1.4
   builds already spread from 8.03 to 8.13 mW on the whole run. No power work was done.
-* The clock of source 0's delay macro leads its capture flops by 0.291 ns, under the plan's 0.3 to
-  0.5 ns, because the tree stage sets the lead before the route stage puts the diode at the SRAM's
-  clock pins. Sign-off's setup and hold pass on that macro's paths. `make clock-report` stops at
-  its first miss, so the other SRAM leads, the gated and free arrivals and the insertion of 1.7
-  were not read, and `doc/summary.rst`, which reads that report, is still release 1.6's.
 * The antenna rule on the GDS, with the SRAMs' own metal and gates, as a `tool:` row: sign-off's
   antenna check reads an SRAM only from its view and does not judge it. `make antenna-gds` stands
-  in and found no ratio over 200 on the release GDS. Its self-test rejects a planted ratio of 262,
-  but the stricter deck was not run on the 1.6 GDS here.
+  in and found no ratio over 200 on the release GDS. Its self-test rejects a planted ratio of 262, but the
+  stricter deck was not run on the 1.6 GDS here.
 
 Weaknesses, listed rather than counted as misses:
 
@@ -240,20 +246,21 @@ Weaknesses, listed rather than counted as misses:
   but no formal check judges the counts against the specification. They rest on the bench's apply
   run, and the comparison with 1.5 lets a clear come only from the fourth cycle of its stop, as the
   core control's drain makes it.
-* The clk_core port registers spread 0.234 ns from their mean at the slow corner in release 1.7
-  (bar 0.5 ns), with `src1_ready[0]` at 1.627 ns. On 1.6 the free registers arrived 0.11 ns after
-  the gated ones. Neither was worked on.
-* Hold is +0.038 ns in shift mode at the fast corner. The flow's own hold margin is 0.05 to 0.06 ns
+* Hold is +0.044 ns in shift mode at the fast corner. The flow's own hold margin is 0.05 to 0.06 ns
   on its estimates, and sign-off's bar of 0 is met.
-* The spare flops arrive 0.41 ns ahead of the gated registers (0.982 against 1.393 ns), against the
-  plan's 0.05 ns,
-  because their gates hang on the feed buffers and drive them directly. A change that uses them is
-  timed on its own database, where this shows like any other skew.
+* The spare flops arrive 0.41 ns ahead of the gated registers (0.983 against 1.391 ns), against the
+  plan's 0.05 ns, because their gates hang on the feed buffers and drive them directly. A change
+  that uses them is timed on its own database, where this shows like any other skew.
+* After the tree stage the router's own antenna repair can still put a diode on a clock net. The
+  release build has five such diodes, four on trunk nets and one on a leaf net, none on an SRAM
+  clock net. Their load is measured by sign-off and the clock report, but no stage sizes the tree
+  for it.
 * The ECO stage's antenna repair by spare diode ran on the database of 33fe9e0 and in the ECO of
-  d8ea50d (two diodes, 30 and 224 um from their loads); the release build's ECO met no antenna
-  miss. The metal-only change trial of 1.4 was not repeated on 1.5 or 1.6.
+  d8ea50d (two diodes, 30 and 224 um from their loads). Its jumpers ran in the release build of 1.8,
+  where one jumper mended the only miss. The metal-only change trial of 1.4 was not repeated on 1.5
+  to 1.8.
 * The ECO stage's removal of unneeded hold cells and its buffer beside a gate output over its slew
-  limit ran on the routed database of d8ea50d only, in the release run.
+  limit ran on the routed databases of d8ea50d, 6d7eb58 and 3f3d894, in the release runs.
 * The formal data checks are k-induction proofs with hand-written register lemmas, and one planted
   fault (a write pointer gate without the clear) is caught only by an induction step, not by a trace
   from reset. A reset in mid-traffic is not covered by them.
@@ -304,7 +311,7 @@ The test command:
 through placement with its checks (`make flow-ci`: floorplan and scan targets, scan shift
 simulation, four-state reset simulation, each with a self-test on a broken input) and
 `signoff run --early` on the placed database, and the antenna check's self-test. A clean clone of
-commit 9d3e301 passed it in 32 minutes with an empty HOME.
+commit 3f3d894 passed it in 27 minutes with an empty HOME.
 
 `make signoff` rebuilds the block to GDS, runs the whole sign-off and the project's own scripts
 (scan shift and four-state simulations on the final netlist, clock-trunk compliance, clock figures
